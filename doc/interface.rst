@@ -70,7 +70,7 @@ flush or a BIST run, and while the core reset is applied.
        luma samples. Both must be multiples of 8.
    * - ``cand_mv_x``, ``cand_mv_y``
      - 12 each, signed
-     - Integer motion vector in whole luma samples.
+     - Integer motion vector in whole luma samples, -2047 to 2047.
    * - ``cand_ref``
      - 3
      - Reference index, 0 to 6.
@@ -338,7 +338,12 @@ words of eight samples. Word w of row r of slot s is stored in bank
 ``(w + 4 * (r mod 2)) mod 8`` at address ``32 s + r``. A fetch cycle needs at
 most four adjacent words of one row, or the tail of one row and the head of the
 next. Within one cycle the words of a row lie within a span of four, so the two
-rows never need the same bank and the fetch never stalls on a bank conflict.
+rows never need the same bank, and the fetch never stalls on a bank conflict.
+The reason is that one candidate's samples in one row span at most 22 columns
+(seven steps of at most two samples, plus eight taps), which touch at most
+four adjacent words. Every lane in a cycle belongs to the same candidate, so
+the words of rows r and r + 1 in that cycle lie within four adjacent indices
+and never differ by four, the only distance at which they share a bank.
 
 Registers
 ---------
@@ -401,7 +406,8 @@ Cost definition
 
 The prediction is the AV1 block inter prediction for a scaled reference,
 8-bit luma, no compound (InterRound0 = 3, InterRound1 = 11), with reference
-samples outside the frame replaced by the nearest edge sample. The cost is
+samples outside the frame replaced by the nearest edge sample. Each predicted
+sample is clipped to 0 to 255 (Clip1), as for a single reference. The cost is
 ``(S + 2) >> 2``, where S is the sum of the absolute values of the
 unnormalized 8x8 Hadamard transform of (source - prediction).
 
