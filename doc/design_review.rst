@@ -1,0 +1,191 @@
+Bittern-FME design review
+=========================
+
+The plan of the unit was checked by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across the partition
+boundary and the corners, the clock and power plans, and the hazards of the
+design itself. Each row is a fault that a worked case showed, with the fix
+that the specification now carries and the test or run that closes it. Rows 11
+to 13 come from a second reading of the corrected plan.
+
+A row is closed only when its covering test or run has passed, and the run
+table in ``runs/`` records that. A cell that says *planned* names a test or
+run that does not exist yet. The bench runs
+are those of the top-level testbench (``workload``, ``scales``, ``edges``,
+``axi``, ``results``, ``regs``, ``reset_each``, ``reset_all``, ``bist``,
+``bist_fault`` and ``tap``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The engine header had no block position and no slot origin. With a
+       4:3 reference (``x_scale`` 21845) and a zero vector, the block at
+       x = 8 starts at phase 13 and the block at x = 16 at phase 8, so the
+       engine could not compute AV1 positions or map them into the window.
+       At 2:1 the fraction is the same for every x, which hid the fault.
+     - high
+     - ``engine_header_t`` carries ``blk_x``, ``blk_y``, ``origin_x`` and
+       ``origin_y``.
+     - ``scales`` run at 4:3 and 1:1 against the reference model
+   * - 2
+     - Below 2:1 the vertical filter sets the pace. At 1:1 the last fetch of
+       a step is at cycle 120 while the vertical filter ends at 144. The loop
+       bound was broken, and with no stall path the row buffer was
+       overwritten.
+     - high
+     - The row buffer returns credits and the fetch stalls without one. A
+       candidate takes the longer of 176 / ``LANES`` and 32 cycles.
+     - Engine assertions ``write_within_credit`` (row-buffer overwrite),
+       ``loop_at_full_scale`` and ``loop_after_vertical``, and the ``scales``
+       run, bit-exact at 2:1, 1:1 and 1:16
+   * - 3
+     - The 556-cycle block had no block-to-block turnaround. Draining, the
+       ready and header round trip across the registered ports and the start
+       position cost about 17 cycles, which is 143.5 cycles a unit block
+       against 144.
+     - medium
+     - The engine holds the next header and computes its first-step
+       positions during the current block, so the gap between blocks is
+       zero.
+     - Engine assertion ``zero_gap_between_blocks``, the gap check of
+       ``engine_ctrl_tb``, and ``block_cycles`` of the ``workload`` run
+   * - 4
+     - The centre cost came from integer search in an unstated metric. At
+       2:1 the integer vector is itself a half-sample interpolation, so a SAD
+       or an unfiltered cost biases every half-sample decision. Computing the
+       centre as a thirteenth candidate costs (13 x 44 + 28) / 4 = 150 cycles
+       a block.
+     - medium
+     - ``cand_cost`` must be the unit's own cost of the AV1 scaled
+       prediction at the integer vector, as the interface states.
+     - ``results`` and ``workload`` runs, with ``cand_cost`` from the
+       reference model and the result vector and cost checked
+   * - 5
+     - Configuration had no point of effect. A base address rewritten while
+       fills are in flight gives a window with tiles of two frames, and tiles
+       cached under the old base still hit. A reset of one domain left the
+       two copies of the configuration disagreeing.
+     - medium
+     - Configuration takes effect only at a flush, which drains, invalidates
+       the cache and the window slots, and adopts the registers. After a
+       core reset the unit is unconfigured until a flush. A register-port
+       reset alone leaves the configuration in use.
+     - ``regs`` run that rewrites a base under traffic and then flushes, and
+       ``reset_each``
+   * - 6
+     - A core reset with reads outstanding let stale read beats fill a new
+       tile. Every burst is 8 beats, so ``m_axi_rlast`` still lined up and
+       nothing flagged an error.
+     - medium
+     - ``rst_n`` is the AXI ARESETn, and the interconnect port is reset with
+       it. The testbench memory model follows that rule. A beat that arrives
+       with no read outstanding is discarded and counted in
+       ``AXI_ERRORS``.
+     - ``reset_each`` with a core reset in mid-traffic, and the ``axi`` run
+       with an unexpected beat
+   * - 7
+     - The TAP is reset synchronously, so with ``tck`` stopped it keeps a
+       random power-up state. A start bit that powers up set would start a
+       test that was never requested. A TAP reset during a test could stop
+       it and leave March patterns in slots that still held valid tags.
+     - medium
+     - A test starts only on a TAP request event after both resets,
+       edge-detected against a history that the core reset loads. A test
+       always runs to completion, and the cache and window slots are
+       invalidated before candidates are accepted again.
+     - ``bist`` with a TAP reset in mid-test, and ``tap``. Gate-level runs
+       from random start states with ``tck`` stopped (planned)
+   * - 8
+     - Scan capture was timed in no mode. With ``reg_clk`` and ``tck`` taken
+       from ``clk`` through the scan muxes, every crossing becomes a
+       single-cycle path between trees that were never balanced. With
+       insertion delays of 80 and 250 ps, hold fails by about 110 ps at the
+       fast corner.
+     - medium
+     - The ``shift`` mode leaves ``scan_en`` free and times it as a scan
+       input, so shift and capture are both timed at 10 ns at both corners.
+     - ``signoff`` timing in the ``shift`` mode at the slow and fast corners
+       (planned)
+   * - 9
+     - A macro rotated by 90 degrees lays its M4 pins along M4 tracks, so no
+       wire can leave them. Upright, a cache bank is 84 um tall against the
+       58 um spine first drawn, and two rows of upright window banks need
+       81 um against a 71 um deep engine. The die could not be built as
+       drawn.
+     - high
+     - Macros are placed only in R0, R180, MX or MY. The spine is vertical
+       at 74 x 288 um with the cache banks in two facing pairs. Engines are
+       71 x 142 um with the window banks in upright facing pairs. The
+       bank-read budget is derived again for up to 70 um of wire.
+     - Macro check of the floorplan stage in CI (orientation, grid, overlap)
+       and the first placed run of each level
+   * - 10
+     - The engine's own clock insertion was missing from the port budgets.
+       A top port register a few microns from an engine port register, with
+       about 50 ps of engine insertion at the fast corner, fails hold by
+       about 40 ps on every top-to-engine bit. Each level passes alone.
+     - medium
+     - The top's tree clocks each engine's ``clk`` pin early by the
+       engine's insertion delay at each corner, and the engine port budgets
+       have separate minimum delays. Port registers on both sides are
+       balanced within 25 ps.
+     - Flat timing across the hierarchy at the fast corner in every mode
+       (planned)
+   * - 11
+     - A TAP reset after the core reset can start a memory BIST in live
+       traffic. ``tck`` is stopped at power-up and the request toggle powers
+       up at 1, so the core reset loads the history with 1. A later
+       ``trst_n`` with ``tck`` running clears the toggle, and the core sees
+       the 1 to 0 change as a request.
+     - medium
+     - ``trst_n`` is synchronized into ``clk``. While it is asserted, and
+       until the synchronized level has settled after its release, starts
+       are blocked and the history is reloaded.
+     - ``reset_each`` and ``bist`` runs, and hazard (c) of ``tb_bist``
+   * - 12
+     - A register-port reset during a flush could put the default
+       configuration into use. The drain takes many cycles, and a
+       ``reg_rst_n`` pulse inside it returns the registers to their
+       defaults before the core copies them.
+     - medium
+     - The configuration is copied to a staging register on the core side
+       when the flush request arrives, before the drain. A register-port
+       reset seen before the adoption cancels it, and the configuration in
+       use stays unchanged.
+     - ``regs`` and ``reset_each`` runs, and hazard (a) of ``tb_config``
+   * - 13
+     - The 14-cycle loop from a step's last fetch cannot be met at small
+       scales, where the vertical filter paces. At 1:16 with a start
+       fraction of 960, output row 1 already needs the last of the 9
+       intermediate rows, so 28 cycles of vertical filtering follow the last
+       fetch.
+     - medium
+     - The 14-cycle bound from the last fetch is held at 2:1, where it sets
+       the throughput. Below 2:1 it is counted from the step's last
+       vertical-filter issue. Every block at every scale is held within the
+       2:1 block time.
+     - Engine assertions ``loop_at_full_scale``, ``loop_after_vertical`` and
+       ``block_within_limit``, and the sustained 1:16 phase of the
+       ``scales`` run
+
+The datapath as built takes 20 cycles from a step's last fetch to the next
+step's first fetch at 2:1, not 14 (16 cycles to the cost and 4 in the issue
+path). A block then takes 566 cycles an engine and 141.5 cycles a unit block,
+2.5 cycles inside 144 instead of 5. The assertions hold the built figures
+(20 cycles, and 568 cycles for every block). This change to the throughput
+budget has no row of its own yet and must be checked the same way before the
+workload run is taken as closing rows 2, 3 and 13.
+
+The same check recomputed these figures of the plan and found them
+consistent: the 2:1 cycle counts (176 outputs, 44 cycles a candidate, 556
+cycles an engine block, 139 cycles a unit block), the window read width and
+slot capacity, AXI and cache bandwidth at four lanes, the scan chain rules,
+the IR-drop split, and shift load against functional load (shift at about a
+third of functional).

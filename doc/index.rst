@@ -1,0 +1,27 @@
+Bittern-FME documentation
+=========================
+
+Bittern-FME is the AV1 scaled-reference sub-pel motion search unit of the
+encoder core. It refines integer motion vectors to eighth-sample precision in
+four engine partitions fed by one top, in ASAP7 at a 0.888 ns core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - File
+     - Contents
+   * - Bittern-FME interface
+     - ``interface.rst``
+     - Ports, engine header, window slots, registers, and the cost and
+       descent definitions
+   * - Bittern-FME design specification
+     - ``plan.rst``
+     - Clocks, resets and modes, throughput, engine and top units, port
+       budgets, floorplan, power grid, clocking and scan
+   * - Bittern-FME design review
+     - ``design_review.rst``
+     - Faults found in the plan, their fixes and the tests that cover them
+
+You can build HTML pages of each document with docutils, for example
+``rst2html.py --halt=info doc/plan.rst build/<name>/plan.html``.
