@@ -50,6 +50,7 @@
       "rtl/top_dispatch.sv",
       "rtl/top_result.sv",
       "rtl/fme_top.sv",
+      "tb/fme_tb_axi_memory.sv",
       "tb/fme_tb.sv"
     ],
     "inc": [],
@@ -59,7 +60,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=scales",
+      "+test=edges",
+      "+test=axi",
+      "+test=results",
+      "+test=regs",
+      "+test=reset_each",
+      "+test=reset_all",
+      "+test=bist",
+      "+test=bist_fault +stuck_macro=u_engine2.u_window.g_bank[5] +expect_fail_bit=24",
+      "+test=tap"
     ],
     "instance": "dut.u_engine0"
   },

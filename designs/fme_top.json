@@ -2,42 +2,119 @@
   "top": "fme_top",
   "files": [
     "rtl/fme_pkg.sv",
-    "rtl/cell_clock_gate.sv", "rtl/cell_clock_mux.sv", "rtl/cell_sync.sv",
-    "rtl/sram_1r1w_128x64.sv", "rtl/sram_sp_128x64.sv", "rtl/sram_sp_256x128.sv",
-    "rtl/engine_coef.sv", "rtl/engine_pos.sv", "rtl/engine_fetch.sv", "rtl/engine_rotate.sv",
-    "rtl/engine_hfilt.sv", "rtl/engine_rowbuf.sv", "rtl/engine_vfilt.sv", "rtl/engine_satd.sv",
-    "rtl/engine_window.sv", "rtl/engine_source.sv", "rtl/engine_mbist.sv", "rtl/engine_ctrl.sv",
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_clock_mux.sv",
+    "rtl/cell_sync.sv",
+    "rtl/sram_1r1w_128x64.sv",
+    "rtl/sram_sp_128x64.sv",
+    "rtl/sram_sp_256x128.sv",
+    "rtl/engine_coef.sv",
+    "rtl/engine_pos.sv",
+    "rtl/engine_fetch.sv",
+    "rtl/engine_rotate.sv",
+    "rtl/engine_hfilt.sv",
+    "rtl/engine_rowbuf.sv",
+    "rtl/engine_vfilt.sv",
+    "rtl/engine_satd.sv",
+    "rtl/engine_window.sv",
+    "rtl/engine_source.sv",
+    "rtl/engine_mbist.sv",
+    "rtl/engine_ctrl.sv",
     "rtl/fme_engine.sv",
-    "rtl/top_reset.sv", "rtl/top_clocks.sv", "rtl/top_regs.sv", "rtl/top_cdc.sv", "rtl/top_tap.sv",
-    "rtl/top_mbist.sv", "rtl/top_axi_read.sv", "rtl/top_tile_cache.sv", "rtl/top_window_fill.sv",
-    "rtl/top_dispatch.sv", "rtl/top_result.sv",
+    "rtl/top_reset.sv",
+    "rtl/top_clocks.sv",
+    "rtl/top_regs.sv",
+    "rtl/top_cdc.sv",
+    "rtl/top_tap.sv",
+    "rtl/top_mbist.sv",
+    "rtl/top_axi_read.sv",
+    "rtl/top_tile_cache.sv",
+    "rtl/top_window_fill.sv",
+    "rtl/top_dispatch.sv",
+    "rtl/top_result.sv",
     "rtl/fme_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fme_tb",
-    "files": ["tb/fme_tb.sv"],
+    "files": [
+      "tb/fme_tb_axi_memory.sv",
+      "tb/fme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=scales",
+      "+test=edges",
+      "+test=axi",
+      "+test=results",
+      "+test=regs",
+      "+test=reset_each",
+      "+test=reset_all",
+      "+test=bist",
+      "+test=bist_fault +stuck_macro=u_engine2.u_window.g_bank[5] +expect_fail_bit=24",
+      "+test=tap"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fme_model/__init__.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fme_top_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fme_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
