@@ -1,9 +1,7 @@
 // Bittern-FME unit
 module fme_top
   import fme_pkg::*;
-#(
-    parameter int LANES = 4
-) (
+(
     input  logic                    clk,
     input  logic                    rst_n,
     input  logic                    reg_clk,
@@ -668,9 +666,7 @@ module fme_top
   // ------------------------------------------------------------------
   // Engines
 
-  fme_engine #(
-      .LANES(LANES)
-  ) u_engine0 (
+  fme_engine u_engine0 (
       .clk(clk),
       .rst_n(core_rst_n),
       .cand_valid(spine_cand_valid[0]),
@@ -703,9 +699,7 @@ module fme_top
       .scan_out(engine_scan_out[0])
   );
 
-  fme_engine #(
-      .LANES(LANES)
-  ) u_engine1 (
+  fme_engine u_engine1 (
       .clk(clk),
       .rst_n(core_rst_n),
       .cand_valid(spine_cand_valid[1]),
@@ -738,9 +732,7 @@ module fme_top
       .scan_out(engine_scan_out[1])
   );
 
-  fme_engine #(
-      .LANES(LANES)
-  ) u_engine2 (
+  fme_engine u_engine2 (
       .clk(clk),
       .rst_n(core_rst_n),
       .cand_valid(spine_cand_valid[2]),
@@ -773,9 +765,7 @@ module fme_top
       .scan_out(engine_scan_out[2])
   );
 
-  fme_engine #(
-      .LANES(LANES)
-  ) u_engine3 (
+  fme_engine u_engine3 (
       .clk(clk),
       .rst_n(core_rst_n),
       .cand_valid(spine_cand_valid[3]),

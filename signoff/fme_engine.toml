@@ -1,0 +1,57 @@
+# Engine partition sign-off configuration
+include = "signoff/fme_engine.limits.toml"
+design = "designs/fme_engine.json"
+patience = 3
+
+[files]
+synth = "build/fme_engine/synth.v"
+odb = "build/fme_engine/final.odb"
+gds = "build/fme_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fme_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fme_engine_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fme_engine_bist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# The cache banks belong to the top, whose RTL forms the engine's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Spine edge: half the period on each side, registers within 25 ps of the mean
+[[timing.port]]
+name = ["*"]
+modes = ["func", "bist"]
+input_ns = [-0.025, 0.444]
+output_ns = [-0.025, 0.444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
