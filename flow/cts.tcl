@@ -1,0 +1,30 @@
+# Clock tree stage
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/checks.tcl
+
+load_stage $out/3_place.odb {slow fast} $sdc_func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Build the tree
+timed clock_tree {
+    source $root/flow/$block/clock.tcl
+}
+
+# Read the constraints again, so that the port budgets count from the mean
+# arrival of the built tree, then legalize and repair
+set ::clock_tree_built 1
+read_constraints $sdc_func
+timed repair_timing {
+    estimate_parasitics -placement
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+    detailed_placement
+    check_placement -verbose
+}
+
+check_constraints
+estimate_parasitics -placement
+source $root/flow/report.tcl
+report_stage cts
+
+write_db $out/4_cts.odb
+write_def $out/4_cts.def

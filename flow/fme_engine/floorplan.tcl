@@ -1,0 +1,130 @@
+# Engine floorplan
+set db_block [ord::get_db_block]
+set core [$db_block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+# Macro origins are kept on a 2.16 um grid in y, where the row grid (0.27)
+# meets the M4 track grid (0.048), so that every macro pin sits on a track.
+set macro_grid_y 2.16
+set site_width 0.054
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# Collect macros by master
+set banks {}
+set sources {}
+foreach inst [$db_block getInsts] {
+    switch [[$inst getMaster] getName] {
+        fakeregfile_128x64 { lappend banks [$inst getName] }
+        fakeram7_128x64 { lappend sources [$inst getName] }
+    }
+}
+set banks [lsort -dictionary $banks]
+if {[llength $banks] != 8 || [llength $sources] != 1} {
+    fail "expected 8 window banks and 1 source memory, found [llength $banks] and [llength $sources]"
+}
+
+# Place the window banks as four upright pairs against the west edge. The west
+# bank of a pair is mirrored (MY), so both banks face their pins into the shared
+# channel, where the rotation, the tap registers and the hold buffers go.
+set bank_width 8.36
+set bank_height 33.6
+set pair_pitch [expr {ceil(($bank_height + $macro_halo) / $macro_grid_y) * $macro_grid_y}]
+set stack_height [expr {3 * $pair_pitch + $bank_height}]
+set stack_y0 [snap [expr {($core_y0 + $core_y1 - $stack_height) / 2.0}] $macro_grid_y]
+if {$stack_y0 < $core_y0} {
+    set stack_y0 [expr {$stack_y0 + $macro_grid_y}]
+}
+set west_x [snap $core_x0 $site_width]
+set east_x [snap [expr {$west_x + $bank_width + $bank_channel}] $site_width]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set y [expr {$stack_y0 + (3 - $pair) * $pair_pitch}]
+    place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $west_x $y] -orientation MY
+    place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $east_x $y] -orientation R0
+}
+
+# Place the source memory at the south end, pins facing west to the datapath,
+# with the spine band free for the port registers
+set spine_band 20.0
+set source_width 16.72
+set source_x [snap [expr {$core_x1 - $spine_band - $source_width}] $site_width]
+set source_y [snap [expr {$core_y0 + $macro_grid_y}] $macro_grid_y]
+place_macro -macro_name [lindex $sources 0] -location [list $source_x $source_y] -orientation R0
+
+# Insert taps and end caps, cutting rows around the macros
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid. M1 and M2 follow the rows, M5 and M6 form the mesh,
+# and the M6 straps are the supply pins. The macros' M4 supply pins join the
+# M5 straps that cross them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# Place every port on the spine (east) edge in the shared bus order
+set pin_x [expr {[ord::dbu_to_microns [[$db_block getDieArea] xMax]]}]
+set bus_gap 2.016
+set order {}
+set length 0.0
+set handle [open $root/flow/spine_bus_order.txt]
+foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {[string match #* $line]} {
+        continue
+    }
+    if {$line eq ""} {
+        lappend order {}
+        set length [expr {$length + $bus_gap}]
+        continue
+    }
+    set ports [lsort -dictionary -decreasing [lmap bterm [$db_block getBTerms] {
+        if {![regexp "^${line}(\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} continue
+        $bterm getName
+    }]]
+    if {![llength $ports]} {
+        fail "spine bus $line has no port on $design"
+    }
+    lappend order {*}$ports
+    set length [expr {$length + [llength $ports] * $pin_pitch}]
+}
+close $handle
+set signal_ports [lmap bterm [$db_block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    $bterm getName
+}]
+set placed [llength [lsearch -all -inline -not $order {}]]
+if {$placed != [llength $signal_ports]} {
+    fail "the spine bus order places $placed of [llength $signal_ports] ports"
+}
+set track_offset 0.012
+set track_pitch 0.048
+set die_y1 [ord::dbu_to_microns [[$db_block getDieArea] yMax]]
+set y [snap [expr {($die_y1 + $length) / 2.0 - $track_offset}] $track_pitch]
+set y [expr {$y + $track_offset}]
+foreach port $order {
+    if {$port eq ""} {
+        set y [expr {$y - $bus_gap}]
+        continue
+    }
+    place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $y] -pin_size {0.24 0.024} \
+        -force_to_die_boundary
+    set y [expr {$y - $pin_pitch}]
+}

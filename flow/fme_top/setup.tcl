@@ -1,0 +1,37 @@
+# Unit top settings
+
+# Design
+set design fme_top
+set parameters {LANES 4}
+set macro_masters {fakeram_256x128}
+set hard_blocks {fme_engine}
+set hard_block_views [dict create fme_engine [dict create \
+    lef build/fme_engine/views/fme_engine.lef \
+    lib [dict create slow build/fme_engine/views/fme_engine_slow.lib]]]
+
+# Synthesis
+set abc_period_ps 888
+
+# Floorplan. The die follows the engine's size: two engines and their 4 um
+# gap in height, two engines and the spine in width.
+set spine_width 74.0
+set engine_gap 4.0
+set core_margin 1.08
+set target_utilization 0.54
+set macro_halo 1.0
+set cache_channel 10.0
+
+# Pins and layers
+set min_routing_layer M2
+set max_routing_layer M7
+set supply_pin_layer M9
+
+# Scan
+set scan_chains 16
+set scan_first_port 96
+set scan_max_length 400
+set scan_balance 0.02
+
+# Timing
+set sdc_func constraints/fme_top_func.sdc
+set place_density 0.70

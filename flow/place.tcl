@@ -1,0 +1,45 @@
+# Placement stage
+source [file join [file dirname [info script]] common.tcl]
+source $root/flow/checks.tcl
+
+load_stage $out/2_floorplan.odb slow $sdc_func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Place globally with the pins fixed
+timed global_placement {
+    global_placement -density $place_density -pad_left 1 -pad_right 1
+}
+
+# Stitch the chains by location
+timed scan_stitch {
+    source $root/flow/scan_stitch.tcl
+}
+
+# Buffer ports and repair slew, capacitance and fanout
+timed repair_design {
+    estimate_parasitics -placement
+    buffer_ports -inputs -outputs
+    repair_design
+}
+
+# Apply the block's own repairs
+timed block_eco {
+    source $root/flow/$block/eco.tcl
+}
+
+# Legalize
+timed detailed_placement {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+}
+
+# Check and report
+check_constraints
+estimate_parasitics -placement
+source $root/flow/report.tcl
+report_stage place
+
+write_db $out/3_place.odb
+write_verilog $out/3_place.v
+write_def $out/3_place.def

@@ -1,0 +1,9 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001-fme_engine-first-synthesis,uncommitted,place,-5.8,-16.6,19.8,n/a,n/a,11749.9
+002-fme_engine,uncommitted,place,-28.3,-493.2,20.0,n/a,n/a,11218.5
+003-fme_engine-dont-use,uncommitted,place,-57.4,-452.1,-15.3,n/a,n/a,9682.6
+004-fme_top-first-placement,uncommitted,place,-463.7,-134213.4,12.2,n/a,n/a,13180.4
+005-fme_engine,uncommitted,place,-27.3,-215.6,-13.0,n/a,n/a,9499.9
+006-fme_engine,uncommitted,place,-8.1,-10.4,-16.5,n/a,n/a,9662.9
+007-fme_engine-clock-tree,uncommitted,cts,-4.0,-27.4,-82.7,n/a,n/a,10575.0
+008-fme_top-later-rtl,uncommitted,place,-626.9,-168429.6,31.7,n/a,n/a,11861.1
