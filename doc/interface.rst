@@ -221,8 +221,8 @@ TAP and scan
      - 1
      - 1 shifts the chains. Every clock gate is open while it is high.
    * - ``scan_in``, ``scan_out``
-     - 112 each
-     - Chain inputs and outputs: 24 chains for each engine, then 16 for the
+     - 133 each
+     - Chain inputs and outputs: 24 chains for each engine, then 37 for the
        top. ``scan_out`` is low outside scan mode.
 
 Engine partition ports

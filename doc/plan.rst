@@ -826,27 +826,28 @@ longest chain of a level is within 2% of the mean of that level.
 
    * - Level
      - Chains
-     - Flop capacity at 400 a chain
-     - Share of planned instances
+     - Flops at the first synthesis
+     - Flops a chain
    * - Engine
      - 24
-     - 9,600
-     - 37% of 26,000
+     - 8,828
+     - 367 to 368
    * - Top
-     - 16
-     - 6,400
-     - 40% of 16,000
+     - 37
+     - 13,568
+     - 366 to 367
    * - Unit
-     - 112
-     - 44,800
+     - 133
+     - 48,880
      -
 
-With the same share of flops in both levels, top chains come out at
-16,000 / 26,000 x 24 / 16 = 0.92 of the engine chain length. The chain counts
-are confirmed at the first synthesis (estimate).
+The chain counts were set at the first synthesis of each level (flow runs 006
+and 008 in runs/) so that engine and top chains have the same length. The top
+holds far more flops than its planned 16,000 instances suggested, so it needs
+37 chains rather than the 16 first estimated.
 
 Engine e uses ``scan_in`` and ``scan_out`` bits 24e to 24e + 23, and the top
-uses bits 96 to 111. Each engine's chains run from the top scan inputs through
+uses bits 96 to 132. Each engine's chains run from the top scan inputs through
 the spine into the engine and back, with no top flop between. Lockup latches are inserted where a
 chain passes between the ``clk``, ``reg_clk`` and ``tck`` trees. Scan outputs
 are forced low outside scan mode, and no chain ends on the first stage of a

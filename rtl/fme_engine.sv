@@ -52,6 +52,13 @@ module fme_engine
   // lanes outrun the vertical filter within a candidate and need 32.
   localparam int ROWS = (LANES <= 4) ? 16 : 32;
 
+  // Register the reset at the spine edge, so the top's reset flop drives one load
+  logic engine_rst_n;
+
+  always_ff @(posedge clk) begin
+    engine_rst_n <= rst_n;
+  end
+
   // Window write port register
   logic                  win_valid_q;
   logic [SLOT_W-1:0]     win_slot_q;
@@ -60,7 +67,7 @@ module fme_engine
   logic [63:0]           win_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       win_valid_q <= 1'b0;
     end else begin
       win_valid_q <= win_valid;
@@ -161,7 +168,7 @@ module fme_engine
   // Control, intake and descent
   engine_ctrl u_ctrl (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .cand_valid(cand_valid),
       .cand_ready(cand_ready),
@@ -201,7 +208,7 @@ module fme_engine
   // Source memory and register sets
   engine_source u_source (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .src_valid(src_valid),
       .src_ready(src_ready),
@@ -225,7 +232,7 @@ module fme_engine
   // March C- over the nine macros
   engine_mbist u_mbist (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .bist_start(bist_start),
       .bist_done(bist_done),
       .bist_fail(bist_fail),
@@ -241,7 +248,7 @@ module fme_engine
   // Window banks
   engine_window u_window (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .win_valid(win_valid_q),
       .win_slot(win_slot_q),
       .win_row(win_row_q),
@@ -264,7 +271,7 @@ module fme_engine
       .ROWS(ROWS)
   ) u_fetch (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .iss_valid(iss_valid),
       .iss_ready(iss_ready),
@@ -304,7 +311,7 @@ module fme_engine
       .LANES(LANES)
   ) u_rotate (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .bank_data(bank_data),
       .lane_valid(lane_valid),
@@ -326,7 +333,7 @@ module fme_engine
       .LANES(LANES)
   ) u_hfilt (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .tap_valid(tap_valid),
       .tap_sample(tap_sample),
@@ -345,7 +352,7 @@ module fme_engine
       .ROWS(ROWS)
   ) u_rowbuf (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .in_valid(hfilt_valid),
       .in_value(hfilt_value),
@@ -363,7 +370,7 @@ module fme_engine
 
   engine_vfilt u_vfilt (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .desc_valid(desc_valid),
       .desc_fraction_y(desc_fraction_y),
@@ -393,7 +400,7 @@ module fme_engine
   // Hadamard cost
   engine_satd u_satd (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(engine_rst_n),
       .scan_en(scan_en),
       .in_valid(pred_valid),
       .in_pred(pred_value),
@@ -459,7 +466,7 @@ module fme_engine
   assign header_held = headers_waiting != 2'd0 && cycle - header_taken[0] >= 32'(HEADER_LEAD);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_rst_n) begin
       cycle <= '0;
       issue_pointer <= '0;
       fetch_pointer <= '0;
@@ -529,7 +536,7 @@ module fme_engine
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (engine_rst_n) begin
       if (fetch_last && fetch_steady && FETCH_PACED) begin
         fetch_cycles_at_full_scale: assert (cycle - fetch_start + 32'd1 == 32'(FETCH_CYCLES));
       end

@@ -31,7 +31,7 @@ package fme_pkg;
 
   // Scan chains
   localparam int ENGINE_CHAINS = 24;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 37;
   localparam int UNIT_CHAINS = 4 * ENGINE_CHAINS + TOP_CHAINS;
 
   // Engine header, sent on cand_hdr

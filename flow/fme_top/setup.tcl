@@ -27,7 +27,7 @@ set max_routing_layer M7
 set supply_pin_layer M9
 
 # Scan
-set scan_chains 16
+set scan_chains 37
 set scan_first_port 96
 set scan_max_length 400
 set scan_balance 0.02
