@@ -45,8 +45,8 @@ load_ff = 4.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [-0.025, 5.0]
+output_ns = [-0.025, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
