@@ -10,7 +10,11 @@ BENCH := $(BUILD)/obj/fme_tb
 PERIOD_NS ?= 0.888
 JOBS ?= 2
 SEED ?= 1
-RAND_RESET ?= 2
+# Start from zeros, as the sign-off bench does. The RTL's assertions sample
+# state before the engine's registered reset has acted, so a random start
+# (RAND_RESET=2) can fire them in the first cycles; random starts are run on
+# the netlists, which carry no assertions.
+RAND_RESET ?= 0
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/fme_top.json'))['files']))")
 MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram_256x128.sv \

@@ -72,7 +72,10 @@ module fme_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
+  bit   reg_clk_enable = 1'b1;
   bit   tck_enable = 1'b0;
+  logic reg_port_clk;
+  logic tap_port_clk;
   logic rst_n;
   logic reg_rst_n;
   logic trst_n;
@@ -224,9 +227,15 @@ module fme_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Stop reg_clk low when disabled
   initial begin
     #1.3;
-    forever #2.0 reg_clk = ~reg_clk;
+    forever begin
+      #2.0;
+      if (reg_clk_enable || reg_clk) begin
+        reg_clk = ~reg_clk;
+      end
+    end
   end
 
   initial begin
@@ -236,6 +245,10 @@ module fme_tb;
       #20.0 tck = 1'b0;
     end
   end
+
+  // Time the register port and the TAP from clk in scan mode, as the unit does
+  assign reg_port_clk = scan_mode ? clk : reg_clk;
+  assign tap_port_clk = scan_mode ? clk : tck;
 
   // Report a failure
   task automatic fail(string message);
@@ -296,11 +309,11 @@ module fme_tb;
     core_low_cycles <= rst_n ? 0 : core_low_cycles + 1;
   end
 
-  always @(posedge reg_clk) begin
+  always @(posedge reg_port_clk) begin
     reg_low_cycles <= reg_rst_n ? 0 : reg_low_cycles + 1;
   end
 
-  always @(posedge tck) begin
+  always @(posedge tap_port_clk) begin
     tap_low_cycles <= trst_n ? 0 : tap_low_cycles + 1;
   end
 
@@ -332,7 +345,7 @@ module fme_tb;
       poisoned[{poison_reference, poison_tile_x, poison_tile_y}] = 1'b1;
     end
 
-    if (rst_n && scan_out !== '0) begin
+    if (rst_n && !scan_mode && scan_out !== '0) begin
       fail($sformatf("scan_out %h outside scan mode", scan_out));
     end
   end
@@ -422,7 +435,7 @@ module fme_tb;
   end
 
   // Check the register port handshake
-  always @(posedge reg_clk) begin
+  always @(posedge reg_port_clk) begin
     reg_ack_seen <= reg_ack;
     reg_rdata_seen <= reg_rdata;
     if (!reg_rst_n && reg_low_cycles >= REG_RESET_CYCLES - 1 && reg_ack) begin
@@ -444,7 +457,7 @@ module fme_tb;
     int wait_cycles;
     wait_cycles = 0;
     do begin
-      @(negedge reg_clk);
+      @(negedge reg_port_clk);
       wait_cycles++;
       if (wait_cycles > 200) begin
         fail($sformatf("no reg_ack within 200 cycles for address %h", reg_addr));
@@ -457,7 +470,7 @@ module fme_tb;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
-    @(negedge reg_clk);
+    @(negedge reg_port_clk);
     reg_begin(write, address, data);
     reg_finish(read_data);
   endtask
@@ -547,10 +560,10 @@ module fme_tb;
 
   // TAP steps, driven on the falling edge and sampled on the rising edge of tck
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
-    @(negedge tck);
+    @(negedge tap_port_clk);
     tms = tms_value;
     tdi = tdi_value;
-    @(posedge tck);
+    @(posedge tap_port_clk);
     tdo_value = tdo;
   endtask
 
@@ -903,6 +916,10 @@ module fme_tb;
     power_up(1'b1);
     configure(0);
     run_phase(0, EXPECT_MAIN, 0);
+
+    // Reach window column 32 at 2:1, then end each engine on a descent to +7 rows
+    run_phase(1, EXPECT_MAIN, 0);
+    run_phase(2, EXPECT_MAIN, 0);
   endtask
 
   task automatic test_axi();
@@ -1014,6 +1031,18 @@ module fme_tb;
     reg_write_word(8'h20, config_words[64 + 16]);
     reg_write_word(8'h21, config_words[64 + 17]);
     reg_write_word(8'h22, config_words[64 + 18]);
+
+    // Write CONTROL with bit 0 clear; the rewrite must not be adopted
+    if (!sender_busy) begin
+      fail("traffic ended before the CONTROL write without a flush");
+    end
+    reg_write_word(REG_CONTROL, 32'hFFFF_FFFE);
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      if (status[2:0] !== 3'b001) begin
+        fail($sformatf("STATUS %h after a CONTROL write with bit 0 clear, expected configured only", status));
+      end
+    end
     wait_sender();
     wait_results(40000);
     check_config_registers(1, "configuration B before the flush");
@@ -1342,6 +1371,62 @@ module fme_tb;
       end
     end
     $display("[%0t] tap: IDCODE and BYPASS checked", $time);
+    scan_mode_check();
+  endtask
+
+  // Clock every domain from clk in scan mode, with the resets taken from the pins
+  task automatic scan_mode_check();
+    logic [BIST_STATUS_BITS-1:0] status;
+    logic [BIST_STATUS_BITS-1:0] expected;
+
+    // Stop reg_clk and tck low, then select scan mode between clk edges
+    $display("[%0t] tap: reg_clk and tck stopped, scan mode", $time);
+    reg_clk_enable = 1'b0;
+    tck_enable = 1'b0;
+    #50.0;
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+
+    // Apply every reset at its pin for a few clk cycles
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    expect_unconfigured = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // Access the register port on clk
+    reg_expect(REG_ID, ID_VALUE, "ID in scan mode");
+    reg_write_word(8'h10, 32'h0012_3400);
+    reg_expect(8'h10, 32'h0012_3400, "BASE_LO in scan mode");
+
+    // Shift IDCODE and run BIST through the TAP on clk
+    tap_idle(1);
+    tap_expect_idcode("in scan mode");
+    tap_logic_reset();
+    bist_start();
+    bist_wait(status);
+    expected = '0;
+    expected[0] = 1'b1;
+    if (status !== expected) begin
+      fail($sformatf("BIST status %h in scan mode, expected %h", status, expected));
+    end
+
+    // Return to functional clocks with full resets
+    @(negedge clk);
+    scan_mode = 1'b0;
+    reg_clk_enable = 1'b1;
+    power_up(1'b1);
+    reg_expect(REG_ID, ID_VALUE, "ID after scan mode");
+    reg_expect(8'h10, 32'h0, "BASE_LO after scan mode");
+    tap_idle(1);
+    tap_expect_idcode("after scan mode");
+    $display("[%0t] tap: scan mode checked", $time);
   endtask
 
   // Watchdog

@@ -74,6 +74,11 @@ def build_references():
     # Set configuration B: reference 2 moves to another frame with another pitch
     alternate = Reference("1:1 alternate", 128, 64, 6, (0xA5 << 32) | 0x7700_0000, 18)
 
+    # Move each frame down so that its middle tile row starts on a 64 KB boundary.
+    # Windows that cross that row then need the carry into address bit 16.
+    for ref in refs + [alternate]:
+        ref.base -= ref.pitch * (ref.tile_rows // 2)
+
     configs = [list(refs), list(refs), [None] * REFERENCES, [None] * REFERENCES]
     configs[1][2] = alternate
     return refs + [alternate], configs
@@ -226,6 +231,47 @@ def edges(writer, phase):
             writer.add(phase, k, blk_x, blk_y, step_x * reach, step_y * reach)
 
 
+def reaches(ref, blk_x, mv_x, trace, column):
+    # Check that some evaluated point reads a window column at or beyond the given one
+    origin_x = fme_model.footprint(blk_x, 0, mv_x, 0, ref.x_scale, ref.y_scale).origin_x
+    step = fme_model.scaled_step(ref.x_scale)
+    for point_x, _, _ in trace:
+        right = ((fme_model.scaled_start(blk_x, point_x, ref.x_scale) + 7 * step) >> 10) + 4
+        if right - origin_x >= column:
+            return True
+    return False
+
+
+def far_descents(writer, phase, count, axis, refs, wide=False):
+    # Draw the descent to +7 eighths on one axis with a clean prediction as the source.
+    # With wide set, keep only 2:1 windows whose reads reach column 32.
+    added = 0
+    while added < count:
+        k = int(writer.rng.choice(refs))
+        ref = writer.configs[0][k]
+        blk_x, blk_y = random_block(writer.rng)
+        mv_x, mv_y = small_vector(writer.rng)
+        filter_x = int(writer.rng.integers(0, 3))
+        filter_y = int(writer.rng.integers(0, 3))
+        place = fme_model.footprint(blk_x, blk_y, mv_x, mv_y, ref.x_scale, ref.y_scale)
+        if wide and place.right - place.origin_x < 32:
+            continue
+        true_x = 8 * mv_x + (7 if axis == 0 else int(writer.rng.integers(-2, 3)))
+        true_y = 8 * mv_y + (7 if axis == 1 else int(writer.rng.integers(-2, 3)))
+        source = fme_model.predict_block(ref.samples, blk_x, blk_y, true_x, true_y,
+                                         ref.x_scale, ref.y_scale, filter_x, filter_y)
+        if wide:
+            cost = fme_model.integer_cost(ref.samples, source, blk_x, blk_y, mv_x, mv_y,
+                                          ref.x_scale, ref.y_scale, filter_x, filter_y)
+            trace = []
+            fme_model.refine(ref.samples, source, blk_x, blk_y, mv_x, mv_y,
+                             ref.x_scale, ref.y_scale, filter_x, filter_y, cost, trace=trace)
+            if not reaches(ref, blk_x, mv_x, trace, 32):
+                continue
+        writer.add(phase, k, blk_x, blk_y, mv_x, mv_y, filter_x, filter_y, source=source)
+        added += 1
+
+
 def build_cases(configs, out):
     counts = {}
 
@@ -246,7 +292,10 @@ def build_cases(configs, out):
 
     writer = start("edges")
     edges(writer, 0)
-    counts["edges"] = writer.write(out / "edges.hex", "edges: every frame edge and corner")
+    far_descents(writer, 1, 24, 0, [0, 6], wide=True)
+    far_descents(writer, 2, 12, 1, list(range(REFERENCES)))
+    counts["edges"] = writer.write(out / "edges.hex",
+                                   "edges: every frame edge and corner, windows past column 32, descents to the last row")
 
     writer = start("axi")
     mixed(writer, 0, 24)
