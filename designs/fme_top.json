@@ -100,7 +100,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeram7_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fme_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -853,6 +853,782 @@ chain passes between the ``clk``, ``reg_clk`` and ``tck`` trees. Scan outputs
 are forced low outside scan mode, and no chain ends on the first stage of a
 synchronizer.
 
+Engine datapath and timing
+--------------------------
+
+The engine datapath turns one issued candidate into one 8x8 AV1 prediction and
+its Hadamard cost. A candidate passes through seven units in order:
+``engine_fetch`` reads the window banks, ``engine_rotate`` moves the bank
+outputs into the lane tap registers, ``engine_hfilt`` filters the intermediate
+rows, ``engine_rowbuf`` keeps them for ``engine_vfilt``, and ``engine_satd``
+compares the prediction with the source block. ``engine_coef`` holds the
+Subpel_Filters table of the AV1 Bitstream & Decoding Process Specification
+(section 7.11.3.4) and is looked up by both filters. ``engine_window`` holds
+the eight window banks. Candidates never overtake each other, so costs leave
+in issue order.
+
+``fme_engine`` connects these units to ``engine_ctrl``, ``engine_source`` and
+``engine_mbist``. The window write port (``win_*``) is registered once in
+``fme_engine`` and once more, decoded to a bank, in ``engine_window``. The
+other partition ports are registered inside the control modules.
+``scan_out`` is tied low until the flow stitches the chains. The parameter
+``LANES`` (3 to 6, default 4) sets the number of horizontal filter lanes.
+
+Prediction
+~~~~~~~~~~
+
+For a candidate with slot-relative start positions ``sx`` and ``sy`` and steps
+``stepx`` and ``stepy`` (all in 1/1024 sample), the engine computes the
+intermediate rows ``r = 0 .. n-1`` with
+
+``n = (((sy & 1023) + 7 * stepy) >> 10) + 8``
+
+which is 22 at 2:1 and 8 or 9 at 1:16. Sample column ``c`` of intermediate row
+``r`` reads slot row ``(sy >> 10) + r - 3`` and slot columns
+``((sx + stepx * c) >> 10) + t - 3`` for ``t = 0 .. 7``, with phase
+``((sx + stepx * c) >> 6) & 15``. Output row ``i`` of the vertical pass uses
+intermediate rows ``(((sy & 1023) + stepy * i) >> 10) + t`` with phase
+``(((sy & 1023) + stepy * i) >> 6) & 15``. The results are bit-exact to the
+block inter prediction process with InterRound0 = 3 and InterRound1 = 11.
+
+Every Subpel_Filters coefficient is even, so both filters multiply by half the
+coefficient. Round2(sum, 3) then becomes ``(half_sum + 2) >> 2`` and
+Round2(sum, 11) becomes ``(half_sum + 512) >> 10``. Over the three filters the
+half coefficients of taps 0 to 7 span -2..0, -1..6, -12..14, 4..64, 0..63,
+-12..14, -1..6 and -2..0, so the multipliers are 2, 4, 5, 8, 7, 5, 4 and 2 bits
+wide on the coefficient side. Assertions in ``engine_hfilt`` check that every
+coefficient is even and fits its width. The intermediate values lie in -1785
+to 5865 (sharp filter, phase 8), so they are stored as signed 14-bit values.
+
+Issue and fetch
+~~~~~~~~~~~~~~~
+
+``engine_fetch`` takes a candidate on ``iss_valid`` and ``iss_ready`` and, in
+the same cycle, computes the base column ``(sx + stepx * c - 3072) >> 10`` and
+the phase of all eight output columns by shift-and-add. The issue signals must
+therefore come from registers in ``engine_ctrl``. The fetch holds one prepared
+candidate besides the one that it is reading, so consecutive candidates follow
+each other with no idle cycle. ``iss_ready`` is low while the held context is
+full.
+
+The 8 x n horizontal outputs are read as one row-major stream, ``LANES`` per
+cycle. Lane ``j`` takes stream position ``k0 + j``, so its column and row come
+from a 3-bit add on the column of lane 0, with no multiplier. With three, five
+or six lanes a cycle can hold the tail of row ``r`` (row A) and the head of row
+``r + 1`` (row B). A cycle never holds two candidates, so a candidate takes
+``ceil(8 n / LANES)`` fetch cycles.
+
+Word ``w`` of slot row ``r`` is in bank ``(w + 4 (r mod 2)) mod 8`` at address
+``32 slot + r``. Because ``stepx`` is at most 2048, the samples that one
+cycle needs span at most ``14 + 8 = 22`` columns, so no two of its words are
+four words apart, and rows A and B never need the same bank. The fetch therefore
+never stalls on a bank conflict, and the assertion ``banks_conflict_free``
+checks it in every cycle.
+
+Each lane needs the word that holds its first tap and, unless the first tap is
+at byte 0, the next word. For each lane the fetch decodes these two banks and
+the byte offset into one-hot selects and registers them with the lane's column,
+row and phase. The bank read enables and addresses go to the macros without a
+register, because the macros register them. ``fetch_first`` and
+``fetch_last`` are high in the bank-read cycles of the first and last fetch
+cycle of a candidate, with ``fetch_id``.
+
+Bank read cycle
+~~~~~~~~~~~~~~~
+
+The bank read is the critical cycle. It holds the macro access, the rotation
+and the setup of the tap registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 888
+   * - Setup uncertainty
+     - -27
+   * - Tap register setup and clock skew
+     - -60
+   * - Macro access, 218 ps with the 10% derate of a typical-only model
+     - -240
+   * - 5% OCV on the remaining cell path
+     - -28
+   * - Wire from the farthest bank
+     - -80
+   * - Left for the rotation
+     - 453
+
+The rotation uses only selects that were registered in the previous cycle.
+Each lane ANDs the eight bank outputs with its low-word and high-word one-hot
+selects and ORs them (an 8:1 one-hot select), then picks each of its eight taps
+from the 16-byte word pair with an 8:1 one-hot select on the byte offset. That
+is two AND-OR trees of eight inputs, about six gate levels. Building a 4-word
+window per row and shifting it by 0 to 24 samples gives the same taps with a
+25:1 select in place of the second 8:1 select, so it was not used. The
+coefficient lookup runs beside the rotation from the registered phase and is
+registered with the taps.
+
+Filters and row buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+``engine_hfilt`` has three stages in each lane: the eight products, two sums of
+four products, and the final sum with the rounding. The final sum is not
+registered in the filter. ``engine_rowbuf`` steers each lane to its column and
+writes the sum straight into the row's entry. Entry ``g mod ROWS`` holds global
+row ``g``, and a 10-bit count of written samples tells the vertical filter how
+far the rows are complete.
+
+The row buffer returns credits to the fetch. The fetch counts the rows it has
+started, and it may start a row only while fewer than ``ROWS`` rows are started
+and not yet released. After the vertical filter has issued the last pair of
+output row ``i``, it releases every row below the first row of output row
+``i + 1``, or all rows of the candidate after row 7. A cycle that would start a
+row without a credit waits, whole. The assertion ``write_within_credit`` checks
+that no row is written outside its credit, so no row is overwritten before its
+last read, and ``read_rows_written`` checks that the vertical filter reads only
+complete columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``ROWS``
+     - Fetch cycles a candidate at 2:1
+   * - 3
+     - 16
+     - 59
+   * - 4
+     - 16
+     - 44
+   * - 5
+     - 32
+     - 36
+   * - 6
+     - 32
+     - 30
+
+With four lanes the fetch delivers two rows in the four cycles that the
+vertical filter spends on an output row, so at 2:1 the buffer holds the eight
+rows of the current output row, the two rows fetched meanwhile, about three
+rows in the filter pipeline and the head of the next candidate. Sixteen rows
+cover this. With five or six lanes the fetch runs ahead of the vertical filter
+within a candidate, and about 14 rows build up before the next candidate
+starts, so 32 rows are needed for the fetch never to wait at 2:1. With six
+lanes the vertical filter is the slower unit on average (32 against 30
+cycles), and a long run of 2:1 candidates is paced by it.
+
+``engine_vfilt`` takes the candidate descriptors in fetch order from a queue of
+four. It issues one column pair of one output row in each cycle, in row order
+and then column order, as soon as the written-sample count covers column
+``c + 1`` of the last row that the pair needs. The issue cycle reads the eight
+rows of the pair from the row buffer and looks up the coefficients. Then follow
+the products, two sums of four, and the final sum with the rounding and the
+clip to 0..255.
+
+Cost
+~~~~
+
+``engine_satd`` subtracts each predicted pair from the source samples of the
+candidate's register set and forms the pair sum and difference. Coefficient
+``(u, v)`` of the unnormalized Hadamard transform gains
+``H(u, i) H(v, c) (d(i, c) +/- d(i, c+1))``, with ``H(a, b) =
+(-1)^popcount(a & b)``, so all 64 coefficients are updated by one add or
+subtract per pair and are final one cycle after the last pair. Three stages
+then add the magnitudes (16 groups of four, four groups of four, the total) and
+form the cost ``(S + 2) >> 2``. ``cost_valid`` is high for one cycle with
+``cost_value`` and ``cost_id``.
+
+Descent loop stages
+~~~~~~~~~~~~~~~~~~~
+
+Within a step the four candidates fetch back to back. Between steps the next
+position depends on the last cost, so the loop runs from the last fetch cycle
+``L`` of a step to the first fetch cycle of the next step. At 2:1 with four
+lanes it takes 19 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - L
+     - fetch, rotate
+     - Bank read of the second half of the last row, taps registered
+   * - L+1, L+2
+     - hfilt
+     - Products, partial sums
+   * - L+3
+     - hfilt, rowbuf
+     - Final sum and rounding, last four samples written, pair 0 of output
+       row 7 issues
+   * - L+4, L+5
+     - vfilt
+     - Pairs 1 and 2 of output row 7 issue
+   * - L+6
+     - vfilt
+     - Last pair issues and reads the row buffer
+   * - L+7 to L+9
+     - vfilt
+     - Products, partial sums, final sum, rounding and clip
+   * - L+10
+     - satd
+     - Difference, pair sum and difference
+   * - L+11
+     - satd
+     - Coefficients updated
+   * - L+12 to L+14
+     - satd
+     - Magnitude sums and the cost register
+   * - L+15
+     - ctrl
+     - ``cost_valid``, compare and select
+   * - L+17
+     - ctrl, fetch
+     - ``iss_valid`` of the next step, positions computed on acceptance
+   * - L+18
+     - fetch
+     - Bank addresses and rotation selects
+   * - L+19
+     - fetch
+     - First bank read of the next step
+
+The datapath uses 15 cycles from ``fetch_last`` to ``cost_valid``, and control
+and issue use 4, against a budget of 14 cycles (10 for the datapath, 4 for
+control and issue). The main cause is
+the vertical filter. The last intermediate row only feeds output row 7, and its
+eight outputs need four issue cycles at two a cycle after the row arrives. A
+block at 2:1 with four lanes therefore takes 12 x 44 + 2 x 18 = 564 cycles, so
+four engines give 141 cycles a block against the 144-cycle requirement. With
+five lanes the figures are 20 cycles from the last fetch to the cost and 478
+cycles a block.
+
+Where the vertical filter sets the pace (below 2:1, and at 2:1 with six lanes)
+the loop is counted from the last vertical issue of the step. The cost follows
+it by 8 cycles and the next fetch by 12. Blocks measured in the engine
+testbench with four lanes take 478 cycles at 4:3, 464 at 1:1 and 449 at 1:16,
+within the 556-cycle block budget. With six lanes every block takes 434
+cycles.
+
+A 2:1 candidate that follows a slower candidate can find the row buffer still
+full and wait for credits. This happens only at a change of scale, which is at
+a block boundary because a block uses one reference.
+
+Timing assertions
+~~~~~~~~~~~~~~~~~
+
+``fme_engine`` checks the bounds above in simulation. The figures are the
+ones that the datapath reaches at 0.888 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``fetch_cycles_at_full_scale``
+     - In a run of 2:1 candidates, where the fetch sets the pace (``LANES`` 3
+       to 5), a candidate takes exactly ``ceil(176 / LANES)`` fetch cycles.
+   * - ``cost_after_fetch``
+     - In a run of 2:1 candidates the cost follows ``fetch_last`` by at most
+       15 cycles (21 with five lanes).
+   * - ``cost_after_vertical``
+     - The cost follows the last vertical issue by exactly 8 cycles.
+   * - ``loop_at_full_scale``
+     - In a run of 2:1 candidates the first fetch of a step follows the last
+       fetch of the previous step by at most 19 cycles (25 with five lanes).
+   * - ``loop_after_vertical``
+     - Elsewhere, the first fetch of a step follows the last vertical issue
+       of the previous step by at most 12 cycles.
+   * - ``block_within_limit``, ``scaled_block_within_limit``
+     - From the first fetch of candidate 0 to the last fetch of candidate 11
+       a 2:1 block takes less than ``12 ceil(176 / LANES)`` cycles plus twice
+       the loop bound with three to five lanes, and less than 556 cycles with
+       six. A block at any other scale takes less than 556 cycles with four
+       to six lanes.
+   * - ``next_block_issued``, ``zero_gap_between_blocks``
+     - When the next header has been held for 64 cycles, the next block's
+       first candidate is issued before the last fetch of the current block,
+       and at 2:1 its first fetch follows in the next cycle.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of the datapath that loads only with valid data is
+clocked through ``cell_clock_gate``, with ``scan_en`` as the test enable so
+that scan shift clocks every flop. The gates and their enables are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``engine_fetch``
+     - Held and current candidate contexts
+     - Context load
+   * - ``engine_rotate``
+     - Tap registers of a lane
+     - Lane valid
+   * - ``engine_hfilt``
+     - Products, then partial sums, of a lane
+     - Lane valid of the stage
+   * - ``engine_rowbuf``
+     - One column of one entry
+     - Column write
+   * - ``engine_vfilt``
+     - Issue, product, partial sum and output stages
+     - Pair valid of the stage
+   * - ``engine_satd``
+     - Coefficients, group sums, quarter sums, cost
+     - Pair valid, then the block-done pipeline
+
+Control flops (valids, counters, pointers) are clocked by ``clk`` and reset.
+Data registers have no reset, and their contents are used only under a valid
+flag.
+
+Verification
+~~~~~~~~~~~~
+
+The unit tests are in ``tests/engine``. ``run_tests.sh`` generates the inputs
+with the reference model and runs two Verilator testbenches for every
+``LANES`` value. ``tb_datapath`` drives the datapath units directly with 96
+candidates at 2:1, 4:3, 1:1, 1:2, 1:16 and mixed scales, with all filter codes,
+and compares every cost with the model. It also checks the fetch cycles at 2:1
+and prints the loop figures. ``tb_engine`` runs 32 blocks through
+``fme_engine`` at 2:1, 4:3, 1:1 and 1:16 and compares every result with the
+model's descent.
+
+Engine control
+--------------
+
+The control of an engine is split over four modules. ``engine_ctrl`` takes
+block headers, runs the three-step diamond descent, issues the twelve
+candidates of each block to the datapath and returns the result.
+``engine_pos`` (two instances inside ``engine_ctrl``, one for each axis)
+computes the start positions of a block. ``engine_source`` holds the source
+memory and the two source register sets that the cost unit reads.
+``engine_mbist`` runs March C- on the nine macros of the engine.
+
+The partition ports ``cand_*``, ``res_*`` and ``slot_free_*`` are registered
+inside ``engine_ctrl``, ``src_*`` inside ``engine_source`` and ``bist_start``,
+``bist_done`` and ``bist_fail`` inside ``engine_mbist``. You connect them in
+``fme_engine`` straight to the partition ports, with no further register,
+because a second register would move the cycle in which a transfer happens.
+Every output is a flop. ``cand_hdr`` and ``src_data`` go straight into flops
+with a load enable, and ``cand_valid``, ``src_valid`` and ``res_ready`` pass
+through one or two gates of handshake logic before their flops.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Description
+   * - ``iss_valid``, ``iss_ready``
+     - 1 each
+     - ctrl, datapath
+     - Candidate handshake. A candidate is taken in a cycle where both are
+       high.
+   * - ``iss_start_x``, ``iss_start_y``
+     - 26 each, signed
+     - ctrl
+     - Slot-relative start position in 1/1024 sample.
+   * - ``iss_step_x``, ``iss_step_y``
+     - 12 each
+     - ctrl
+     - Step between adjacent output samples in 1/1024 sample.
+   * - ``iss_filter_x``, ``iss_filter_y``, ``iss_slot``
+     - 2 each
+     - ctrl
+     - As in the header.
+   * - ``iss_source_set``
+     - 1
+     - ctrl
+     - Source register set that holds the block's source.
+   * - ``iss_id``
+     - 4
+     - ctrl
+     - Candidate number in the block, 0 to 11 (``4 * step + point``).
+   * - ``cost_valid``, ``cost_value``, ``cost_id``
+     - 1, 16, 4
+     - datapath
+     - Cost of a candidate, one cycle, in issue order.
+   * - ``fetch_first``, ``fetch_last``, ``fetch_id``
+     - 1, 1, 4
+     - datapath
+     - First and last bank-read cycle of a candidate.
+   * - ``load_request``, ``load_slot``, ``load_set``
+     - 1, 2, 1
+     - ctrl
+     - One-cycle request to copy a slot's eight source rows into a set.
+   * - ``load_done``
+     - 1
+     - source
+     - Pulses when the set holds all eight rows.
+   * - ``source_set0``, ``source_set1``
+     - 512 each
+     - source
+     - Source register sets. Sample (r, c) is in bits ``[64r + 8c +: 8]``.
+   * - ``scan_en``
+     - 1
+     - partition port
+     - Test enable of the clock gates in ``engine_ctrl`` and
+       ``engine_source``.
+   * - ``bist_active``, ``bist_read_enable``, ``bist_write_enable``
+     - 1 each
+     - mbist
+     - BIST bus to the eight window banks and the source memory.
+   * - ``bist_address``, ``bist_write_data``
+     - 7, 64
+     - mbist
+     - Address and write data (expected data during a read).
+   * - ``bist_window_data``, ``bist_source_data``
+     - 8 x 64, 64
+     - window, source
+     - Read data of the banks in bank order, and of the source memory.
+
+Block intake
+~~~~~~~~~~~~
+
+The engine works on one block and holds the header of the next one in the
+next-header register. ``cand_ready`` is high only while that register is
+empty, the engine is out of reset and no memory test is running. It falls in
+the cycle after a transfer. A header is taken in a cycle where ``cand_valid``
+and ``cand_ready`` are both high.
+
+When a header is taken, the block is given a parity, which alternates from
+block to block. The parity selects the half of the position table that the
+block uses and its source register set. In the cycle after the transfer both
+``engine_pos`` instances start on the block, and ``engine_ctrl`` requests the
+source load as soon as the block's register set is free. A set is free when
+the last cost of the block that used it before has returned. The positions are
+ready 38 cycles after the transfer and the source load takes about 13 cycles,
+so on an idle engine the first candidate is issued about 41 cycles after the
+header.
+
+The block becomes the issue block in the cycle after the current block has
+issued its twelfth candidate, provided that its positions and source are ready.
+The datapath holds one candidate while it fetches another, so the next block's
+first candidate waits in the datapath while the current block's last candidate
+is fetched, and the two fetches follow each other with no gap.
+
+Start positions
+~~~~~~~~~~~~~~~
+
+The start position of the AV1 motion vector scaling process (AV1 Bitstream &
+Decoding Process Specification, section 7.11.3.3) for a block at position
+``pos`` with vector ``8 * mv + k`` eighth samples, ``k`` from -7 to 7, is
+
+``start(k) = Round2Signed((16 * pos + 16 * mv + 2 * k + 8) * scale - (8 << 14), 8) + 32``
+
+and the datapath needs it relative to the slot, ``start(k) - (origin << 10)``.
+``engine_pos`` multiplies once a block and adds ``2 * k * scale`` for each
+offset, so no multiply is made for a candidate. It uses three identities:
+
+* ``Round2Signed(x, 8)`` equals ``(x + 127 + n) >>> 8``, where ``n`` is 1 for
+  ``x >= 0`` and 0 otherwise.
+* Adding ``32 - 1024 * origin`` after the shift is the same as adding 256 times
+  that value before it.
+* ``-262144 * origin - 122753`` equals ``{~origin, 18'd139391}``, so the
+  constant needs no adder.
+
+With ``P = (16 * (pos + mv) + 8) * scale`` and ``K = {~origin, 18'd139391}``
+the slot-relative start is ``(P + 2 * k * scale + K + n) >>> 8``, where ``n``
+is taken from the sign of ``P + 2 * k * scale - 2^17``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+     - Widest logic
+   * - 1
+     - Latch the header fields, form ``16 * (pos + mv) + 8`` and the step
+       ``(scale + 8) >> 4``
+     - 15-bit add
+   * - 16
+     - Shift-and-add multiply by ``scale``, least significant bit first
+     - 20-bit add
+   * - 2
+     - ``P - 2^17`` and ``P + K``, low half then high half
+     - 18-bit add
+   * - 15
+     - Step the term ``2 * k * scale`` from ``-14 * scale``, one offset a cycle
+     - 20-bit add
+   * - 3 (pipelined)
+     - Add the term to both bases in two halves, round and store
+     - 18-bit add, then a 26-bit increment
+
+The table holds 15 entries of 26 bits for each axis and each parity, which is
+1,560 flops for the engine. Each entry is written through its own
+``cell_clock_gate``, so the table needs no load multiplexers. A block's half
+is written only while the block waits in the next-header register, so the
+issue block's half never changes under it. Intermediate values are 36 bits
+wide, enough for every header value.
+An entry equals ``scaled_start(pos, 8 * mv + k, scale) - (origin << 10)`` of
+``fme_pkg`` truncated to 26 bits.
+
+Descent in the engine
+~~~~~~~~~~~~~~~~~~~~~
+
+A block is evaluated in three steps of four points around the step's centre.
+The centre of the first step is the integer vector, with ``cand_cost`` as its
+cost. A point becomes the best only when its cost is strictly lower than the
+best so far, so on a tie the earlier point (or the centre) is kept. The best
+point of a step is the centre of the next one, and the best point of the third
+step is the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Distance (eighth samples)
+     - ``iss_id``
+     - Points, in order
+   * - 1
+     - 4
+     - 0 to 3
+     - left (-4, 0), right (4, 0), up (0, -4), down (0, 4)
+   * - 2
+     - 2
+     - 4 to 7
+     - left, right, up and down of the centre at distance 2
+   * - 3
+     - 1
+     - 8 to 11
+     - left, right, up and down of the centre at distance 1
+
+The four points of a step are issued as fast as the datapath takes them. The
+first point of the next step depends on the step's last cost. Because the
+table holds the positions of all 15 offsets on each axis, the positions of
+every possible winner are ready before the last cost arrives, and the loop
+contains only a compare and a select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - t
+     - ``cost_valid`` of the step's last point. The cost is compared with the
+       best so far and the winner is registered as the next centre.
+   * - t + 1
+     - The first point of the next step is formed from the centre, its two
+       start positions are selected from the table and registered with
+       ``iss_valid``.
+   * - t + 2
+     - ``iss_valid`` is high.
+
+With a datapath that returns a cost 10 cycles after the last fetch and starts a
+fetch in the cycle after it takes a candidate, the loop is 13 cycles from a
+step's last fetch to the next step's first fetch, within the 14-cycle budget.
+At 44 fetch cycles a candidate a block then takes 12 x 44 + 2 x 12 = 552
+cycles.
+
+The costs of two blocks can overlap. While the current block's third-step
+costs return, the next block's first-step candidates are already issued. The
+descent keeps its own copy of the block's tag, vector, slot and parity, loaded
+with the block's first cost, and the issue side keeps the centre of the block
+it issues. ``engine_ctrl`` asserts that costs and fetches arrive in candidate
+order and that a step's last cost finds the issue side waiting for it.
+
+Result and slot release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One cycle after a block's last cost the result is formed as
+``res_mv_x = 8 * mv_x + offset_x`` (the same for y) with the best cost and the
+block's tag. It goes into the result register, which drives ``res_valid`` and
+holds its fields until the transfer. If the result register is still full, the
+result waits in a second register and the engine stops issuing candidates
+until the first result is taken. That is the only case in which the engine
+stalls. The candidates already taken by the datapath complete normally.
+
+``slot_free_valid`` pulses for one cycle, in the cycle after ``fetch_last`` of
+the block's twelfth candidate (``fetch_id`` 11), with the block's slot on
+``slot_free_id``. By then the block's source rows are already in its register
+set, because the block's first candidate is only issued after the load.
+
+Note that a header with ``mv_x`` or ``mv_y`` of -2048 can give a refined
+vector below -16384, which does not fit the 15-bit ``res_mv_x``. The start
+positions are still exact, but the result wraps. AV1 limits an eighth-sample
+vector to -16383 to 16383, so integer search should not send -2048.
+
+Source memory
+~~~~~~~~~~~~~
+
+Source row ``r`` of slot ``s`` is stored at address ``8 * s + r`` of the
+single-port ``fakeram7_128x64`` behind ``sram_sp_128x64``. A row is taken in a
+cycle where ``src_valid`` and ``src_ready`` are both high, into a one-entry
+write buffer, and ``src_ready`` stays low until the buffered write has been
+made. Without a collision the top can write one row every two cycles.
+
+A load reads the eight rows of a slot in eight consecutive cycles and stores
+each row in the chosen register set one cycle later. The load starts only when
+the write buffer is empty, so a row taken before or together with its header
+is always written before it is read. Each row of a register set is written
+through its own ``cell_clock_gate``. During a load the read has the memory and
+a buffered write waits, with ``src_ready`` low. A set is loaded only after the
+last cost of the block that used it before has returned, so the datapath
+always sees a stable set for every candidate in flight.
+
+The top must send a block's eight source rows before its header (the last row
+may be taken in the same cycle as the header) and must not write a slot's rows
+before the engine has released the slot.
+
+Engine memory BIST
+~~~~~~~~~~~~~~~~~~
+
+``engine_mbist`` tests the eight window banks and the source memory in
+parallel over the shared BIST bus, one memory operation a cycle. Every bus
+signal comes from a register. A read in cycle c returns data in cycle c + 1,
+where each macro's word is compared byte by byte with the expected value, and
+the result is folded into the macro's fail bit in cycle c + 2. Reads and writes
+are never made in the same cycle, so a 1R1W bank never reads an address that
+is being written.
+
+The test runs the 10N March C- algorithm twice. The first pass uses solid data
+(0 is all zeros, 1 is all ones). The second pass uses a checkerboard, in which
+0 is ``0x5555_5555_5555_5555`` on even addresses and its inverse on odd ones,
+and 1 is the inverse of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - 0
+     - up
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - up
+     - r0
+
+A pass is 10 x 128 = 1,280 operations, and the two passes are 2,560.
+``bist_start`` raises ``bist_active`` in the next cycle. The last read is
+compared and ``bist_done`` rises 2,565 cycles after the cycle in which
+``bist_start`` was high, and ``bist_active`` falls at the same time. At
+0.888 ns that is 2.28 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Description
+   * - ``bist_done``
+     - Low from the start, high from the end of the test until the next start.
+   * - ``bist_fail[7:0]``
+     - Window banks 0 to 7. A bit is set by the first failing read of its bank
+       and held until the next start.
+   * - ``bist_fail[8]``
+     - Source memory, in the same way.
+
+``bist_start`` is ignored while a test runs. During a test ``cand_ready`` and
+``src_ready`` are low and the engine starts no block. The top starts a test
+only while the engine is idle, so no block is in flight when the test ends. The
+memories then hold the last March pattern, and the top must invalidate every
+slot before it sends a block again.
+
+Unit tests
+~~~~~~~~~~
+
+You run the unit tests from the repository root with
+``tests/engine_control/run_tests.sh``. The script lints each module with
+``verilator --lint-only -Wall``, builds and runs each testbench, runs every
+testbench once on a bad input that must be reported as a failure, and
+repeats short runs of the three testbenches in Icarus Verilog, where a control
+output that is unknown after reset is reported as a failure. It then
+synthesizes each module with Yosys (``read_slang``, ``synth``). It takes about
+a minute and builds in ``build/engine_control``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - ``engine_pos_tb``
+     - All 15 entries and the step of 4,032 blocks (32 corner blocks, then
+       random blocks with extreme positions, vectors, scales and origins)
+       against ``scaled_start`` and ``scaled_step``, and that the other table
+       half keeps its values. Offsets beyond the 15-bit vector range are
+       checked against the same formula with a wider vector. A corrupted
+       ``scale`` must fail.
+   * - ``engine_ctrl_tb``
+     - ``engine_ctrl`` with ``engine_source`` and a stand-in datapath that
+       returns costs from a table, at 44, 32, 5 and random fetch lengths, with
+       frequent ties and with ``res_ready`` back-pressure. It checks every
+       issued position against ``scaled_start``, the order of the points, the
+       result of a reference descent, results held until taken, the source set
+       at the first fetch and at the cost of every candidate, slot release
+       after the last fetch, the 2-cycle loop, the 14-cycle loop budget and the
+       zero gap between blocks. A reference that takes ties, and a cost
+       returned out of order, must fail.
+   * - ``engine_mbist_tb``
+     - March C- on eight bank models and ``engine_source`` with no fault, a
+       stuck-at-0 bit in bank 3, a stuck-at-1 bit in bank 7 and a stuck-at-1
+       bit in the source memory. Only the faulty macro may fail, and the test
+       must end 2,565 cycles after the start. It runs twice to check that a
+       start clears the fail bits. A wrong expectation must fail.
+
+The loop and gap checks use the stand-in datapath, so they show the control's
+share of the loop only. The bound on the real datapath is asserted in
+``fme_engine``. The stand-in gives no coverage of the window or of a real cost,
+and the BIST bank models are wired to the bus directly rather than through
+``engine_window``.
+
+Reference model
+---------------
+
+The Python package ``fme_model`` in ``model/`` is the bit-exact reference for
+the unit. It computes the scale, step and start positions of the AV1 motion
+vector scaling process (AV1 Bitstream & Decoding Process Specification,
+section 7.11.3.3) and the 8x8 block inter prediction of section 7.11.3.4 with
+the regular, smooth and sharp filters, followed by the Clip1 of section 7.11.3.1.
+On top of the prediction it gives the Hadamard cost, the integer-position cost
+that integer search must supply as ``cand_cost``, and the three-step descent
+that produces the result. It also gives the window footprint and slot content
+that the top writes for a block, a prediction read from that slot alone, the
+tile layout of a reference in memory and the bank mapping of the window. The
+model works on unbounded integers, so it does not flag a value that is too
+wide for a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Use
+   * - ``integer_cost(reference, source, blk_x, blk_y, mv_x, mv_y, x_scale, y_scale, filter_x, filter_y)``
+     - Value for ``cand_cost``
+   * - ``refine(..., filter_y, cost, trace=None)``
+     - Expected ``res_mv_x``, ``res_mv_y`` and ``res_cost``
+   * - ``footprint(blk_x, blk_y, mv_x, mv_y, x_scale, y_scale)`` and ``fill_slot(reference, place)``
+     - Slot origin, size and content
+   * - ``store_frame(frame, base, pitch)`` and ``load_frame(memory, base, pitch, width, height)``
+     - Reference image for the AXI memory model
+
+The model needs Python 3.11 with numpy, and its tests need pytest and Icarus
+Verilog. One test runs ``scaled_start`` and ``scaled_step`` of ``rtl/fme_pkg.sv``
+in Icarus Verilog and compares them with the model. You run the tests from the
+repository root with ``python3 -m pytest model/tests``. They take about
+5 seconds.
+
 Measured
 --------
 

@@ -50,11 +50,15 @@ left between the port bands. The pairs are stacked on a pitch of 88.56 um
 (84 um plus halos, rounded up to the 2.16 um macro grid), so the stack is
 172.56 um tall and is centred in the spine. The 12 um band along each long
 edge of the spine is kept for the top's port registers and the window-write
-pipeline of the engines on that side. The placer is not yet told to keep
-those registers in the band in the bus order of ``flow/spine_bus_order.txt``.
-Inclusive regions for each engine and bus were tried, and the detailed placer
-then stalled on the top, so the top's placement follows the engine pins alone
-for now. The AXI master sits at the north end,
+pipeline of the engines on that side. Before global placement, every top
+register on a net to an engine pin (directly or through up to two buffers or
+inverters) is put at the height of that pin, in the band, and held there while
+the global placer runs. The engine's pins follow ``flow/spine_bus_order.txt``,
+so the registers do too. Neighbouring registers are staggered over four
+columns of the band, because a row (0.27 um) is taller than the pin pitch
+(0.24 um). The registers are then released, and repair and the legalizer may
+move them. Inclusive regions for each engine and bus were tried first, and the
+detailed placer stalled on them. The AXI master sits at the north end,
 and dispatch, result, register port, TAP, BIST and reset logic at the south
 end.
 
@@ -279,9 +283,9 @@ outside scan mode.
      - ``scan_in[23:0]``, ``scan_out[23:0]``
      - 400 flops a chain, so at most 9,600 flops
    * - ``fme_top``
-     - 16
-     - ``scan_in[111:96]``, ``scan_out[111:96]``
-     - 400 flops a chain, so at most 6,400 flops
+     - 37
+     - ``scan_in[132:96]``, ``scan_out[132:96]``
+     - 400 flops a chain, so at most 14,800 flops
 
 The longest chain must be within 2% of the mean. The stitch writes each
 level's chains to ``build/<level>/scan_chains.txt``.
@@ -324,20 +328,43 @@ when the hash changes. The flow runs with 8 threads.
    * - Placement (global placement, scan stitch, repair, detailed placement)
      - ``flow/place.tcl``
      - ``3_place.odb``, ``3_place.def``, ``place.metrics``, ``place.timing``
+   * - Clock tree
+     - ``flow/cts.tcl``
+     - ``4_cts.odb``, ``cts.metrics``, ``cts.timing``
    * - Engine views for the top
      - ``flow/abstract.tcl``
      - ``views/fme_engine.lef``, ``views/fme_engine_slow.lib``
-   * - Clock tree
-     - ``flow/cts.tcl``
-     - ``4_cts.odb``
 
 The settings of a level are in ``flow/<level>/setup.tcl``. Its floorplan,
 clock tree and repairs are in ``floorplan.tcl``, ``clock.tcl`` and ``eco.tcl``
-in the same folder. The engine's views are written from its placed database
-for now. Its clock pin then drives every flop without a tree, so the Liberty
-view carries several nanoseconds of clock insertion, and the top's paths to
-and from the engines can't be judged until the views are written after the
-engine's clock tree.
+in the same folder. The engine's views are written from its database after
+the clock tree, at the slow corner only, so ``make top`` builds the engine's
+tree first. They are written from a copy of the functional constraints
+without ``set_driving_cell``, because the timing model would otherwise count
+the clock port's driver into every arc. The engine is not routed yet, so its
+view carries placement estimates. The top reads the views from the build
+folder beside its own, so ``make BUILD=<folder> top`` builds a complete set
+of its own.
+
+Macro clocks
+------------
+
+The clock pins of the macros are taken off the clock net before the tree is
+built. Left on it, the tree builder puts the macros on a tree of their own,
+whose arrival is unrelated to that of the flops around them. After the tree
+is built, each macro gets a clock buffer of its own (``clock_macro_<n>``,
+``BUFx16f``, because a macro's clock pins load it with 50 fF), placed beside
+the macro's clock pin. The buffer is first fed from the net above the leaf of
+the nearest flop that captures the macro's read data, or, where that flop is
+behind a clock gate, from the gate's own clock input. It then moves up the
+tree, one level at a time, while the macro is clocked later than the earliest
+of its capture flops less 10 ps. A macro is never hung on a gated branch.
+
+A macro that is clocked early gives its read path (218 ps of access before
+the derate) the time it needs, and keeps the hold at its inputs positive
+without buffers. The cost is setup time on the paths into the macro, chiefly
+the read enables. The clock log lists every hookup and its arrival against
+its target (``FLOW-CLOCK``).
 
 A stage fails when a constraint gives a warning (such as a name that matches
 nothing), when a macro is unplaced, rotated, off the die, off the grid or
@@ -346,7 +373,10 @@ reach every cell, when an endpoint is unconstrained or a register is
 unclocked, and when a chain is too long or unbalanced.
 
 ``make engine-place`` runs the engine through placement, which is the part of
-the flow that continuous integration runs. ``make check-floorplan`` first runs
+the flow that continuous integration runs. ``make ci`` runs the continuous
+integration steps of ``scripts/ci.sh``: the model tests, the function checks
+of both levels, the engine's placement and its early sign-off run, the top's
+synthesis and its early sign-off run, and the floorplan check. ``make check-floorplan`` first runs
 ``scripts/check_floorplan.py`` on a small layout with a rotated macro, pins on
 the wrong edge and one short chain, and passes only if the check rejects it.
 It then holds the placed engine and the flow's settings to the targets below.
@@ -387,7 +417,14 @@ It then holds the placed engine and the flow's settings to the targets below.
      - M7
    * - Scan chains
      - 24, at most 400, within 2% of the mean
-     - 16, at most 400, within 2% of the mean
+     - 37, at most 400, within 2% of the mean
 
 The check does not yet measure the distance from the banks' pins to the tap
 registers, nor where lockup latches are needed.
+
+``make pictures`` draws the placed engine and the placed top with
+``scripts/layout_picture.py`` (KLayout's Python module) into
+``doc/images/fme_engine_place.png`` and ``doc/images/fme_top_place.png``.
+Macros are orange, flops blue, buffers and inverters green, other logic grey
+and, at the top, the engines' port registers red. The script fails on a
+picture over 300 KB.
