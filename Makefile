@@ -7,6 +7,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_init -threads 8
 
@@ -16,10 +17,10 @@ TOP_RTL := rtl/fme_pkg.sv $(filter-out rtl/fme_pkg.sv,$(sort $(wildcard rtl/*.sv
 FLOW_COMMON := flow/common.tcl flow/libs.tcl flow/checks.tcl
 SYNTH_SCRIPTS := flow/synth.tcl flow/libs.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spine_bus_order.txt
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/report.tcl
 ABSTRACT_SCRIPTS := $(FLOW_COMMON) flow/abstract.tcl
 
-.PHONY: all engine top engine-place top-synth engine-cts check-floorplan clean-fme_engine clean-fme_top FORCE
+.PHONY: all engine top engine-place top-synth engine-cts check-floorplan ci pictures clean-fme_engine clean-fme_top FORCE
 all: engine top
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
@@ -63,14 +64,14 @@ clean-$(1):
 	rm -rf $(BUILD)/$(1)
 endef
 
-# The top reads the engine's views, written from its placed database until
-# the engine is routed
+# The top reads the engine's views, written after its clock tree until the
+# engine is routed
 ENGINE_VIEWS := $(BUILD)/fme_engine/views/fme_engine.lef $(BUILD)/fme_engine/views/fme_engine_slow.lib
 
 $(eval $(call block_rules,fme_engine,,$(ENGINE_RTL)))
 $(eval $(call block_rules,fme_top,$(ENGINE_VIEWS),$(TOP_RTL)))
 
-$(BUILD)/fme_engine/views.hash: $(BUILD)/fme_engine/3_place.odb $(ABSTRACT_SCRIPTS) FORCE
+$(BUILD)/fme_engine/views.hash: $(BUILD)/fme_engine/4_cts.odb $(ABSTRACT_SCRIPTS) constraints/fme_engine_func.sdc FORCE
 	$(stamp)
 $(ENGINE_VIEWS) &: $(BUILD)/fme_engine/views.hash
 	$(call run_stage,fme_engine,views,$(OPENROAD) flow/abstract.tcl)
@@ -81,7 +82,7 @@ engine-place: $(BUILD)/fme_engine/3_place.odb
 top-synth: $(BUILD)/fme_top/1_synth.v
 
 # Clock tree of the engine, outside the CI path for now
-$(BUILD)/fme_engine/cts.hash: $(BUILD)/fme_engine/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/report.tcl flow/fme_engine/clock.tcl constraints/fme_engine_func.sdc FORCE
+$(BUILD)/fme_engine/cts.hash: $(BUILD)/fme_engine/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/report.tcl flow/fme_engine/clock.tcl constraints/fme_engine_func.sdc FORCE
 	$(stamp)
 $(BUILD)/fme_engine/4_cts.odb: $(BUILD)/fme_engine/cts.hash
 	$(call run_stage,fme_engine,cts,$(OPENROAD) flow/cts.tcl)
@@ -92,3 +93,22 @@ engine-cts: $(BUILD)/fme_engine/4_cts.odb
 check-floorplan: $(BUILD)/fme_engine/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --self-test
 	$(PYTHON) scripts/check_floorplan.py fme_engine $(BUILD)/fme_engine
+
+# Run the continuous integration steps
+ci:
+	bash scripts/ci.sh
+
+# Draw each placed level as a small picture for the documents
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(KIT_LEF)/$(macro).lef)
+
+doc/images/fme_engine_place.png: $(BUILD)/fme_engine/3_place.odb scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/fme_engine/3_place.def $@ --height 800 \
+		$(addprefix --lef ,$(PICTURE_LEFS))
+
+doc/images/fme_top_place.png: $(BUILD)/fme_top/3_place.odb scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/fme_top/3_place.def $@ --height 900 \
+		$(addprefix --lef ,$(PICTURE_LEFS) $(BUILD)/fme_engine/views/fme_engine.lef)
+
+pictures: doc/images/fme_engine_place.png doc/images/fme_top_place.png

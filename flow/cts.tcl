@@ -1,6 +1,7 @@
 # Clock tree stage
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/checks.tcl
+source $root/flow/macro_clocks.tcl
 
 load_stage $out/3_place.odb {slow fast} $sdc_func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer

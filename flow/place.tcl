@@ -1,14 +1,22 @@
 # Placement stage
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/checks.tcl
+source $root/flow/port_registers.tcl
 
 load_stage $out/2_floorplan.odb slow $sdc_func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Seed the port registers of hardened blocks along their pins
+set port_registers {}
+if {[llength $hard_blocks]} {
+    set port_registers [seed_port_registers $port_register_band $port_register_columns]
+}
 
 # Place globally with the pins fixed
 timed global_placement {
     global_placement -density $place_density -pad_left 1 -pad_right 1
 }
+release_port_registers $port_registers
 
 # Stitch the chains by location
 timed scan_stitch {

@@ -85,8 +85,9 @@ tee -o $out/synth_stat.rpt stat {*}$liberty_args
 check -assert -mapped
 write_verilog -noexpr -nohex -nodec $out/1_synth.v
 
-# Drop parameter values from hardened block instances, which their views do
-# not carry and the netlist readers of the layout tools refuse
+# Drop parameter values from hardened block instances. The reader writes
+# every default value even where the RTL overrides none, and the netlist
+# readers of the layout tools refuse parameters on a block from a LEF view.
 if {[llength $hard_blocks]} {
     set handle [open $out/1_synth.v]
     set lines [split [read $handle] \n]

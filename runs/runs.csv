@@ -7,3 +7,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 006-fme_engine,uncommitted,place,-8.1,-10.4,-16.5,n/a,n/a,9662.9
 007-fme_engine-clock-tree,uncommitted,cts,-4.0,-27.4,-82.7,n/a,n/a,10575.0
 008-fme_top-later-rtl,uncommitted,place,-626.9,-168429.6,31.7,n/a,n/a,11861.1
+009-fme_engine,6f1feeb+dirty,place,-7.6,-39.0,-13.5,n/a,n/a,9650.9
+010-fme_engine-macro-clocks,6f1feeb+dirty,cts,-7.0,-86.6,-48.9,n/a,n/a,10503.5
+011-fme_top-port-registers,99274c5+dirty,place,-296.6,-397.5,40.2,n/a,n/a,11963.1
+012-fme_top-later-rtl,99274c5+dirty,place,-15.7,-90.7,30.7,n/a,n/a,11911.2

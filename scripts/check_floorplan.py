@@ -36,7 +36,7 @@ TARGETS = {
         "aspect": None,
         "start_utilization": 0.54,
         "placed_utilization": 0.70,
-        "chains": 16,
+        "chains": 37,
         "chain_limit": 400,
         "chain_balance": 0.02,
         "max_routing_layer": "M7",
@@ -365,7 +365,7 @@ def check_level(level, build, report):
     targets = TARGETS[level]
     settings = read_settings(os.path.join(ROOT, "flow", level, "setup.tcl"))
     lefs = [os.path.join(LEF_DIR, name) for name in os.listdir(LEF_DIR) if name.endswith(".lef")]
-    lefs += [os.path.join(ROOT, "build", "fme_engine", "views", "fme_engine.lef")]
+    lefs += [os.path.join(os.path.dirname(os.path.abspath(build)), "fme_engine", "views", "fme_engine.lef")]
     macros = read_lef_macros(lefs)
 
     # Flow settings

@@ -32,6 +32,18 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
 
+# The engine is hardened once and placed four times. It has no views until
+# its own flow writes them, so an early run takes its ports from the RTL.
+[[macro]]
+name = "fme_engine"
+
+# Scan pins in the functional modes, 40% of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

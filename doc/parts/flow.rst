@@ -361,10 +361,10 @@ tree, one level at a time, while the macro is clocked later than the earliest
 of its capture flops less 10 ps. A macro is never hung on a gated branch.
 
 A macro that is clocked early gives its read path (218 ps of access before
-the derate) the time it needs, and keeps the hold at its inputs positive
-without buffers. The cost is setup time on the paths into the macro, chiefly
-the read enables. The clock log lists every hookup and its arrival against
-its target (``FLOW-CLOCK``).
+the derate) the time it needs, and keeps the hold at its inputs positive.
+The cost is setup time on the paths into the macro, chiefly the read
+enables. The clock log lists every hookup and its arrival against its target
+(``FLOW-CLOCK``).
 
 A stage fails when a constraint gives a warning (such as a name that matches
 nothing), when a macro is unplaced, rotated, off the die, off the grid or

@@ -2,12 +2,13 @@
 
 # Design
 set design fme_top
-set parameters {LANES 4}
+set parameters {}
 set macro_masters {fakeram_256x128}
 set hard_blocks {fme_engine}
+set engine_views [file dirname $::env(OUT)]/fme_engine/views
 set hard_block_views [dict create fme_engine [dict create \
-    lef build/fme_engine/views/fme_engine.lef \
-    lib [dict create slow build/fme_engine/views/fme_engine_slow.lib]]]
+    lef $engine_views/fme_engine.lef \
+    lib [dict create slow $engine_views/fme_engine_slow.lib]]]
 
 # Synthesis
 set abc_period_ps 888
@@ -20,6 +21,8 @@ set core_margin 1.08
 set target_utilization 0.54
 set macro_halo 1.0
 set cache_channel 10.0
+set port_register_band 12.0
+set port_register_columns 4
 
 # Pins and layers
 set min_routing_layer M2

@@ -1,0 +1,229 @@
+# Macro clock hookup
+
+# Take every macro clock pin off its net and return the pins. Left on the net,
+# the tree builder gives the macros a tree of their own, clocked well ahead of
+# the flops, which costs hundreds of hold buffers at the macros' inputs.
+proc detach_macro_clocks {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                lappend pins $iterm
+                $iterm disconnect
+            }
+        }
+    }
+    return $pins
+}
+
+# List the flops that a pin reaches, through gates, up to a depth
+proc reached_flops {iterm depth} {
+    set flops {}
+    set seen {}
+    set frontier [list $iterm]
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+        set next {}
+        foreach pin $frontier {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    lappend flops $inst
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set frontier [lrange $next 0 255]
+    }
+    return [lsort -unique $flops]
+}
+
+# Find the clock net to hang a macro on, for a flop that captures its data.
+# For a flop on the ungated tree this is the net above its leaf buffer. For a
+# flop behind a clock gate it is the gate's own clock input, which comes
+# about one buffer ahead of the flops behind the gate.
+proc capture_clock_net {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set passed 0
+    for {set level 0} {$level < 16} {incr level} {
+        if {[llength [$net getBTerms]]} {
+            return $net
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        if {![string match BUF* $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+        incr passed
+        if {$passed == 1 && [ungated_clock $net]} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# Tell whether a clock net reaches the clock port through buffers alone. A
+# macro must never hang on a branch behind a clock gate.
+proc ungated_clock {net} {
+    for {set level 0} {$level < 32} {incr level} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# Clock arrival at a pin, in ps, after a timing update
+proc clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# Give each macro a clock buffer of its own near its clock pin. The buffer
+# starts on the net above the leaf of the nearest flop that captures the
+# macro's data, and moves up the tree, a level at a time, while the macro is
+# clocked later than the earliest of those flops less the lead. The read path
+# then keeps its cycle, and the flops that drive the macro's inputs are not
+# clocked before it, so their hold needs only the few buffers that the pin
+# channel was sized for.
+proc attach_macro_clocks {pins buffer_master lead} {
+    set db_block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set macros {}
+    foreach iterm $pins {
+        dict lappend macros [$iterm getInst] $iterm
+    }
+    set hookups {}
+    set index 0
+    dict for {macro clock_pins} $macros {
+        set name [$macro getName]
+        set pin_box [[lindex $clock_pins 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+        # Find the flops that capture the macro's data
+        set flops {}
+        foreach iterm [$macro getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend flops {*}[reached_flops $iterm 10]
+            }
+        }
+        set flops [lsort -unique $flops]
+        set source_net NULL
+        set best_distance 1e18
+        foreach flop $flops {
+            set net [capture_clock_net $flop]
+            if {$net eq "NULL" || ![ungated_clock $net]} {
+                continue
+            }
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set source_net $net
+            }
+        }
+        if {$source_net eq "NULL"} {
+            fail "no flop with an ungated clock captures the data of $name"
+        }
+
+        # Create the buffer and its net, and place the buffer just outside
+        # the halo on the side of the clock pin
+        set buffer [odb::dbInst_create $db_block $master clock_macro_$index]
+        set net [odb::dbNet_create $db_block clock_macro_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $clock_pins {
+            $iterm connect $net
+        }
+        set box [$macro getBBox]
+        set offset [ord::microns_to_dbu [expr {$::macro_halo + 0.5}]]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $offset - [$master getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $offset}]
+        }
+        $buffer setLocation $x $pin_y
+        $buffer setPlacementStatus PLACED
+        lappend hookups [list $macro $buffer [lindex $clock_pins 0] $flops]
+        incr index
+    }
+    global_connect
+
+    # Move each buffer up the tree while its macro is late
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set settled {}
+    for {set round 0} {$round < 6} {incr round} {
+        set moved 0
+        foreach hookup $hookups {
+            lassign $hookup macro buffer clock_pin flops
+            if {$buffer in $settled} {
+                continue
+            }
+            set target 1e9
+            foreach flop $flops {
+                set target [expr {min($target, [clock_arrival [$flop findITerm CLK]])}]
+            }
+            set target [expr {$target - $lead}]
+            set arrival [clock_arrival $clock_pin]
+            set source_net [[$buffer findITerm A] getNet]
+            set driver [$source_net getFirstOutput]
+            puts [format "FLOW-CLOCK %s from %s at %.1f ps, target %.1f ps" \
+                [$macro getName] [$source_net getName] $arrival $target]
+            if {$arrival <= $target || $driver eq "NULL" || [llength [$source_net getBTerms]]} {
+                lappend settled $buffer
+                continue
+            }
+            set parent_net [[[$driver getInst] findITerm A] getNet]
+            if {$parent_net eq "NULL" || ![ungated_clock $parent_net]} {
+                lappend settled $buffer
+                continue
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $parent_net
+            incr moved
+        }
+        if {!$moved} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
