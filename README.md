@@ -1,0 +1,100 @@
+# Bittern-FME
+
+Bittern-FME is an AV1 scaled-reference sub-pel motion search unit. It takes an
+8x8 luma block with the integer vector that integer search found, refines the
+vector to eighth-sample precision by a three-step diamond descent over the
+scaled AV1 prediction, and returns the best vector with its 8x8 Hadamard cost.
+One unit keeps up with one 4K60 luma stream. It is built in ASAP7 for a
+1.126 GHz core clock (0.888 ns) as four copies of a hardened engine partition
+(`fme_engine`, instances `u_engine0` to `u_engine3`) and a top (`fme_top`)
+with an AXI4 read master, a 16 KB reference tile cache, a register port and an
+IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
+
+The unit is **not signed off**. This is the trial netlist: full RTL, testbench,
+constraints and a flow through placement. Routing, GDS and sign-off at every
+level are the next work.
+
+![Placed engine](doc/images/fme_engine_placed.png)
+
+## Targets and results
+
+Each figure names the run and the commit that produced it. Run records are in
+`runs/`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.3 | bench `test=workload`, 50c4866 |
+| Bench runs, bit-exact against the model | all pass | 11 of 11 | `signoff --only design,bench`, 7fb56ed |
+| Mutants caught, engine level | 26 of 30, 14 of 20 | passed (4 survivors) | `signoff --only mutants`, 6f1feeb |
+| Mutants caught, top level | 26 of 30, 14 of 20 | 25 of 30: open | `signoff --only mutants`, 7fb56ed |
+| Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
+| Engine size | about 26,000 placed instances | RUNS_ENGINE_INSTANCES: open | RUNS_ENGINE_RUN |
+| Top size | about 16,000 placed instances | RUNS_TOP_INSTANCES: open | RUNS_TOP_RUN |
+| Engine WNS after placement, slow corner | within about 5% of the period (-44 ps) | RUNS_ENGINE_WNS | RUNS_ENGINE_RUN |
+| Top WNS after placement, slow corner | within about 5% of the period (-44 ps) | RUNS_TOP_WNS | RUNS_TOP_RUN |
+| Engine utilization at the start | 54% | RUNS_ENGINE_UTIL | RUNS_ENGINE_RUN |
+| Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 chains of 367 to 368 | RUNS_ENGINE_RUN |
+| SLVT share | at most 28% of instances | RUNS_ENGINE_SLVT | RUNS_ENGINE_RUN |
+| Setup and hold in every mode at SS and FF, routed | no negative slack | not yet run | |
+| Static IR drop | 3% at 1.25 times the heavier load | not yet run | |
+| Memory BIST of all 40 macros on the final netlist | all pass | RTL only: all pass | bench `test=bist`, 50c4866 |
+
+## What is closed and what is open
+
+Closed on RTL: bit-exact prediction, cost and descent against the reference
+model at 2:1, 4:3, 1:1, 1:16 and with mixed references and frame edges; the
+4K60 throughput; AXI error handling; flush and configuration; each reset alone
+and together; BIST through the TAP with and without a stuck bit.
+
+Open, each in `signoff/pending` or in the specification with its figure:
+
+- The engine and the top are about 2.5 and 5 times their planned sizes. No
+  value of `LANES` brings the engine near 26,000 instances, and fewer than four
+  lanes miss 4K60 (run 020). The floorplan therefore grows each engine at 2:1
+  beyond the planned 71 x 142 um.
+- The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
+  budget still holds (141.5 against 144 cycles a block).
+- Top-level mutants: 25 of 30 caught against a bar of 26.
+- Clock tree, routing, GDS, views, the full `signoff` run at every level and
+  mode, and the project's own sign-off scripts (flat timing, scan shift
+  simulation, four-state reset simulation, gate-level BIST, IR drop) are not
+  built yet.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the behavioural models of the three SRAMs |
+| `tb/` | The unit testbench (`fme_tb`), which also tests each engine where it stands |
+| `model/` | The bit-exact Python reference model and its tests |
+| `tests/` | Unit tests of each block, and the generated bench inputs in `tests/cases/` with their generator |
+| `constraints/` | One SDC per level and mode (`func`, `shift`, `bist`) |
+| `flow/` | The Tcl flow: synthesis, floorplan, scan, placement, clock tree |
+| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `doc/` | Specification (`plan.rst`), interface (`interface.rst`) and review table |
+| `runs/` | Run table and records |
+
+## Tools
+
+The project needs these tools on the path: `signoff` (the sign-off command,
+which judges every check; only SIGNOFF PASS is signed off), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module,
+GNU make, and Python 3 with numpy and pytest. The ASAP7 platform of
+OpenROAD-flow-scripts must be at `$FLOW_HOME/platforms/asap7`.
+
+## Building and testing
+
+The test command is:
+
+    make ci
+
+It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
+both levels, the engine's flow through placement, `signoff run --early` on the
+placed engine and on the synthesized top, and the floorplan and scan check.
+
+Other targets:
+
+    make engine          # engine: synthesis, floorplan, placement
+    make top             # top with the engines as hardened blocks
+    make -C tb           # every bench run in Verilator
+    make -C tb run TEST=workload
