@@ -69,6 +69,11 @@ module fme_top
   logic tap_rst_n;
   logic reg_rst_n_core;
   logic trst_n_core;
+  logic cdc_rst_n;
+  logic mbist_rst_n;
+  logic cache_rst_n;
+  logic [3:0] fill_rst_n;
+  logic [3:0] spine_rst_n;
 
   // Register port and configuration
   logic              flush_command;
@@ -288,7 +293,7 @@ module fme_top
       .status_axi_errors(status_axi_errors),
       .status_axi_unexpected(status_axi_unexpected),
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(cdc_rst_n),
       .reg_rst_n_core(reg_rst_n_core),
       .config_adopt(config_adopt),
       .flush_busy(flush_busy),
@@ -317,7 +322,7 @@ module fme_top
 
   top_mbist u_mbist (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(mbist_rst_n),
       .trst_n_core(trst_n_core),
       .bist_request_toggle(bist_request_toggle),
       .bist_request(bist_request),
@@ -335,6 +340,33 @@ module fme_top
       .engine_bist_fail(engine_bist_fail),
       .bist_status(bist_status)
   );
+
+  // Core reset copies
+  // The groups away from the ports take their reset from their own flops,
+  // placed near each group, so the synchronizer drives few loads. The keep
+  // attribute stops synthesis from merging the copies. These groups and the
+  // engines, which register the reset at their edge, leave reset a cycle
+  // after the dispatch, the result queue and the read master, which keep the
+  // direct reset so that the port handshakes drop as early as before. In
+  // scan mode the pin reaches every group directly.
+  localparam int RESET_COPIES = 11;
+
+  logic [RESET_COPIES-1:0] reset_copy_q;
+  logic [RESET_COPIES-1:0] reset_copy;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_copy_q[copy] <= core_rst_n;
+    end
+  end
+
+  assign reset_copy = scan_mode ? {RESET_COPIES{core_rst_n}} : reset_copy_q;
+  assign cdc_rst_n = reset_copy[0];
+  assign mbist_rst_n = reset_copy[1];
+  assign cache_rst_n = reset_copy[2];
+  assign fill_rst_n = reset_copy[6:3];
+  assign spine_rst_n = reset_copy[10:7];
 
   // Report BIST from the drain request until intake resumes
   assign bist_busy = drain_bist_busy || mbist_busy;
@@ -373,7 +405,7 @@ module fme_top
 
   top_tile_cache u_cache (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(cache_rst_n),
       .invalidate(invalidate),
       .lookup_valid(lookup_valid),
       .lookup_pin(lookup_pin),
@@ -411,7 +443,7 @@ module fme_top
   for (genvar engine = 0; engine < 4; engine++) begin : g_fill
     top_window_fill u_fill (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(fill_rst_n[engine]),
         .invalidate(invalidate),
         .start(fill_start[engine]),
         .idle(fill_idle[engine]),
@@ -543,36 +575,36 @@ module fme_top
   // ------------------------------------------------------------------
   // Port registers on the spine edge
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      spine_cand_valid <= '0;
-      spine_src_valid <= '0;
-      spine_res_ready <= '0;
-      spine_win_valid <= '0;
-      spine_bist_start <= '0;
-      returned_cand_ready <= '0;
-      returned_res_valid <= '0;
-      returned_src_ready <= '0;
-      returned_slot_free_valid <= '0;
-      engine_bist_done <= '0;
-      engine_bist_fail <= '0;
-    end else begin
-      spine_cand_valid <= core_cand_valid;
-      spine_src_valid <= core_src_valid;
-      spine_res_ready <= core_res_ready;
-      spine_win_valid <= core_win_valid;
-      spine_bist_start <= engine_bist_start;
-      returned_cand_ready <= edge_cand_ready;
-      returned_res_valid <= edge_res_valid;
-      returned_src_ready <= edge_src_ready;
-      returned_slot_free_valid <= edge_slot_free_valid;
-      engine_bist_done <= edge_bist_done;
-      engine_bist_fail <= edge_bist_fail;
-    end
-  end
-
   // Clock each data group of the spine only with its valid
   for (genvar engine = 0; engine < 4; engine++) begin : g_spine
+    always_ff @(posedge clk) begin
+      if (!spine_rst_n[engine]) begin
+        spine_cand_valid[engine] <= 1'b0;
+        spine_src_valid[engine] <= 1'b0;
+        spine_res_ready[engine] <= 1'b0;
+        spine_win_valid[engine] <= 1'b0;
+        spine_bist_start[engine] <= 1'b0;
+        returned_cand_ready[engine] <= 1'b0;
+        returned_res_valid[engine] <= 1'b0;
+        returned_src_ready[engine] <= 1'b0;
+        returned_slot_free_valid[engine] <= 1'b0;
+        engine_bist_done[engine] <= 1'b0;
+        engine_bist_fail[engine] <= '0;
+      end else begin
+        spine_cand_valid[engine] <= core_cand_valid[engine];
+        spine_src_valid[engine] <= core_src_valid[engine];
+        spine_res_ready[engine] <= core_res_ready[engine];
+        spine_win_valid[engine] <= core_win_valid[engine];
+        spine_bist_start[engine] <= engine_bist_start[engine];
+        returned_cand_ready[engine] <= edge_cand_ready[engine];
+        returned_res_valid[engine] <= edge_res_valid[engine];
+        returned_src_ready[engine] <= edge_src_ready[engine];
+        returned_slot_free_valid[engine] <= edge_slot_free_valid[engine];
+        engine_bist_done[engine] <= edge_bist_done[engine];
+        engine_bist_fail[engine] <= edge_bist_fail[engine];
+      end
+    end
+
     logic header_clk;
     logic source_clk;
     logic window_clk;

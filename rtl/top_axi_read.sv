@@ -55,6 +55,8 @@ module top_axi_read (
   logic        ar_accepted;
   logic        ar_load;
   logic [5:0]  outstanding;
+  logic        record_valid;
+  logic [5:0]  record_index;
 
   // Outstanding tile indexes, oldest first
   logic [5:0]  burst_index [MAX_OUTSTANDING];
@@ -70,13 +72,18 @@ module top_axi_read (
   logic [2:0]   beat_count;
   logic         beat_expected;
   logic         burst_done;
+  logic         count_error;
+  logic         count_unexpected;
+  logic         count_rst_n;
 
   assign request_push = refill_valid && refill_ready;
   assign refill_ready = request_count < 3'(REQUEST_DEPTH);
 
-  // Load the address register when it is free or being accepted
+  // Load the address register only when it is free, which keeps ARREADY off
+  // its enables. One address every two cycles is still four times the rate
+  // of the eight-beat bursts.
   assign ar_accepted = ar_valid_q && m_axi_arready;
-  assign ar_load = (request_count != 3'd0) && (!ar_valid_q || m_axi_arready) && ((outstanding + 6'(ar_valid_q)) < 6'(MAX_OUTSTANDING));
+  assign ar_load = (request_count != 3'd0) && !ar_valid_q && (outstanding < 6'(MAX_OUTSTANDING));
   assign request_pop = ar_load;
 
   always_ff @(posedge clk) begin
@@ -125,14 +132,32 @@ module top_axi_read (
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
 
-  // Record each accepted burst in issue order
+  // Record each accepted burst in issue order, a cycle after the handshake
+  // to keep ARREADY off the enables of the whole table. The first beat is
+  // looked up two cycles after the handshake at the earliest.
   always_ff @(posedge clk) begin
-    if (ar_accepted) begin
-      burst_index[burst_write_pointer] <= ar_index_q;
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= ar_accepted;
     end
   end
 
-  // Register the data channel
+  always_ff @(posedge clk) begin
+    if (ar_accepted) begin
+      record_index <= ar_index_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      burst_index[burst_write_pointer] <= record_index;
+    end
+  end
+
+  // Register the data channel. The ready register has the same input as the
+  // counters' reset copy below and is kept apart from it, to stay at the port.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -168,7 +193,7 @@ module top_axi_read (
       if (beat_expected) begin
         beat_count <= beat_count + 3'd1;
       end
-      if (ar_accepted) begin
+      if (record_valid) begin
         burst_write_pointer <= burst_write_pointer + 5'd1;
       end
       if (burst_done) begin
@@ -202,16 +227,28 @@ module top_axi_read (
     write_last <= beat_count == 3'd7;
   end
 
-  // Count error and unexpected beats
+  // Give the counters their own reset copy, because they are placed next to
+  // the register crossing, far from the port. They leave reset a cycle after
+  // the rest, when no beat can have been taken yet.
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    count_rst_n <= rst_n;
+  end
+
+  // Count error and unexpected beats, one cycle behind the beat
+  always_ff @(posedge clk) begin
+    if (!count_rst_n) begin
+      count_error <= 1'b0;
+      count_unexpected <= 1'b0;
       axi_error_count <= '0;
       axi_unexpected_count <= '0;
     end else begin
-      if (beat_expected && beat_error_q && (axi_error_count != 16'hffff)) begin
+      count_error <= beat_expected && beat_error_q;
+      count_unexpected <= beat_valid_q && (outstanding == 6'd0);
+      if (count_error && (axi_error_count != 16'hffff)) begin
         axi_error_count <= axi_error_count + 16'd1;
       end
-      if (beat_valid_q && (outstanding == 6'd0) && (axi_unexpected_count != 16'hffff)) begin
+      if (count_unexpected && (axi_unexpected_count != 16'hffff)) begin
         axi_unexpected_count <= axi_unexpected_count + 16'd1;
       end
     end

@@ -125,6 +125,8 @@ module top_dispatch
   // Assignment and source rows
   assign_state_t assign_state;
   logic [1:0]    assign_engine;
+  logic [3:0]    assign_select;
+  logic          source_last;
   logic [2:0]    source_row;
   logic [1:0]    source_phase;
   logic          source_done;
@@ -148,7 +150,14 @@ module top_dispatch
   logic         done_entry [4];
   logic         fill_entry;
   logic [2:0]   fill_reference;
+  logic         pick_valid;
+  logic [1:0]   pick_engine;
+  logic         pick_entry;
+  logic [2:0]   pick_reference;
+  logic [3:0]   pick_mask;
+  block_t       pick_block;
   block_t       head_block [4];
+  logic [2:0]   head_reference [4];
 
   // Drain
   drain_state_t drain_state;
@@ -157,6 +166,7 @@ module top_dispatch
   logic         drain_bist;
   logic [2:0]   settle_count;
   logic         all_idle;
+  logic         drain_idle;
 
   // ------------------------------------------------------------------
   // Candidate intake
@@ -245,7 +255,17 @@ module top_dispatch
   // ------------------------------------------------------------------
   // Assignment: claim a slot, then write the eight source rows
 
-  assign source_done = (assign_state == ASSIGN_SOURCE) && (source_phase == 2'd3) && engine_src_ready[assign_engine] && (source_row == 3'd7);
+  // Flag the check of the last row a cycle ahead, so the push is one gate
+  // from the returned ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_last <= 1'b0;
+    end else begin
+      source_last <= (assign_state == ASSIGN_SOURCE) && (source_phase == 2'd2) && (source_row == 3'd7);
+    end
+  end
+
+  assign source_done = queue_push != 4'd0;
   assign hold_release = source_done;
 
   always_ff @(posedge clk) begin
@@ -297,6 +317,7 @@ module top_dispatch
   always_ff @(posedge clk) begin
     if (assign_start) begin
       assign_engine <= choice_engine;
+      assign_select <= 4'b0001 << choice_engine;
       claim_slot <= choice_slot;
       source_row <= '0;
     end else if ((assign_state == ASSIGN_SOURCE) && (source_phase == 2'd3) && engine_src_ready[assign_engine]) begin
@@ -313,12 +334,7 @@ module top_dispatch
   // ------------------------------------------------------------------
   // Engine queues
 
-  always_comb begin
-    queue_push = '0;
-    if (source_done) begin
-      queue_push[assign_engine] = 1'b1;
-    end
-  end
+  assign queue_push = {4{source_last}} & assign_select & engine_src_ready;
 
   always_comb begin
     for (int engine = 0; engine < 4; engine++) begin
@@ -341,7 +357,7 @@ module top_dispatch
       if (queue_filled[engine][queue_head[engine]]) begin
         done_entry[engine] = !queue_head[engine];
       end
-      fill_ready[engine] = fill_idle[engine] && !fill_start[engine] && fill_waiting[engine];
+      fill_ready[engine] = fill_idle[engine] && !pick_mask[engine] && !fill_start[engine] && fill_waiting[engine];
     end
     for (int engine = 3; engine >= 0; engine--) begin
       if (fill_ready[engine]) begin
@@ -360,12 +376,19 @@ module top_dispatch
         queue_filled[engine] <= '0;
         outstanding[engine] <= '0;
       end
+      pick_valid <= 1'b0;
+      pick_mask <= '0;
       fill_start <= '0;
     end else begin
+      pick_valid <= fill_any;
+      pick_mask <= '0;
       fill_start <= '0;
       if (fill_any) begin
-        fill_start[fill_engine] <= 1'b1;
+        pick_mask[fill_engine] <= 1'b1;
         queue_started[fill_engine][fill_next[fill_engine]] <= 1'b1;
+      end
+      if (pick_valid) begin
+        fill_start[pick_engine] <= 1'b1;
       end
       for (int engine = 0; engine < 4; engine++) begin
         if (fill_done[engine]) begin
@@ -417,25 +440,37 @@ module top_dispatch
     end
   end
 
-  // Present the block of the chosen entry to every fill context
-  // The configuration can be read at any time, because it changes only after a drain.
+  // Register the choice, then present the chosen block to every fill context
+  // a cycle later together with its start pulse. The wide selects of the
+  // block and the configuration then start from flops. The configuration can
+  // be read at any time, because it changes only after a drain.
   assign fill_entry = fill_next[fill_engine];
   assign fill_reference = queue_block[fill_engine][fill_entry].ref_index;
 
   always_ff @(posedge clk) begin
     if (fill_any) begin
-      fill_ref <= fill_reference;
-      fill_blk_x <= queue_block[fill_engine][fill_entry].blk_x;
-      fill_blk_y <= queue_block[fill_engine][fill_entry].blk_y;
-      fill_mv_x <= queue_block[fill_engine][fill_entry].mv_x;
-      fill_mv_y <= queue_block[fill_engine][fill_entry].mv_y;
-      fill_x_scale <= cfg_x_scale[fill_reference];
-      fill_y_scale <= cfg_y_scale[fill_reference];
-      fill_slot <= queue_block[fill_engine][fill_entry].slot;
-      fill_width <= cfg_width[fill_reference];
-      fill_height <= cfg_height[fill_reference];
-      fill_base <= cfg_base[fill_reference][39:8];
-      fill_pitch <= cfg_pitch[fill_reference][31:8];
+      pick_engine <= fill_engine;
+      pick_entry <= fill_entry;
+      pick_reference <= fill_reference;
+    end
+  end
+
+  assign pick_block = queue_block[pick_engine][pick_entry];
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      fill_ref <= pick_reference;
+      fill_blk_x <= pick_block.blk_x;
+      fill_blk_y <= pick_block.blk_y;
+      fill_mv_x <= pick_block.mv_x;
+      fill_mv_y <= pick_block.mv_y;
+      fill_x_scale <= cfg_x_scale[pick_reference];
+      fill_y_scale <= cfg_y_scale[pick_reference];
+      fill_slot <= pick_block.slot;
+      fill_width <= cfg_width[pick_reference];
+      fill_height <= cfg_height[pick_reference];
+      fill_base <= cfg_base[pick_reference][39:8];
+      fill_pitch <= cfg_pitch[pick_reference][31:8];
     end
   end
 
@@ -466,6 +501,15 @@ module top_dispatch
     end
   end
 
+  // Look up the scales with the head's reference from a register. The head
+  // changes at a pop or a push, and its header leaves at least two cycles
+  // later, so the registered reference is always current by then.
+  always_ff @(posedge clk) begin
+    for (int engine = 0; engine < 4; engine++) begin
+      head_reference[engine] <= queue_block[engine][queue_head[engine]].ref_index;
+    end
+  end
+
   // The head entry stays put until its header is confirmed, so the header is
   // taken straight from it and the spine register samples it with the pulse.
   always_comb begin
@@ -479,8 +523,8 @@ module top_dispatch
       engine_cand_hdr[engine].filter_x = head_block[engine].filter_x;
       engine_cand_hdr[engine].filter_y = head_block[engine].filter_y;
       engine_cand_hdr[engine].cost = head_block[engine].cost;
-      engine_cand_hdr[engine].x_scale = cfg_x_scale[head_block[engine].ref_index];
-      engine_cand_hdr[engine].y_scale = cfg_y_scale[head_block[engine].ref_index];
+      engine_cand_hdr[engine].x_scale = cfg_x_scale[head_reference[engine]];
+      engine_cand_hdr[engine].y_scale = cfg_y_scale[head_reference[engine]];
       engine_cand_hdr[engine].slot = head_block[engine].slot;
       engine_cand_hdr[engine].origin_x = queue_origin_x[engine][queue_head[engine]];
       engine_cand_hdr[engine].origin_y = queue_origin_y[engine][queue_head[engine]];
@@ -491,11 +535,21 @@ module top_dispatch
   // Drain for a flush or a BIST run
 
   always_comb begin
-    all_idle = !hold_valid && (assign_state == ASSIGN_IDLE) && (fill_start == 4'd0) && axi_idle && cache_idle;
+    all_idle = !hold_valid && (assign_state == ASSIGN_IDLE) && !pick_valid && (fill_start == 4'd0) && axi_idle && cache_idle;
     for (int engine = 0; engine < 4; engine++) begin
       if ((queue_count[engine] != 2'd0) || (outstanding[engine] != 4'd0) || !fill_idle[engine] || (slot_busy[engine] != 4'd0) || (header_phase[engine] != 2'd0)) begin
         all_idle = 1'b0;
       end
+    end
+  end
+
+  // Register the idle check. Intake is closed once the drain waits, so
+  // nothing can turn busy again after a cycle with everything idle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_idle <= 1'b0;
+    end else begin
+      drain_idle <= all_idle && !ready_q && (drain_state == DRAIN_WAIT);
     end
   end
 
@@ -526,7 +580,7 @@ module top_dispatch
           end
         end
         DRAIN_WAIT: begin
-          if (all_idle && !ready_q) begin
+          if (drain_idle) begin
             drain_bist <= !flush_pending;
             drain_state <= flush_pending ? DRAIN_ADOPT : DRAIN_BIST_START;
           end

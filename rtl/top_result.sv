@@ -43,12 +43,12 @@ module top_result (
   assign result_taken = ready_sampled & engine_res_valid;
   assign push = result_taken != 4'd0;
 
+  // Select the entry with the sampled ready alone, which has at most one bit
+  // set. The returned valid then reaches only the push.
   always_comb begin
     push_entry = '0;
     for (int engine = 0; engine < 4; engine++) begin
-      if (result_taken[engine]) begin
-        push_entry = {engine_res_tag[engine], engine_res_mv_x[engine], engine_res_mv_y[engine], engine_res_cost[engine]};
-      end
+      push_entry = push_entry | ({ENTRY_W{ready_sampled[engine]}} & {engine_res_tag[engine], engine_res_mv_x[engine], engine_res_mv_y[engine], engine_res_cost[engine]});
     end
   end
 
@@ -110,6 +110,13 @@ module top_result (
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
+    end
+  end
+
+  // Check the single sampled ready
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((ready_sampled & (ready_sampled - 4'd1)) == 4'd0);
     end
   end
 

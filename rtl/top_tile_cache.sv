@@ -55,6 +55,7 @@ module top_tile_cache (
   logic [TILES-1:0] tile_pending;
   logic [TILES-1:0] pin_mask [4];
   logic [TILES-1:0] pinned;
+  logic [TILES-1:0] tile_busy;
 
   // Lookup pipeline
   lookup_state_t    lookup_state;
@@ -73,6 +74,10 @@ module top_tile_cache (
   logic             allocate;
   logic             resolve;
   logic [5:0]       resolve_index;
+  logic [3:0]       done_pending;
+  logic             pin_set;
+  logic [1:0]       pin_context;
+  logic             key_write;
 
   // Bank access
   logic [3:0]        bank_enable;
@@ -83,13 +88,17 @@ module top_tile_cache (
   logic [3:0]        bank_read_issued;
   logic [3:0][1:0]   bank_pointer;
   logic [3:0]        refill_bank;
+  logic [3:0]        bank_read;
+  logic [3:0][1:0]   bank_reader;
+  logic [3:0]        read_win;
 
-  // Pick the next context to look up, round robin
+  // Pick the next context to look up, round robin. A context whose done is
+  // still on its way holds its request for one more cycle, so skip it.
   always_comb begin
     chosen_any = 1'b0;
     chosen_context = lookup_pointer;
     for (int step = 0; step < 4; step++) begin
-      if (!chosen_any && lookup_valid[2'(lookup_pointer + 2'(step))]) begin
+      if (!chosen_any && lookup_valid[2'(lookup_pointer + 2'(step))] && !done_pending[2'(lookup_pointer + 2'(step))]) begin
         chosen_any = 1'b1;
         chosen_context = 2'(lookup_pointer + 2'(step));
       end
@@ -151,7 +160,18 @@ module top_tile_cache (
     pinned = pin_mask[0] | pin_mask[1] | pin_mask[2] | pin_mask[3];
   end
 
-  assign victim_eligible = !tile_pending[victim] && !pinned[victim];
+  // Register the busy tiles. They lag the pins by two cycles, which is safe
+  // because a tile only turns busy through a resolve and the next resolve is
+  // at least three cycles away.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_busy <= '1;
+    end else begin
+      tile_busy <= tile_pending | pinned;
+    end
+  end
+
+  assign victim_eligible = !tile_busy[victim];
   assign allocate = (lookup_state == LOOKUP_RESOLVE) && !hit && victim_eligible && refill_ready;
   assign resolve = (lookup_state == LOOKUP_RESOLVE) && (hit || allocate);
   assign resolve_index = hit ? hit_index : victim;
@@ -164,9 +184,28 @@ module top_tile_cache (
     end
   end
 
+  // Write the tag and the pin a cycle after the resolve, at the index
+  // registered for the fill. The request key is still held then, and the
+  // next compare is a cycle later still.
   always_ff @(posedge clk) begin
-    if (allocate) begin
-      tile_key[victim] <= request_key;
+    if (!rst_n) begin
+      pin_set <= 1'b0;
+      key_write <= 1'b0;
+    end else begin
+      pin_set <= resolve && request_pin;
+      key_write <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve) begin
+      pin_context <= request_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (key_write) begin
+      tile_key[lookup_index] <= request_key;
     end
   end
 
@@ -198,39 +237,64 @@ module top_tile_cache (
           pin_mask[index] <= '0;
         end
       end
-      if (resolve && request_pin) begin
-        pin_mask[request_context][resolve_index] <= 1'b1;
+      if (pin_set) begin
+        pin_mask[pin_context][lookup_index] <= 1'b1;
       end
     end
   end
 
-  always_comb begin
-    lookup_done = '0;
-    lookup_done[request_context] = resolve;
+  // Register the answer to the fills
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_pending <= '0;
+    end else begin
+      done_pending <= '0;
+      done_pending[request_context] <= resolve;
+    end
   end
 
-  assign lookup_index = resolve_index;
+  always_ff @(posedge clk) begin
+    if (resolve) begin
+      lookup_index <= resolve_index;
+    end
+  end
+
+  assign lookup_done = done_pending;
   assign refill_valid = allocate;
   assign refill_index = victim;
   assign refill_address = request_address;
   assign idle = (lookup_state == LOOKUP_IDLE) && (tile_pending == '0);
 
-  // Grant each bank to the refill first, then to the fills in turn
+  // Grant each bank to the refill first, then to the fills in turn. The
+  // fills are arbitrated on their own and the refill masks the winner last,
+  // because the refill write arrives late from the read master.
   always_comb begin
-    read_grant = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      refill_bank[bank] = write_valid && (write_index[0] == 1'(bank >> 1));
-      bank_enable[bank] = refill_bank[bank];
-      bank_write[bank] = refill_bank[bank];
-      bank_address[bank] = {write_index[5:1], write_row};
-      bank_write_data[bank] = bank[0] ? write_data[255:128] : write_data[127:0];
-      for (int step = 0; step < 4; step++) begin
-        if (!bank_enable[bank] && read_valid[2'(bank_pointer[bank] + 2'(step))] && (read_bank[2'(bank_pointer[bank] + 2'(step))] == 2'(bank))) begin
-          bank_enable[bank] = 1'b1;
-          bank_address[bank] = read_address[2'(bank_pointer[bank] + 2'(step))];
-          read_grant[2'(bank_pointer[bank] + 2'(step))] = 1'b1;
+      bank_read[bank] = 1'b0;
+      bank_reader[bank] = bank_pointer[bank];
+      for (int step = 3; step >= 0; step--) begin
+        if (read_valid[2'(bank_pointer[bank] + 2'(step))] && (read_bank[2'(bank_pointer[bank] + 2'(step))] == 2'(bank))) begin
+          bank_read[bank] = 1'b1;
+          bank_reader[bank] = 2'(bank_pointer[bank] + 2'(step));
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      read_win[index] = bank_read[read_bank[index]] && (bank_reader[read_bank[index]] == 2'(index));
+      read_grant[index] = read_win[index] && !(write_valid && (write_index[0] == read_bank[index][1]));
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      refill_bank[bank] = write_valid && (write_index[0] == 1'(bank >> 1));
+      bank_enable[bank] = refill_bank[bank] || bank_read[bank];
+      bank_write[bank] = refill_bank[bank];
+      bank_address[bank] = refill_bank[bank] ? {write_index[5:1], write_row} : read_address[bank_reader[bank]];
+      bank_write_data[bank] = bank[0] ? write_data[255:128] : write_data[127:0];
     end
   end
 
@@ -241,10 +305,8 @@ module top_tile_cache (
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_read_issued[bank] <= bank_enable[bank] && !bank_write[bank];
-        for (int index = 0; index < 4; index++) begin
-          if (read_grant[index] && (read_bank[index] == 2'(bank))) begin
-            bank_pointer[bank] <= 2'(index + 1);
-          end
+        if (bank_read[bank] && !refill_bank[bank]) begin
+          bank_pointer[bank] <= bank_reader[bank] + 2'd1;
         end
       end
     end

@@ -166,6 +166,7 @@ module top_window_fill (
   logic signed [15:0] row_y;
   logic [12:0]        clamped_y;
   logic [2:0]         word;
+  logic [2:0]         next_word;
   logic               last_word;
 
   // Read pipeline
@@ -254,12 +255,31 @@ module top_window_fill (
   end
 
   assign last_word = word == words_last;
-
-  // Read request for the current word
-  assign read_valid = state == FILL_STREAM;
-  assign read_bank = {band_index[table_tile[word]][0], table_half[word]};
-  assign read_address = {band_index[table_tile[word]][5:1], clamped_y[2:0]};
+  assign next_word = word + 3'd1;
   assign lookup_ref = block_ref;
+
+  // Read request, registered because the grant comes back in the same cycle
+  // from the cache. The bank and address of the next word are loaded with
+  // the grant of the current one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else if (state == FILL_ROW_CHECK) begin
+      read_valid <= clamped_y[12:3] == band;
+    end else if (read_grant && last_word) begin
+      read_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FILL_ROW_CHECK) begin
+      read_bank <= {band_index[table_tile[0]][0], table_half[0]};
+      read_address <= {band_index[table_tile[0]][5:1], clamped_y[2:0]};
+    end else if (read_grant) begin
+      read_bank <= {band_index[table_tile[next_word]][0], table_half[next_word]};
+      read_address <= {band_index[table_tile[next_word]][5:1], clamped_y[2:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,15 +433,21 @@ module top_window_fill (
         block_x_scale <= start_x_scale;
         block_y_scale <= start_y_scale;
         block_slot <= start_slot;
-        width_max <= start_width - 13'd1;
-        height_max <= start_height - 13'd1;
+        width_max <= start_width;
+        height_max <= start_height;
         base <= start_base;
         pitch <= start_pitch;
         axis <= 1'b0;
         address_mode <= 1'b0;
       end
 
+      // Take the last sample positions here rather than at the start, which
+      // leaves the start registers a plain load from the dispatch
       FILL_SUM: begin
+        if (!axis) begin
+          width_max <= width_max - 13'd1;
+          height_max <= height_max - 13'd1;
+        end
         position_sum <= axis ? (15'($signed({2'b00, block_y})) + 15'(block_mv_y)) : (15'($signed({2'b00, block_x})) + 15'(block_mv_x));
         step <= 12'(({4'd0, axis ? block_y_scale : block_x_scale} + 20'd8) >> 4);
       end
@@ -565,7 +591,7 @@ module top_window_fill (
         row_address <= first_row_address;
         band <= tile_y_first;
         band_tile <= '0;
-        row <= '0;
+        row <= '1;
         row_y <= origin_y;
       end
 
@@ -574,13 +600,18 @@ module top_window_fill (
         word <= '0;
       end
 
+      // Step the row as its stream starts, to keep the rows off the grant.
+      // The row count starts at all ones for this reason.
+      FILL_ROW_CHECK: begin
+        if (clamped_y[12:3] == band) begin
+          row <= row + 5'd1;
+          row_y <= row_y + 16'sd1;
+        end
+      end
+
       FILL_STREAM: begin
         if (read_grant) begin
-          word <= word + 3'd1;
-          if (last_word) begin
-            row <= row + 5'd1;
-            row_y <= row_y + 16'sd1;
-          end
+          word <= next_word;
         end
       end
 

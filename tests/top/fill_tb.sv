@@ -251,8 +251,9 @@ module fill_tb;
     for (int sample_index = 0; sample_index < 32; sample_index++) begin
       beat[8*sample_index +: 8] = sample(k, tile_x * 32 + sample_index, tile_y * 8 + row);
     end
-    if (burst_number == bad_burst && row == 3) begin
-      beat[7:0] = ~beat[7:0];
+    // Corrupt every sample of the chosen burst, so that any window reading it sees the fault
+    if (burst_number == bad_burst) begin
+      beat = ~beat;
     end
     return beat;
   endfunction
