@@ -14,30 +14,35 @@ The unit is **not signed off**. This is the trial netlist: full RTL, testbench,
 constraints and a flow through placement. Routing, GDS and sign-off at every
 level are the next work.
 
-![Placed engine](doc/images/fme_engine_placed.png)
+![Placed engine, run 009](doc/images/fme_engine_place.png)
+
+The placed engine (run 009): the eight window banks in upright mirrored pairs on the west side, the source memory at the south-east, every port on the east (spine) edge. `doc/images/fme_top_place.png` shows the placed top.
 
 ## Targets and results
 
 Each figure names the run and the commit that produced it. Run records are in
-`runs/`.
+`runs/`. Runs 009 and 012 were made from a working tree whose flow inputs
+equal those of commit fd705c5: `make engine` and `make top` find every stage
+up to date at that commit. Timing after placement is at the slow corner with
+ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.3 | bench `test=workload`, 50c4866 |
-| Bench runs, bit-exact against the model | all pass | 11 of 11 | `signoff --only design,bench`, 7fb56ed |
-| Mutants caught, engine level | 26 of 30, 14 of 20 | passed (4 survivors) | `signoff --only mutants`, 6f1feeb |
-| Mutants caught, top level | 26 of 30, 14 of 20 | 25 of 30: open | `signoff --only mutants`, 7fb56ed |
+| Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | bench `test=workload`, fd705c5 |
+| Bench runs, bit-exact against the model | all pass | 11 of 11 | `signoff --only design,bench`, fd705c5 |
+| Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff --only mutants`, db87fc0 |
+| Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, db87fc0 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 26,000 placed instances | RUNS_ENGINE_INSTANCES: open | RUNS_ENGINE_RUN |
-| Top size | about 16,000 placed instances | RUNS_TOP_INSTANCES: open | RUNS_TOP_RUN |
-| Engine WNS after placement, slow corner | within about 5% of the period (-44 ps) | RUNS_ENGINE_WNS | RUNS_ENGINE_RUN |
-| Top WNS after placement, slow corner | within about 5% of the period (-44 ps) | RUNS_TOP_WNS | RUNS_TOP_RUN |
-| Engine utilization at the start | 54% | RUNS_ENGINE_UTIL | RUNS_ENGINE_RUN |
-| Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 chains of 367 to 368 | RUNS_ENGINE_RUN |
-| SLVT share | at most 28% of instances | RUNS_ENGINE_SLVT | RUNS_ENGINE_RUN |
+| Engine size | about 26,000 placed instances | 75,449: open | run 009, fd705c5 |
+| Top size | about 16,000 placed instances | 91,440: open | run 012, fd705c5 |
+| Engine WNS after placement, slow corner | within about 5% of the period (-44 ps) | -7.6 ps | run 009, fd705c5 |
+| Top WNS after placement, slow corner | within about 5% of the period (-44 ps) | -15.7 ps | run 012, fd705c5 |
+| Engine utilization after placement | 54% at the start | 55.0% on a die grown to 103.94 x 207.90 um | run 009, fd705c5 |
+| Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372 | runs 009 and 012, fd705c5 |
+| SLVT share | at most 28% of instances | engine 17.3%, top 13.7% (flow's count) | runs 009 and 012, fd705c5 |
 | Setup and hold in every mode at SS and FF, routed | no negative slack | not yet run | |
 | Static IR drop | 3% at 1.25 times the heavier load | not yet run | |
-| Memory BIST of all 40 macros on the final netlist | all pass | RTL only: all pass | bench `test=bist`, 50c4866 |
+| Memory BIST of all 40 macros on the final netlist | all pass | RTL only: all pass | bench `test=bist`, fd705c5 |
 
 ## What is closed and what is open
 
@@ -48,13 +53,14 @@ and together; BIST through the TAP with and without a stuck bit.
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- The engine and the top are about 2.5 and 5 times their planned sizes. No
+- The engine and the top are about 3 and 6 times their planned sizes. No
   value of `LANES` brings the engine near 26,000 instances, and fewer than four
   lanes miss 4K60 (run 020). The floorplan therefore grows each engine at 2:1
   beyond the planned 71 x 142 um.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
-- Top-level mutants: 25 of 30 caught against a bar of 26.
+- Mutants: the bars are met at both levels, but eight survivors remain; the
+  reasons why no port-level test reaches them are in `runs/021-mutants.rst`.
 - Clock tree, routing, GDS, views, the full `signoff` run at every level and
   mode, and the project's own sign-off scripts (flat timing, scan shift
   simulation, four-state reset simulation, gate-level BIST, IR drop) are not
