@@ -175,13 +175,15 @@ are those of the top-level testbench (``workload``, ``scales``, ``edges``,
        ``block_within_limit``, and the sustained 1:16 phase of the
        ``scales`` run
 
-The datapath as built takes 20 cycles from a step's last fetch to the next
-step's first fetch at 2:1, not 14 (16 cycles to the cost and 4 in the issue
-path). A block then takes 566 cycles an engine and 141.5 cycles a unit block,
-2.5 cycles inside 144 instead of 5. The assertions hold the built figures
-(20 cycles, and 568 cycles for every block). This change to the throughput
-budget has no row of its own yet and must be checked the same way before the
-workload run is taken as closing rows 2, 3 and 13.
+The datapath as built takes 19 cycles from a step's last fetch to the next
+step's first fetch at 2:1, not 14 (15 cycles to the cost and 4 in control
+and issue), because the last intermediate row feeds only output row 7 and
+the vertical filter needs four issue cycles for its eight outputs. A block
+then takes 566 cycles an engine and 141.5 cycles a unit block, 2.5 cycles
+inside 144 instead of 5. The assertions hold the built figures (a 19-cycle
+loop and a 566-cycle block at 2:1). The 14-cycle bound of row 13 stays open
+with that figure; the throughput it protects is met (``workload`` run:
+137.2 cycles a block).
 
 The same check recomputed these figures of the plan and found them
 consistent: the 2:1 cycle counts (176 outputs, 44 cycles a candidate, 556
