@@ -55,5 +55,16 @@ the design, for these reasons:
 - ``engine_vfilt.sv:293``: the comparison depends only on the sign bit, so the
   inverted bit 2 changes nothing.
 
-Not run: the top's mutants after the timing changes of commit fd705c5; CI
-runs them on every landing.
+After the timing changes of commit fd705c5 the top was run again. It caught
+27 of 30 over all modules and 18 of 20 in control logic, so both bars still
+pass, with one new survivor::
+
+    note: survivor 13 (all): rtl/fme_top.sv:359: reset_copy_q[8] stuck at 1
+
+That flop is the reset copy of the spine port registers of ``u_engine1``.
+Stuck at 1, those registers never reset. The ``reset_each`` run applies the
+core reset at a moment when no header or window write to engine 1 is in
+flight across the spine, so the stale registers are idle and nothing shows.
+It needs a better test: a core reset timed while every engine has a header
+crossing the spine, followed by a check that no result appears for a
+candidate that was not sent after the reset. This test is not written yet.

@@ -31,7 +31,7 @@ ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | bench `test=workload`, fd705c5 |
 | Bench runs, bit-exact against the model | all pass | 11 of 11 | `signoff --only design,bench`, fd705c5 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff --only mutants`, db87fc0 |
-| Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, db87fc0 |
+| Mutants caught, top level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, fd705c5 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
 | Engine size | about 26,000 placed instances | 75,449: open | run 009, fd705c5 |
 | Top size | about 16,000 placed instances | 91,440: open | run 012, fd705c5 |
@@ -59,8 +59,10 @@ Open, each in `signoff/pending` or in the specification with its figure:
   beyond the planned 71 x 142 um.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
-- Mutants: the bars are met at both levels, but eight survivors remain; the
-  reasons why no port-level test reaches them are in `runs/021-mutants.rst`.
+- Mutants: the bars are met at both levels, but survivors remain (five at the
+  top, four in the engine). `runs/021-mutants.rst` gives the reason for each;
+  two of them (the top's late BIST compare and the reset copy of one engine's
+  spine registers) need better tests that are not written yet.
 - Clock tree, routing, GDS, views, the full `signoff` run at every level and
   mode, and the project's own sign-off scripts (flat timing, scan shift
   simulation, four-state reset simulation, gate-level BIST, IR drop) are not
