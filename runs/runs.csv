@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010-fme_engine-macro-clocks,6f1feeb+dirty,cts,-7.0,-86.6,-48.9,n/a,n/a,10503.5
 011-fme_top-port-registers,99274c5+dirty,place,-296.6,-397.5,40.2,n/a,n/a,11963.1
 012-fme_top-later-rtl,99274c5+dirty,place,-15.7,-90.7,30.7,n/a,n/a,11911.2
+013-fme_engine-clean-clone,761aeea,place,-7.6,-39.0,-13.5,n/a,n/a,9650.9

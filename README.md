@@ -16,14 +16,18 @@ level are the next work.
 
 ![Placed engine, run 009](doc/images/fme_engine_place.png)
 
-The placed engine (run 009): the eight window banks in upright mirrored pairs on the west side, the source memory at the south-east, every port on the east (spine) edge. `doc/images/fme_top_place.png` shows the placed top.
+The placed engine (run 009, reproduced by run 013 at 761aeea): the eight
+window banks stand in upright mirrored pairs on the west side, the source
+memory at the south-east, and every port is on the east (spine) edge.
+`doc/images/fme_top_place.png` shows the placed top (run 012).
 
 ## Targets and results
 
 Each figure names the run and the commit that produced it. Run records are in
-`runs/`. Runs 009 and 012 were made from a working tree whose flow inputs
-equal those of commit fd705c5: `make engine` and `make top` find every stage
-up to date at that commit. Timing after placement is at the slow corner with
+`runs/`. Run 013 is the engine's CI path from a clean clone; it reproduced
+run 009 exactly. Runs 009 and 012 were made from a working tree whose flow
+inputs equal those of commit fd705c5: `make engine` and `make top` find every
+stage up to date at that commit. Timing after placement is at the slow corner with
 ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run, commit |
@@ -33,11 +37,11 @@ ideal clocks, scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty.
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff --only mutants`, db87fc0 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, fd705c5 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 26,000 placed instances | 75,449: open | run 009, fd705c5 |
+| Engine size | about 26,000 placed instances | 75,449: open | run 013, 761aeea |
 | Top size | about 16,000 placed instances | 91,440: open | run 012, fd705c5 |
-| Engine WNS after placement, slow corner | within about 5% of the period (-44 ps) | -7.6 ps | run 009, fd705c5 |
+| Engine WNS after placement, slow corner | within about 5% of the period (-44 ps) | -7.6 ps | run 013, 761aeea |
 | Top WNS after placement, slow corner | within about 5% of the period (-44 ps) | -15.7 ps | run 012, fd705c5 |
-| Engine utilization after placement | 54% at the start | 55.0% on a die grown to 103.94 x 207.90 um | run 009, fd705c5 |
+| Engine utilization after placement | 54% at the start | 55.0% on a die grown to 103.94 x 207.90 um | run 013, 761aeea |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372 | runs 009 and 012, fd705c5 |
 | SLVT share | at most 28% of instances | engine 17.3%, top 13.7% (flow's count) | runs 009 and 012, fd705c5 |
 | Setup and hold in every mode at SS and FF, routed | no negative slack | not yet run | |
@@ -63,8 +67,10 @@ Open, each in `signoff/pending` or in the specification with its figure:
   top, four in the engine). `runs/021-mutants.rst` gives the reason for each;
   two of them (the top's late BIST compare and the reset copy of one engine's
   spine registers) need better tests that are not written yet.
-- Clock tree, routing, GDS, views, the full `signoff` run at every level and
-  mode, and the project's own sign-off scripts (flat timing, scan shift
+- The engine's clock tree is built (run 010: WNS -7.0 ps, hold -48.9 ps
+  after 200 hold buffers, from about 50 ps of skew between gated and free
+  branches). The top's tree, routing, GDS, the full `signoff` run at every
+  level and mode, and the project's own sign-off scripts (flat timing, scan shift
   simulation, four-state reset simulation, gate-level BIST, IR drop) are not
   built yet.
 
