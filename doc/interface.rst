@@ -129,6 +129,13 @@ AXI4 read master
 The master issues only 8-beat INCR bursts of 32-byte beats on one ID, and takes
 read data in order. Up to 32 bursts can be outstanding.
 
+The core reset ``rst_n`` is this port's ARESETn, as the AXI specification
+defines it. Chip integration must reset the unit's interconnect port with the
+same signal, so that the bursts outstanding at a core reset are ended and no
+beat of theirs arrives after it. While ``rst_n`` is low, ``m_axi_arvalid`` and
+``m_axi_rready`` are low. A read beat that arrives with no burst outstanding is
+discarded and counted in ``AXI_ERRORS``.
+
 .. list-table::
    :header-rows: 1
 
