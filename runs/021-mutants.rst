@@ -62,9 +62,18 @@ pass, with one new survivor::
     note: survivor 13 (all): rtl/fme_top.sv:359: reset_copy_q[8] stuck at 1
 
 That flop is the reset copy of the spine port registers of ``u_engine1``.
-Stuck at 1, those registers never reset. The ``reset_each`` run applies the
-core reset at a moment when no header or window write to engine 1 is in
-flight across the spine, so the stale registers are idle and nothing shows.
-It needs a better test: a core reset timed while every engine has a header
-crossing the spine, followed by a check that no result appears for a
-candidate that was not sent after the reset. This test is not written yet.
+Stuck at 1, those registers never reset. The ``reset_each`` run then gained
+eight core resets of the minimum length, each timed while eight or more
+candidates were in flight, with a check that no result appears for a tag sent
+before the reset and that traffic after the next flush is bit-exact. The new
+check fails on a copy of the RTL whose engine 1 ignores the reset (``result
+with tag 0003 has no candidate outstanding``), but the mutant still passes,
+and the top's mutants stay at 27 of 30 and 18 of 20.
+
+The likely reason is that the mutant is equivalent for every legal reset. The
+spine registers only delay their inputs by one cycle, and only their valid
+bits take a reset. With the copy stuck at 1 the valids differ for one cycle
+inside the reset, and every register that reads them (dispatch, result queue,
+fills, the engine's registered reset) is still in reset then, provided the
+reset lasts at least three cycles; the specification's minimum is four. No
+proof of this was run, so the survivor stays listed.

@@ -38,6 +38,9 @@ module fme_tb;
   localparam int    ENGINE_BLOCK_CYCLES = 556;
   localparam int    ENGINES = 4;
   localparam int    CROSSING_CYCLES = 24;
+  localparam int    BUSY_RESETS = 8;
+  localparam int    BUSY_IN_FLIGHT = 8;
+  localparam int    BUSY_STEP_CYCLES = 3;
 
   // Fields of a candidate line in tests/cases
   localparam int FIELD_TAG = 0;
@@ -1058,6 +1061,60 @@ module fme_tb;
     run_phase(2, EXPECT_MAIN, 0);
   endtask
 
+  // Land a core reset with the engines loaded and traffic on the spine. Even
+  // shots count from a candidate taken and odd shots from a result delivered,
+  // so that headers and results are both caught in flight. Phase 0 is not
+  // offered again until phase 1 has drained, and any result for it before
+  // then fails the tag check.
+  task automatic busy_core_reset(int shot);
+    int count;
+    int waited;
+    int in_flight;
+    int offset;
+    string trigger;
+    trigger = shot % 2 == 0 ? "candidate taken" : "result delivered";
+    offset = (shot / 2) * BUSY_STEP_CYCLES;
+
+    // Fill the engines with phase 0
+    start_sender(0, EXPECT_MAIN, 0);
+    waited = 0;
+    while (pending.size() < BUSY_IN_FLIGHT && sender_busy && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // Wait for the trigger event, then the offset
+    count = shot % 2 == 0 ? accepted_count : results_checked;
+    waited = 0;
+    while ((shot % 2 == 0 ? accepted_count : results_checked) == count && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (offset) @(negedge clk);
+    in_flight = pending.size();
+    if (!sender_busy || in_flight < BUSY_IN_FLIGHT) begin
+      fail($sformatf("no busy moment for core reset %0d: %0d candidates in flight, sender %s",
+                     shot, in_flight, sender_busy ? "active" : "finished"));
+    end
+    $display("[%0t] reset_each: core reset %0d cycles after a %s, %0d candidates in flight, %0d reads outstanding",
+             $time, offset, trigger, in_flight, outstanding);
+
+    // Reset, then stay refused and silent until the flush
+    driver_stop = 1'b1;
+    core_reset(CORE_RESET_CYCLES);
+    wait_sender();
+    driver_stop = 1'b0;
+    count = results_checked;
+    expect_refused(phase_size(0), 200, $sformatf("after core reset %0d", shot));
+    flush();
+
+    // Check new traffic bit-exact
+    run_phase(1, EXPECT_MAIN, 0);
+    if (results_checked - count != phase_size(1)) begin
+      fail($sformatf("%0d results after core reset %0d, expected %0d", results_checked - count, shot, phase_size(1)));
+    end
+  endtask
+
   task automatic test_reset_each();
     logic [31:0] data;
     logic [31:0] status;
@@ -1084,6 +1141,11 @@ module fme_tb;
     check_config_registers(0, "registers after the core reset");
     flush();
     run_phase(1, EXPECT_MAIN, 0);
+
+    // Apply the core reset under sustained traffic at several points
+    for (int shot = 0; shot < BUSY_RESETS; shot++) begin
+      busy_core_reset(shot);
+    end
 
     // Apply the register reset alone in mid-traffic, then access the port at once
     $display("[%0t] reset_each: register reset in mid-traffic", $time);

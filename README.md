@@ -65,8 +65,8 @@ Open, each in `signoff/pending` or in the specification with its figure:
   budget still holds (141.5 against 144 cycles a block).
 - Mutants: the bars are met at both levels, but survivors remain (five at the
   top, four in the engine). `runs/021-mutants.rst` gives the reason for each;
-  two of them (the top's late BIST compare and the reset copy of one engine's
-  spine registers) need better tests that are not written yet.
+  the top's late BIST compare needs a fault hook that acts on one address,
+  which is not written yet.
 - The engine's clock tree is built (run 010: WNS -7.0 ps, hold -48.9 ps
   after 200 hold buffers, from about 50 ps of skew between gated and free
   branches). The top's tree, routing, GDS, the full `signoff` run at every
