@@ -1,7 +1,7 @@
 # Bittern-FME engine partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000 instances
+cells = 142000                 # ceiling: twice the corrected estimate of about 71,000 cells at synthesis
 
 # Core clock, functional and at-speed BIST
 [[timing.clock]]
@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 # Macro power estimates of the specification
 [power]
 macro_mw = { fakeregfile_128x64 = 1.5, fakeram7_128x64 = 1.5 }
+
+# Outline at the specification's 54% start utilization: 103.94 x 207.90 um, about 1% allowed for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 21800

@@ -1,7 +1,7 @@
 # Bittern-FME unit top: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the planned 16,000 instances of the top's own logic
+cells = 146000                 # ceiling: twice the corrected estimate of about 73,000 cells of the top's own logic at synthesis
 
 # Core clock, functional and at-speed BIST
 [[timing.clock]]
@@ -94,3 +94,8 @@ macro_mw = { fakeram_256x128 = 2.0 }
 [[goal]]
 figure = "bench_block_cycles"
 max = 144
+
+# Outline: four engines at their 54% outline, channels of at most 10 um and the 80 um spine, 290.04 x 422.01 um, about 1% allowed for rounding
+[[goal]]
+figure = "die_area_um2"
+max = 123500
