@@ -43,9 +43,39 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Run the coarse steps of synth
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+
+# Collect memories as synth's memory pass does, but without opt_mem and
+# without widening words. Both renumber the bits of a register array (a
+# dropped constant bit, two words joined into one), and signoff's rtl check
+# then pairs those flops with the wrong bits of the RTL.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
+opt_clean
+
 # Map generic logic without the kit's adder cells
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $design -flatten -noabc -run :fine -extra-map $kogge_stone
 synth -top $design -noabc -run fine: -extra-map $kogge_stone
 renames -wire
 opt -purge
