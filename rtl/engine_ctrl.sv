@@ -439,7 +439,7 @@ module engine_ctrl
     end
   end
 
-  // Check order of fetches and costs
+  // Track the order of fetches and costs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected_cost_id <= '0;
@@ -447,11 +447,32 @@ module engine_ctrl
     end else begin
       if (cost_valid) begin
         expected_cost_id <= cost_id == LAST_ID ? 4'd0 : cost_id + 4'd1;
+      end
+      if (fetch_first) begin
+        expected_fetch_id <= fetch_id == LAST_ID ? 4'd0 : fetch_id + 4'd1;
+      end
+    end
+  end
+
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check order of fetches and costs
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      if (cost_valid) begin
         assert (cost_id == expected_cost_id);
         assert (!(finish && pending_valid));
       end
       if (fetch_first) begin
-        expected_fetch_id <= fetch_id == LAST_ID ? 4'd0 : fetch_id + 4'd1;
         assert (fetch_id == expected_fetch_id);
       end
       if (cost_valid && cost_id[1:0] == 2'd3 && cost_id[3:2] != 2'd2) begin

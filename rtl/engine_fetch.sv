@@ -332,13 +332,24 @@ module engine_fetch
     desc_first_row <= row_global;
   end
 
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the window bounds and the bank skew
   always_ff @(posedge clk) begin
-    if (rst_n && issue_accept) begin
+    if (rst_n && reset_seen && issue_accept) begin
       start_x_in_window: assert (iss_start_x >= 26'sd3072 && iss_start_x + 26'sd7 * $signed({14'd0, iss_step_x}) < 26'sd61440);
       start_y_in_window: assert (iss_start_y >= 26'sd3072 && 6'(issued_slot_row) + 6'(issued.rows) <= 6'(SLOT_ROWS));
     end
-    if (rst_n && go) begin
+    if (rst_n && reset_seen && go) begin
       banks_conflict_free: assert ((banks_row_a & banks_row_b) == 8'd0);
     end
   end

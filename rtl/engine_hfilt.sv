@@ -136,8 +136,19 @@ module engine_hfilt #(
     end
   end
 
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       coefficients_even: assert (!odd_coefficient);
       coefficients_in_range: assert (!wide_coefficient);
     end

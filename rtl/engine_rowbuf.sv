@@ -140,9 +140,20 @@ module engine_rowbuf #(
     end
   end
 
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     rows_power_of_two: assert (ROWS == (1 << ENTRY_W));
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       write_within_credit: assert (!write_outside_credit);
       if (read_valid) begin
         read_not_released: assert (7'(read_row - released_rows) < 7'(ROWS));

@@ -170,9 +170,20 @@ module engine_satd (
     cost_value <= 16'(total >> 2);
   end
 
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the cost fits its field
   always_ff @(posedge clk) begin
-    if (rst_n && quarter_valid) begin
+    if (rst_n && reset_seen && quarter_valid) begin
       cost_in_range: assert (20'(quarter_sum[0]) + 20'(quarter_sum[1]) + 20'(quarter_sum[2]) + 20'(quarter_sum[3]) < 20'd262142);
     end
   end

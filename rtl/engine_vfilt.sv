@@ -323,9 +323,20 @@ module engine_vfilt
     end
   end
 
+  // Hold the checks off until the first reset edge
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the descriptor queue
   always_ff @(posedge clk) begin
-    if (rst_n && desc_valid) begin
+    if (rst_n && reset_seen && desc_valid) begin
       queue_not_full: assert (queue_count != 3'(QUEUE) || pop);
     end
   end

@@ -535,8 +535,22 @@ module fme_engine
     end
   end
 
+  // Hold the checks off until engine_rst_n has been low at an edge. In the
+  // gate-level top the reset copies ahead of this port start at random, and
+  // only a low edge has set the state that the checks read. A random low
+  // start counts, because it resets every flop of the engine at that edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (engine_rst_n) begin
+    if (!engine_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_rst_n && reset_seen) begin
       if (fetch_last && fetch_steady && FETCH_PACED) begin
         fetch_cycles_at_full_scale: assert (cycle - fetch_start + 32'd1 == 32'(FETCH_CYCLES));
       end

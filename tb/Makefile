@@ -10,10 +10,9 @@ BENCH := $(BUILD)/obj/fme_tb
 PERIOD_NS ?= 0.888
 JOBS ?= 2
 SEED ?= 1
-# Start from zeros, as the sign-off bench does. The RTL's assertions sample
-# state before the engine's registered reset has acted, so a random start
-# (RAND_RESET=2) can fire them in the first cycles; random starts are run on
-# the netlists, which carry no assertions.
+# Start from zeros, as the sign-off bench does. A random start
+# (RAND_RESET=2), as gatesim uses, passes as well, because the RTL's checks
+# wait until a reset has acted.
 RAND_RESET ?= 0
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/designs/fme_top.json'))['files']))")

@@ -347,7 +347,9 @@ module fme_tb;
       fail("cand_ready high while the unit is unconfigured");
     end
 
-    if (cand_valid && cand_ready) begin
+    // Count transfers only out of reset. From a random start, cand_ready can
+    // be high in the first cycles, before the core reset has reached it.
+    if (rst_n && cand_valid && cand_ready) begin
       if (pending.exists(cand_tag)) begin
         fail($sformatf("tag %h taken while a candidate with that tag is outstanding", cand_tag));
       end
