@@ -17,7 +17,7 @@ TOP_RTL := rtl/fme_pkg.sv $(filter-out rtl/fme_pkg.sv,$(sort $(wildcard rtl/*.sv
 FLOW_COMMON := flow/common.tcl flow/libs.tcl flow/checks.tcl
 SYNTH_SCRIPTS := flow/synth.tcl flow/libs.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spine_bus_order.txt
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/scan_cleanup.tcl flow/report.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/scan_cleanup.tcl flow/report.tcl
 ABSTRACT_SCRIPTS := $(FLOW_COMMON) flow/abstract.tcl
 
 .PHONY: all signoff handoff scan-handoff engine top engine-place top-synth engine-cts engine-grt top-place top-cts top-grt check-floorplan ci pictures clean-fme_engine clean-fme_top FORCE
@@ -50,7 +50,7 @@ $(BUILD)/$(1)/synth.hash: $(3) $(SYNTH_SCRIPTS) flow/$(1)/setup.tcl FORCE
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.hash
 	$$(call run_stage,$(1),synth,RTL_FILES="$(3)" $(YOSYS) -c flow/synth.tcl)
 
-$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/1_synth.v $(FLOORPLAN_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(2) FORCE
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/1_synth.v $(FLOORPLAN_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/power.tcl $(wildcard flow/$(1)/pin_plan.txt) constraints/$(1)_func.sdc $(2) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -77,7 +77,7 @@ ECO_DROUTE_END_ITER_fme_top := 2
 
 # Stages from the clock tree to GDS (name, views and GDS that it reads)
 define layout_rules
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/report.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2) $(4) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock_leg.tcl flow/report.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2) $(4) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)

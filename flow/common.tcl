@@ -102,3 +102,17 @@ proc timed {label script} {
     puts $handle [format "%s %.1f" $label $seconds]
     close $handle
 }
+
+# Repair hold with the kit's delay cells allowed, which the dont-use list
+# bars with every other weak cell. BUFx2 chains of up to seven cells, spread
+# by legalization, cost the engine's input ports 137 ps of setup.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+    for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
+        repair_timing -hold -hold_margin $margin -max_buffer_percent 30
+    }
+    set_dont_use $delay_cells
+}
+

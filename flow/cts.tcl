@@ -12,13 +12,26 @@ timed clock_tree {
 }
 
 # Read the constraints again, so that the port budgets count from the mean
-# arrival of the built tree, then legalize and repair
+# arrival of the built tree, then repair slew, capacitance and fanout, setup
+# and hold, in that order, and legalize
 set ::clock_tree_built 1
 read_constraints $sdc_func
+
+# Bring the register tree to the mean arrival of the flops, and count the
+# port budgets from the new mean
+if {$trim_register_tree} {
+    estimate_parasitics -placement
+    trim_register_tree
+    read_constraints $sdc_func
+}
+timed repair_design {
+    estimate_parasitics -placement
+    repair_design
+}
 timed repair_timing {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 10
+    repair_timing -setup -setup_margin $cts_setup_margin_ps
+    repair_hold $hold_margin_ps
     detailed_placement
     check_placement -verbose
 }

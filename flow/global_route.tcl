@@ -20,18 +20,33 @@ timed global_route {
         -critical_nets_percentage 0 -allow_congestion -verbose
 }
 
-# Repair hold on global-route parasitics, then route the moved cells again.
-# Slew and setup wait for the extracted wires: the engine read -457 ps here
-# against -24.6 ps after the tree, a setup repair against that estimate had
-# not finished its first pass in 20 minutes, and repair_design took ten.
-timed repair_timing {
+# Write the routing congestion map of the global route. The map is a
+# report for the layout review, so a failure to write it is logged and the
+# stage goes on.
+if {[catch {gui::dump_heatmap Routing $out/congestion_map.csv} message]} {
+    puts "FLOW-NOTE no congestion map: $message"
+}
+
+# Repair on global-route parasitics before the detailed route: slew,
+# capacitance and fanout, then setup, then hold. Buffers that a repair after
+# the detailed route adds are routed as detours (runs 029, 031).
+timed repair_design {
     estimate_parasitics -global_routing
-    # Repair hold in calls of its own. A first call stopped after 264 of
-    # 4,613 endpoints (RSZ-0064), and a second one cleared them.
-    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 -allow_setup_violations
-    for {set round 0} {$round < 3 && [sta::worst_slack_cmd min] < 0} {incr round} {
-        repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30 -allow_setup_violations
-    }
+    repair_design
+}
+timed repair_setup {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $grt_setup_margin_ps -max_passes $grt_setup_passes
+}
+# Repair hold in calls of its own. A first call stopped after 264 of 4,613
+# endpoints (RSZ-0064), and a second one cleared them.
+timed repair_hold {
+    estimate_parasitics -global_routing
+    repair_hold $hold_margin_ps
+}
+
+# Legalize the repaired cells and route their nets again
+timed incremental_route {
     global_route -start_incremental
     detailed_placement
     check_placement -verbose

@@ -227,3 +227,69 @@ proc attach_macro_clocks {pins buffer_master lead} {
         estimate_parasitics -placement
     }
 }
+
+# Mean clock arrival of the flops, all of them or those on nets that match
+# a pattern, in ps at the loaded corner that is latest
+proc mean_flop_clock {pattern} {
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match $pattern [[$iterm getNet] getName]]} {
+            continue
+        }
+        set total [expr {$total + [clock_arrival $iterm]}]
+        incr count
+    }
+    if {!$count} {
+        fail "no flop on a clock net that matches $pattern"
+    }
+    return [expr {$total / $count}]
+}
+
+# Remove the delay buffers that the tree builder puts ahead of its register
+# tree, one at a time from the register tree's end, while the registers on
+# that tree are clocked later than the mean of every flop by more than half a
+# buffer. The builder balances that tree against the clock gates' branches
+# coarsely, and the engine's port registers came 30 ps after the mean.
+proc trim_register_tree {} {
+    set db_block [ord::get_db_block]
+    set head NULL
+    foreach inst [$db_block getInsts] {
+        if {[string match clkbuf_regs_0_* [$inst getName]]} {
+            set head $inst
+        }
+    }
+    if {$head eq "NULL"} {
+        puts "FLOW-CLOCK no register tree to trim"
+        return
+    }
+    while {1} {
+        set input_net [[$head findITerm A] getNet]
+        set driver [$input_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]
+                || [llength [$input_net getITerms]] != 2} {
+            puts "FLOW-CLOCK no delay buffer left ahead of the register tree"
+            return
+        }
+        set buffer [$driver getInst]
+        set buffer_delay [expr {[clock_arrival [$head findITerm A]] - [clock_arrival [$buffer findITerm A]]}]
+        set register_mean [mean_flop_clock *clk_regs*]
+        set flop_mean [mean_flop_clock *]
+        puts [format "FLOW-CLOCK register tree at %.1f ps, every flop at %.1f ps, delay buffer %s %.1f ps" \
+            $register_mean $flop_mean [$buffer getName] $buffer_delay]
+        if {$register_mean - $flop_mean < $buffer_delay / 2} {
+            return
+        }
+        set upstream [[$buffer findITerm A] getNet]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $input_net
+        estimate_parasitics -placement
+    }
+}

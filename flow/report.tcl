@@ -57,6 +57,8 @@ proc report_stage {stage} {
         report_checks -from $banks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 \
             > $out/$stage.bank_read.timing
     }
+    # Worst endpoints, one line each, for the table of slack by stage
+    report_checks -path_delay max -format end -group_path_count 500 -digits 1 > $out/$stage.endpoints
     report_tns -digits 1
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1

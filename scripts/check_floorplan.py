@@ -220,15 +220,16 @@ def check_macros(report, design, macros, targets, settings):
             rows[round(box[1], 2)].append((box, side, name))
         for y, row in sorted(rows.items()):
             row.sort()
-            report.check(len(row) == 2, f"{master} pair at y {y:.2f} has {len(row)} macros")
-            if len(row) != 2:
+            report.check(len(row) % 2 == 0, f"{master} row at y {y:.2f} has {len(row)} macros, in whole pairs")
+            if len(row) % 2:
                 continue
-            (west_box, west_side, west_name), (east_box, east_side, east_name) = row
-            channel = east_box[0] - west_box[2]
-            report.check(west_side == "east" and east_side == "west",
-                         f"{unescape(west_name)} and {unescape(east_name)} face their pins into one channel")
-            report.check(channel >= targets["channel"],
-                         f"pin channel at y {y:.2f} is {channel:.2f} um, at least {targets['channel']} um")
+            for first in range(0, len(row), 2):
+                (west_box, west_side, west_name), (east_box, east_side, east_name) = row[first:first + 2]
+                channel = east_box[0] - west_box[2]
+                report.check(west_side == "east" and east_side == "west",
+                             f"{unescape(west_name)} and {unescape(east_name)} face their pins into one channel")
+                report.check(channel >= targets["channel"],
+                             f"pin channel at y {y:.2f} is {channel:.2f} um, at least {targets['channel']} um")
 
     # Keep-outs around the macros
     inside = 0

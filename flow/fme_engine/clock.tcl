@@ -9,6 +9,9 @@ set macro_clock_pins [detach_macro_clocks]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -balance_levels -apply_ndr none -dont_use_dummy_load
+# Repair the clock nets to the kit's 60 ps bar at the slow corner, so that
+# the typical corner keeps a margin under it
+set_max_transition -clock_path 60 [all_clocks]
 repair_clock_nets
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the

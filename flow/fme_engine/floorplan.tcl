@@ -28,23 +28,34 @@ if {[llength $banks] != 8 || [llength $sources] != 1} {
     fail "expected 8 window banks and 1 source memory, found [llength $banks] and [llength $sources]"
 }
 
-# Place the window banks as four upright pairs against the west edge. The west
-# bank of a pair is mirrored (MY), so both banks face their pins into the shared
-# channel, where the rotation, the tap registers and the hold buffers go.
+# Place the window banks as two rows of two pairs at the west edge. The two
+# banks of a pair face their pins into a shared channel, and each bank shows
+# its read-data pins (the lowest 9.2 um of its pin edge) to the row gap
+# between the rows, where the rotation and the tap registers go. A single
+# column of four pairs spread the 512 read-data wires along 137 um of one
+# channel (runs 028, 029).
 set bank_width 8.36
 set bank_height 33.6
-set pair_pitch [expr {ceil(($bank_height + $macro_halo) / $macro_grid_y) * $macro_grid_y}]
-set stack_height [expr {3 * $pair_pitch + $bank_height}]
-set stack_y0 [snap [expr {($core_y0 + $core_y1 - $stack_height) / 2.0}] $macro_grid_y]
-if {$stack_y0 < $core_y0} {
-    set stack_y0 [expr {$stack_y0 + $macro_grid_y}]
-}
-set west_x [snap $core_x0 $site_width]
-set east_x [snap [expr {$west_x + $bank_width + $bank_channel}] $site_width]
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set block_height [expr {2 * $bank_height + $bank_row_gap}]
+set south_row_y [snap [expr {($core_y0 + $core_y1 - $block_height) / 2.0}] $macro_grid_y]
+set north_row_y [snap [expr {$south_row_y + $bank_height + $bank_row_gap}] $macro_grid_y]
+set pair_x0 [snap [expr {$core_x0 + $macro_halo}] $site_width]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set y [expr {$stack_y0 + (3 - $pair) * $pair_pitch}]
-    place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $west_x $y] -orientation MY
-    place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $east_x $y] -orientation R0
+    set column [expr {$pair % 2}]
+    set west_x [snap [expr {$pair_x0 + $column * ($pair_width + $pair_gap)}] $site_width]
+    set east_x [snap [expr {$west_x + $bank_width + $bank_channel}] $site_width]
+    if {$pair < 2} {
+        set y $north_row_y
+        set west_orientation MY
+        set east_orientation R0
+    } else {
+        set y $south_row_y
+        set west_orientation R180
+        set east_orientation MX
+    }
+    place_macro -macro_name [lindex $banks [expr {2 * $pair}]] -location [list $west_x $y] -orientation $west_orientation
+    place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $east_x $y] -orientation $east_orientation
 }
 
 # Place the source memory at the south end, pins facing west to the datapath,
@@ -59,25 +70,8 @@ place_macro -macro_name [lindex $sources 0] -location [list $source_x $source_y]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Build the power grid. M1 and M2 follow the rows, M5 and M6 form the mesh,
-# and the M6 straps are the supply pins. The macros' M4 supply pins join the
-# M5 straps that cross them.
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
-add_pdn_connect -grid macros -layers {M4 M5}
-pdngen
+# Build the power grid
+source $root/flow/$block/power.tcl
 
 # Place every port on the spine (east) edge in the shared bus order
 set pin_x [expr {[ord::dbu_to_microns [[$db_block getDieArea] xMax]]}]

@@ -15,7 +15,9 @@ set die_height 142.0
 set core_margin 1.08
 set target_utilization 0.54
 set macro_halo 1.0
-set bank_channel 16.0
+set bank_channel 14.0
+set bank_row_gap 24.0
+set pair_gap 8.0
 
 # Pins and layers
 set pin_side east
@@ -24,6 +26,14 @@ set pin_pitch 0.24
 set min_routing_layer M2
 set max_routing_layer M6
 set supply_pin_layer M6
+
+# Power grid: the core's M5 and M6 straps, and M5 over the memories
+set core_m5_width 0.12
+set core_m5_pitch 2.7
+set core_m6_width 0.288
+set core_m6_pitch 5.4
+set memory_m5_width 0.12
+set memory_m5_pitch 2.4
 
 # Scan
 set scan_chains 24
@@ -38,3 +48,9 @@ set place_density 0.70
 # Routing
 set routing_adjustment 0.25
 set hold_margin_ps 10
+
+# Repair
+set cts_setup_margin_ps 20
+set trim_register_tree 1
+set grt_setup_margin_ps 0
+set grt_setup_passes 100
