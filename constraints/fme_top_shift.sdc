@@ -27,11 +27,11 @@ set_timing_derate -late 1.10 -cell_check $typical_only
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Every port, 40% of the shift period outside. The reg_clk and tck pins
-# drive only the unselected inputs of the scan clock muxes and are left out.
+# Every port but the clocks, 40% of the shift period outside. The reg_clk
+# and tck pins drive only the unselected inputs of the scan clock muxes.
 source /opt/signoff/sdc.tcl
 set shift_reference [at_mean_arrival clk]
-set shift_inputs [get_ports -filter "name != reg_clk && name != tck && direction == input" *]
+set shift_inputs [get_ports -filter "name != clk && name != reg_clk && name != tck && direction == input" *]
 set_input_delay {*}$shift_reference -max 4000 $shift_inputs
 set_input_delay {*}$shift_reference -min 0 $shift_inputs
 set_output_delay {*}$shift_reference -max 4000 [all_outputs]

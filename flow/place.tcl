@@ -23,6 +23,11 @@ timed scan_stitch {
     source $root/flow/scan_stitch.tcl
 }
 
+# Buffer the scan ports, and give scan_en and scan_mode trees of their own
+timed scan_ports {
+    source $root/flow/scan_enable.tcl
+}
+
 # Buffer ports and repair slew, capacitance and fanout
 timed repair_design {
     estimate_parasitics -placement

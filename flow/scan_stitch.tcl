@@ -66,46 +66,134 @@ if {$length > $scan_max_length} {
     fail "$count scan flops need chains of $length, over the limit of $scan_max_length"
 }
 
-# Cut the block into one horizontal strip for each chain, with equal flop
-# counts, and run each chain west along the strip's upper half and back east
-# along its lower half, so that both ends lie near the spine edge.
-set flops [lsort -integer -index 2 $flops]
-set chains {}
-set start 0
+# Find the die edge of each chain's scan_out pin
+set die [$db_block getDieArea]
+set edges [dict create]
+set sizes {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set size [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
-    set strip [lrange $flops $start [expr {$start + $size - 1}]]
-    incr start $size
-    set half [expr {$size / 2}]
-    set lower [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    set order [concat $upper $lower]
+    lappend sizes [expr {$count / $scan_chains + ($chain < $count % $scan_chains ? 1 : 0)}]
+    set name "scan_out\[[expr {$scan_first_port + $chain}]\]"
+    set bterm [$db_block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        fail "no port $name"
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict lappend edges $edge [list $chain $x $y]
+}
 
-    # Keep the flops of each clock tree together, largest tree first, so that
-    # a chain changes tree, and needs a lockup latch, as few times as possible
-    set tree_sizes [dict create]
-    foreach flop $order {
-        dict incr tree_sizes [lindex $flop 3]
+# Sort flops by their distance from a die edge, nearest first
+proc by_edge_distance {flops edge die} {
+    set ranked {}
+    foreach flop $flops {
+        lassign $flop name x y
+        switch $edge {
+            west {set distance [expr {$x - [$die xMin]}]}
+            east {set distance [expr {[$die xMax] - $x}]}
+            south {set distance [expr {$y - [$die yMin]}]}
+            north {set distance [expr {[$die yMax] - $y}]}
+        }
+        lappend ranked [list $distance $flop]
     }
-    set pairs {}
-    dict for {tree size} $tree_sizes {
-        lappend pairs [list $tree $size]
+    return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+}
+
+# Sort flops by their distance from a point, nearest first
+proc by_distance {flops x y} {
+    set ranked [lmap flop $flops {
+        list [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}] $flop
+    }]
+    return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+# Sort items {key x y ...} by their angle seen from a centre, measured from
+# a direction
+proc by_angle {items center_x center_y direction_x direction_y} {
+    set ranked [lmap item $items {
+        set dx [expr {[lindex $item 1] - $center_x}]
+        set dy [expr {[lindex $item 2] - $center_y}]
+        list [expr {atan2($direction_x * $dy - $direction_y * $dx, $direction_x * $dx + $direction_y * $dy)}] $item
+    }]
+    return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+# Give each edge its chains' share of the flops, those nearest to it first.
+# Cut that share into one wedge a chain, fanned out from the chains' pins
+# in the order of the pins along the edge. Each chain runs out along one half
+# of its wedge and back along the other, and ends on the flop of that half
+# nearest its scan_out pin.
+set chains [lrepeat $scan_chains {}]
+set remaining $flops
+foreach edge [lsort [dict keys $edges]] {
+    set pins [dict get $edges $edge]
+    set quota 0
+    foreach pin $pins {
+        incr quota [lindex $sizes [lindex $pin 0]]
     }
-    set grouped {}
-    foreach pair [lsort -integer -decreasing -index 1 [lsort -index 0 $pairs]] {
+    set ranked [by_edge_distance $remaining $edge $die]
+    set share [lrange $ranked 0 [expr {$quota - 1}]]
+    set remaining [lrange $ranked $quota end]
+
+    # Fan the wedges out from a point 1 um outside the die behind the pins'
+    # centre, so that every flop and pin has an angle from the inward normal
+    lassign [dict get {west {1 0} east {-1 0} south {0 1} north {0 -1}} $edge] normal_x normal_y
+    set center_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins]) - $normal_x * [ord::microns_to_dbu 1.0]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / double([llength $pins]) - $normal_y * [ord::microns_to_dbu 1.0]}]
+    set share [by_angle $share $center_x $center_y $normal_x $normal_y]
+    set start 0
+    foreach pin [by_angle $pins $center_x $center_y $normal_x $normal_y] {
+        lassign $pin chain pin_x pin_y
+        set size [lindex $sizes $chain]
+        set wedge [lrange $share $start [expr {$start + $size - 1}]]
+        incr start $size
+        set half [expr {$size / 2}]
+        set low [by_distance [lrange $wedge 0 [expr {$half - 1}]] $pin_x $pin_y]
+        set high [by_distance [lrange $wedge $half end] $pin_x $pin_y]
+        set nearest [lindex [by_distance $wedge $pin_x $pin_y] 0]
+        if {$nearest in $low} {
+            set order [concat $high [lreverse $low]]
+        } else {
+            set order [concat $low [lreverse $high]]
+        }
+
+        # Keep the flops of each clock tree together, largest tree first, so
+        # that a chain changes tree, and needs a lockup latch, as few times as
+        # possible. The tree of the chain's last flop goes last, so that the
+        # chain still ends next to its pin.
+        set tree_sizes [dict create]
         foreach flop $order {
-            if {[lindex $flop 3] eq [lindex $pair 0]} {
-                lappend grouped $flop
+            dict incr tree_sizes [lindex $flop 3]
+        }
+        set last_tree [lindex $order end 3]
+        set pairs {}
+        dict for {tree size} $tree_sizes {
+            if {$tree ne $last_tree} {
+                lappend pairs [list $tree $size]
             }
         }
-    }
-    set order $grouped
+        set trees [lmap pair [lsort -integer -decreasing -index 1 [lsort -index 0 $pairs]] {lindex $pair 0}]
+        lappend trees $last_tree
+        set grouped {}
+        foreach tree $trees {
+            foreach flop $order {
+                if {[lindex $flop 3] eq $tree} {
+                    lappend grouped $flop
+                }
+            }
+        }
+        set order $grouped
 
-    # End no chain on the first stage of a synchronizer
-    if {[string match *sync_stage1* [lindex $order end 0]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        # End no chain on the first stage of a synchronizer
+        if {[string match *sync_stage1* [lindex $order end 0]]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+        lset chains $chain $order
     }
-    lappend chains $order
 }
 
 # Find a port's net, or fail
@@ -214,6 +302,16 @@ close $handle
 # each chain's output and not a constant
 source $root/flow/scan_cleanup.tcl
 remove_stale_scan_ties
+
+# Report how far the chains end from their scan_out pins
+set farthest 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lassign [lindex $chains $chain end] name x y
+    set box [[$db_block findBTerm "scan_out\[[expr {$scan_first_port + $chain}]\]"] getBBox]
+    set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "FLOW-SCAN every chain ends within %.1f um of its scan_out pin" [ord::dbu_to_microns $farthest]]
 
 set lengths [lmap order $chains {llength $order}]
 set longest [tcl::mathfunc::max {*}$lengths]

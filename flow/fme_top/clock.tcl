@@ -16,7 +16,16 @@ foreach iterm [detach_macro_clocks] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -balance_levels -apply_ndr none -dont_use_dummy_load
+# Repair the clock nets to the kit's 60 ps bar at the slow corner, so that
+# the typical corner keeps a margin under it
+set_max_transition -clock_path 60 [all_clocks]
 repair_clock_nets
+
+# Hang the scan clock muxes' core leg on the core tree where the muxed
+# registers meet the core registers in shift
+source $root/flow/scan_clock_leg.tcl
+estimate_parasitics -placement
+balance_scan_clock_leg {reg_clk_tree tck_tree} 0
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the
 # read path needs and the macro's input hold allows

@@ -33,16 +33,22 @@ set min_routing_layer M2
 set max_routing_layer M7
 set supply_pin_layer M9
 
-# Bumps and the straps under them
+# Bumps and the straps under them. M8 and M9 carry no signal, so their straps
+# are as wide as the layers allow (2 um), 1 um apart as the deck wants for
+# any edge over 1 um long.
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_strap_width 1.6
-set bump_strap_spacing 1.1
-set bump_strap_pitch 5.4
+set bump_strap_width 2.0
+set bump_strap_spacing 1.0
+set bump_strap_pitch 6.0
 # M7 straps: dense over the engines, where no top signal runs, sparse over
 # the spine, where at the dense pitch they took 45% of the M7 tracks
-set engine_m7_pitch 2.7
+set engine_m7_pitch 1.35
 set spine_m7_pitch 10.8
+# M5 straps in the spine. At 2.7 um the clock buffers at the rows' ends
+# beside the cache banks dropped 6.8 mV instead of 11.7 (sign-off's load), for
+# 13% of the spine's M5 tracks instead of 6%.
+set spine_m5_pitch 5.4
 
 # Scan
 set scan_chains 37
@@ -57,3 +63,9 @@ set place_density 0.70
 # Routing
 set routing_adjustment 0.25
 set hold_margin_ps 10
+
+# Repair
+set cts_setup_margin_ps 20
+set trim_register_tree 0
+set grt_setup_margin_ps 0
+set grt_setup_passes 100
