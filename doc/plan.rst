@@ -36,8 +36,9 @@ Hierarchy
 
 The unit holds 40 SRAM macros: 32 window banks (``fakeregfile_128x64``), four
 source memories (``fakeram7_128x64``) and four cache banks
-(``fakeram_256x128``). An engine is planned at about 26,000 placed instances
-and the top at about 16,000, 120,000 in all (estimate).
+(``fakeram_256x128``). An engine is planned at about 67,000 cells and 8,800
+flops at synthesis, and the top's own logic at about 72,000 cells and 13,700
+flops (see `Planned size`_).
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
@@ -690,35 +691,63 @@ bands hold the top's port registers and the window write pipeline for the
 engines on that side.
 
 The remaining 115 um of the spine height is split between its ends. The AXI
-master is at the north end, with its pins on the north edge. Dispatch, results,
-the register port, TAP, BIST and resets are at the south end, with the
-candidate, result, register, TAP, scan, clock and reset pins on the south edge.
-The top pins are on the vertical layers M5 and M7, within the spine width less
-2 um at each side.
+master is at the north end and dispatch, results, TAP, BIST and resets at the
+south end. The pins follow a pin plan (``flow/fme_top/pin_plan.txt``) that
+gives each bus a run of one spine end in proportion to its pins and spreads
+them evenly over it, on every other track of M5 and M7 clear of the straps,
+so that no layer gives more than half its tracks to pins. The spine end is
+76 um wide (the spine less 2 um at each side) and offers 1,089 such slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Buses, west to east
+     - Pins
+     - Share of the slots
+   * - North
+     - scan ports of ``u_engine0``, half of the top's own chains, AXI
+       master, register port, scan ports of ``u_engine2``
+     - 527
+     - 48%
+   * - South
+     - scan ports of ``u_engine1``, candidate (with ``cand_src``), result,
+       clocks and resets, TAP, scan control, the other half of the top's
+       chains, scan ports of ``u_engine3``
+     - 808
+     - 74%
+
+The engines' scan ports face their engines. The candidate source bus stays
+whole at the south end with its valid, because its 512 hold registers share
+one enable, and split between the ends that enable missed by 439 ps at
+placement. The register port has its own clock and goes north to balance the
+ends.
 
 Engine layout
 ~~~~~~~~~~~~~
 
 The spine edge carries every port of the engine. The eight window banks stand
-upright along the west edge as four mirrored pairs, stacked in one column. In
-each pair the west bank is mirrored (MY), so both banks face their pins into a
-shared 12 um channel, and the pair is 8.36 + 12 + 8.36 = 28.7 um wide. The
-fetch rotation, the tap registers and the macro hold buffers are placed in
-that channel. With the rotation at the middle of the column, every bank pin is
-within about 70 um of the tap registers.
+upright at the west edge as two rows of two mirrored pairs. In each pair the
+two banks face their pins into a shared 14 um channel, so the pair is
+8.36 + 14 + 8.36 = 30.72 um wide, and the two pairs of a row are 8 um apart.
+A bank's 64 read-data pins take the lowest 9.2 um of its pin edge. The north
+row stands in R0 and MY and the south row in MX and R180, so every bank shows
+its read-data pins to the 24 um gap between the rows. The fetch rotation and
+the tap registers are placed in that gap, and every read-data pin is within
+about 40 um of them.
 
-The column is 4 x 33.6 = 134.4 um of macro in a core of 139.8 um (142 um less
-a 1.08 um margin at each end). Macro origins are kept on a 2.16 um grid in y,
-the smallest step that is a whole number of rows (0.27 um) and of M4 tracks
-(0.048 um). The pair pitch must therefore be 34.56 um, which leaves a 0.96 um
-gap and a 137.3 um column. The next grid step (36.72 um) would make the column
-143.8 um, which does not fit. The 12 um channel width comes from the bank
-inputs (about 75 a bank, the write mask tied) that need hold buffers.
+The block of banks is 2 x 33.6 + 24 = 91.2 um tall, centred in the core, with
+the origins on a 2.16 um grid in y, the smallest step that is a whole number
+of rows (0.27 um) and of M4 tracks (0.048 um). The 14 um channels hold the
+bank inputs (about 75 a bank, the write mask tied) and their hold buffers.
+A single column of four pairs, the first layout, spread the 512 read-data
+wires along 137 um of one channel, and the router's last violations, the LVS
+shorts and the worst setup paths all lay there.
 
 The source memory is placed at the south end in R0, with its pins facing west
 toward the datapath. A 20 um band along the spine edge is kept for the port
-registers and control. The filters, row buffer and cost unit lie between the
-bank column and that band, about 21 um wide over the height of the engine.
+registers and control. The filters, row buffer and cost unit fill the rest of the
+core, north, south and east of the banks.
 
 Every wide bus (window write, source write, candidate, result, slot release,
 BIST and scan) is placed on the spine edge in one bus order. The order is
@@ -727,6 +756,190 @@ engine's pin placement and the top's placement read it. The engine has 426
 signal pins, which take 102.2 um of the edge at a 0.24 um pitch on M4. With a
 2.016 um gap between the seven groups the pins take 114.3 um of the 142 um
 edge.
+
+Planned size
+~~~~~~~~~~~~
+
+Each level is planned at its size at synthesis, taken from the flow's flat
+synthesis at commit 19a2754. This replaces the first estimate of 26,000 placed
+instances an engine and 16,000 for the top. No value of ``LANES`` brings the
+engine near that estimate (run 020), and the top's own logic does not depend
+on ``LANES``.
+
+.. list-table:: Planned size at synthesis
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Buffers and ties
+     - Flops
+     - Sign-off setting
+   * - ``fme_engine``
+     - 67,232
+     - 3,511
+     - 8,829
+     - 142,000
+   * - ``fme_top``, own logic
+     - 72,018
+     - 7,636
+     - 13,732
+     - 146,000
+   * - Unit
+     - 340,946
+     - 21,680
+     - 49,048
+     -
+
+Cells are counted as sign-off counts them: logic, clock gates and flops,
+without buffers, tie cells, macros and, in the top, the engines. With its
+buffers and ties the engine's netlist holds 70,743 cells. The sign-off setting
+is the ``cells`` value of each level's limits, 2.1 times the engine's planned
+cells and 2.0 times the top's. The layout adds cells to these counts (82,346
+placed cells in the engine at the end of run 029, fillers aside).
+
+The tables below show where the cells and flops are. The cost unit holds a
+third of the engine's cells, and the vertical filter, the row buffer, the
+horizontal filter, the start positions and the rotation hold most of the rest.
+In the top the four window fills hold 43% of the cells and 28% of the flops,
+and the register file with its crossing, the tile cache and the dispatch hold
+most of the other flops.
+
+.. Generated by scripts/size_table.py from the flat synthesis of fme_engine at commit 19a2754:
+   67,232 cells and 8,829 flops, with 3,509 buffers and 2 ties aside
+
+.. list-table:: ``fme_engine`` by instance at synthesis
+   :header-rows: 1
+
+   * - Instance
+     - Cells
+     - Flops
+     - Share of cells
+   * - ``u_satd`` (cost)
+     - 23,133
+     - 1,356
+     - 34.4%
+   * - ``u_vfilt`` (vertical filter)
+     - 10,221
+     - 698
+     - 15.2%
+   * - ``u_rowbuf`` (row buffer)
+     - 7,977
+     - 2,032
+     - 11.9%
+   * - ``u_hfilt`` (horizontal filter)
+     - 7,912
+     - 620
+     - 11.8%
+   * - ``u_ctrl.u_pos_x``, ``u_pos_y`` (start positions)
+     - 5,493
+     - 1,424
+     - 8.2%
+   * - ``u_rotate`` (tap rotation)
+     - 5,282
+     - 404
+     - 7.9%
+   * - ``u_ctrl`` (descent control)
+     - 2,190
+     - 494
+     - 3.3%
+   * - ``u_fetch`` (window fetch)
+     - 2,152
+     - 422
+     - 3.2%
+   * - ``u_source`` (source registers)
+     - 1,478
+     - 1,110
+     - 2.2%
+   * - ``u_mbist`` (memory BIST)
+     - 872
+     - 114
+     - 1.3%
+   * - ``u_window`` (bank wrappers)
+     - 347
+     - 79
+     - 0.5%
+   * - ``fme_engine`` itself (port registers)
+     - 175
+     - 76
+     - 0.3%
+   * - Sum
+     - 67,232
+     - 8,829
+     - 100.0%
+
+.. Generated by scripts/size_table.py from the flat synthesis of fme_top at commit 19a2754:
+   72,018 cells and 13,732 flops, with 7,634 buffers and 2 ties aside
+
+.. list-table:: ``fme_top`` by instance at synthesis
+   :header-rows: 1
+
+   * - Instance
+     - Cells
+     - Flops
+     - Share of cells
+   * - ``g_fill[0:3].u_fill`` (four window fills)
+     - 30,812
+     - 3,808
+     - 42.8%
+   * - ``u_cache`` (tile cache)
+     - 11,657
+     - 2,461
+     - 16.2%
+   * - ``u_regs``, ``u_cdc`` (registers and crossing)
+     - 10,337
+     - 2,515
+     - 14.4%
+   * - ``u_dispatch`` (dispatch)
+     - 8,209
+     - 1,898
+     - 11.4%
+   * - ``u_axi_read`` (AXI master)
+     - 3,522
+     - 977
+     - 4.9%
+   * - ``u_result`` (results)
+     - 1,567
+     - 332
+     - 2.2%
+   * - ``u_tap``, ``u_mbist`` (TAP and BIST)
+     - 1,369
+     - 236
+     - 1.9%
+   * - ``u_reset``, ``u_clocks`` (resets, clock muxes)
+     - 17
+     - 10
+     - 0.0%
+   * - ``fme_top`` itself (spine port registers)
+     - 4,528
+     - 1,495
+     - 6.3%
+   * - Sum
+     - 72,018
+     - 13,732
+     - 100.0%
+
+You regenerate both tables with ``python3 scripts/size_table.py --commit
+COMMIT``. The script synthesizes each level at that commit twice with the
+flow's own script, once as it is and once with every cell tagged by the
+instance it comes from, and it fails unless both runs map to the same cells and
+the rows add up to the flat figures. Flops and clock gates keep their instance.
+ABC maps logic across instance edges, so each mapped cell is shared among the
+instances in proportion to the unmapped logic that it replaced. The cells of a
+row are therefore an attribution, exact only in their sum.
+
+The flat synthesis removes logic and flops that a neighbouring instance never
+reads or holds constant, and it maps logic across the edges. With the
+hierarchy kept at the rows of the tables (``--hierarchy``), the engine needs
+84,396 cells and 9,613 flops (25% more) and the top 79,807 cells and 13,992
+flops (11% more). The start positions grow most when kept apart (3,359 cells
+and 684 flops), then the rotation, the horizontal filter and the row buffer,
+and in the top the register file and crossing (4,715 cells and 224 flops).
+
+Figures at synthesis also move with the order in which ABC reads the netlist.
+Commit 7fbec76 changed no synthesized logic and took 337 cells from the top
+(72,355 in run 031), and a sorted copy of the engine's netlist maps to 2.4%
+more cells. A change of less than about 3% therefore says little about the
+RTL.
 
 Utilization
 ~~~~~~~~~~~
@@ -752,9 +965,11 @@ Utilization is the standard-cell area over the core less macros and halos.
      - not yet set
      - about 15,700 um² before halos
 
-The engine starts at 54%, which is about 3,370 um² of cells. For 26,000
-instances that is an average of 0.13 um² a cell (estimate), which the first
-synthesis will confirm or correct. The spine is sized by the cache banks and
+The engine starts at 54%, which is about 3,370 um² of cells in the first die.
+Its 70,743 cells at synthesis (`Planned size`_) take 9,403 um² with every flop
+at the size of its scan twin, an average of 0.133 um² a cell as estimated, so
+the flow grows the die at 2:1 to 103.94 x 207.90 um for 53.6% (run 029). The
+spine is sized by the cache banks and
 by the length of the engine edges, not by its logic, so its utilization is well
 below the engine's.
 
