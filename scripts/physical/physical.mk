@@ -23,7 +23,9 @@ IR_SUPPLY_V := 0.63
 IR_BUDGET_PCT := 3
 IR_SCALE := 1.25
 IR_NETS := VDD VSS
-IR_LAYER_RC := M8=8.4e-3 M9=8.9e-3
+# The kit's extraction figures for M8 and M9 (8.4 and 8.9 ohm/um) at their
+# 40 nm default width
+IR_LAYER_RC := M8=0.336 M9=0.356
 IR_MACRO_MW := 128x64=1.5 256x128=2.0
 IR_FUNC_PERIOD_NS := 0.888
 IR_SHIFT_PERIOD_NS := 10
@@ -32,8 +34,9 @@ IR_SHIFT_ACTIVITY := 0.5
 IR_BUMPS ?= $(BUILD)/fme_top/bumps.txt
 IR_BUMP_LAYER := M9
 IR_BUMP_PITCH_UM := 50
+IR_BUMP_PAD_UM := 16
 IR_BUMP_SIZE_UM := 10
-IR_ENGINE_PIN_LAYER := M6
+IR_PARTITION_MASTER := fme_engine
 IR_ENGINE_SIGNOFF_POWER ?= $(BUILD)/signoff/fme_engine/power/instances.tsv
 IR_TOP_SIGNOFF_POWER ?= $(BUILD)/signoff/fme_top/power/instances.tsv
 IR_ENGINE_FUNC_SDC ?= constraints/fme_engine_func.sdc
@@ -64,15 +67,16 @@ define physical_power
 	@grep -h '^POWER' $(4:.tsv=.log)
 endef
 
-# Solve one level (level, database, bump file or nothing)
+# Solve the flat unit (top database, engine database, bump file). The engine's
+# cells and grid are copied into each of its instances at the top.
 define physical_ir
-	@echo "physical: solving $(1) from $(2)"
-	@IR_DB=$(2) IR_LEVEL=$(1) IR_NETS="$(IR_NETS)" IR_SUPPLY=$(IR_SUPPLY_V) IR_LAYER_RC="$(subst =, ,$(IR_LAYER_RC))" \
-		IR_BUMPS=$(3) IR_BUMP_SIZE=$(IR_BUMP_SIZE_UM) IR_OUT_DIR=$(PHYSICAL)/ir \
-		IR_LOADS="func $(PHYSICAL)/ir/$(1).func.load shift $(PHYSICAL)/ir/$(1).shift.load" \
-		$(PHYSICAL_OPENROAD) $(PHYSICAL_SCRIPTS)/ir.tcl > $(PHYSICAL)/ir/$(1).log 2>&1 \
-		|| { tail -n 5 $(PHYSICAL)/ir/$(1).log; echo "FAIL solver session of $(1), see $(PHYSICAL)/ir/$(1).log"; exit 1; }
-	@grep -h '^IR\(:\|-RUN\|-DONE\|-GRID\|-BUMPS\)\|Worstcase IR drop' $(PHYSICAL)/ir/$(1).log
+	@echo "physical: solving the unit from $(1) with $(2) merged into each $(IR_PARTITION_MASTER)"
+	@IR_DB=$(1) IR_PARTITION_DB=$(2) IR_PARTITION_MASTER=$(IR_PARTITION_MASTER) IR_LEVEL=unit IR_NETS="$(IR_NETS)" \
+		IR_SUPPLY=$(IR_SUPPLY_V) IR_LAYER_RC="$(subst =, ,$(IR_LAYER_RC))" IR_BUMPS=$(3) IR_BUMP_SIZE=$(IR_BUMP_SIZE_UM) \
+		IR_OUT_DIR=$(PHYSICAL)/ir IR_LOADS="func $(PHYSICAL)/ir/unit.func.load shift $(PHYSICAL)/ir/unit.shift.load" \
+		$(PHYSICAL_OPENROAD) $(PHYSICAL_SCRIPTS)/ir.tcl > $(PHYSICAL)/ir/unit.log 2>&1 \
+		|| { tail -n 5 $(PHYSICAL)/ir/unit.log; echo "FAIL solver session of the unit, see $(PHYSICAL)/ir/unit.log"; exit 1; }
+	@grep -h '^IR\(:\|-MERGE\|-RUN\|-DONE\|-GRID\|-BUMPS\)\|Worstcase IR drop' $(PHYSICAL)/ir/unit.log
 endef
 
 # SLVT share
@@ -105,14 +109,15 @@ physical-bumps:
 	@mkdir -p $(PHYSICAL)
 	@rm -f $(PHYSICAL)/bumps.txt
 	@echo "physical: bumps on the $(IR_BUMP_LAYER) straps of $(PHYSICAL_TOP_FINAL_ODB)"
-	@BUMPS_DB=$(PHYSICAL_TOP_FINAL_ODB) BUMPS_LAYER=$(IR_BUMP_LAYER) BUMPS_PITCH=$(IR_BUMP_PITCH_UM) \
+	@BUMPS_DB=$(PHYSICAL_TOP_FINAL_ODB) BUMPS_LAYER=$(IR_BUMP_LAYER) BUMPS_PITCH=$(IR_BUMP_PITCH_UM) BUMPS_PAD=$(IR_BUMP_PAD_UM) \
 		BUMPS_NETS="$(IR_NETS)" BUMPS_OUT=$(PHYSICAL)/bumps.txt $(PHYSICAL_OPENROAD) $(PHYSICAL_SCRIPTS)/bumps.tcl \
 		> $(PHYSICAL)/bumps.log 2>&1 || { tail -n 5 $(PHYSICAL)/bumps.log; exit 1; }
 	@grep -h '^BUMPS' $(PHYSICAL)/bumps.log
 	@echo "physical: wrote $(PHYSICAL)/bumps.txt"
 
-# Static IR drop. The functional load is sign-off's workload power where a
-# full sign-off run has written it, and a vectorless estimate otherwise.
+# Static IR drop of the flat unit, from the bumps to every cell. The functional
+# load is sign-off's workload power where a full sign-off run has written it,
+# and a vectorless estimate otherwise.
 ir_kind = $(if $(wildcard $(1)),signoff,estimate)
 ir_func_table = $(if $(wildcard $(1)),$(1),$(PHYSICAL)/ir/$(2).func.tsv)
 
@@ -136,12 +141,10 @@ check-ir: check-ir-self-test
 		--fme_engine-database $(PHYSICAL_ENGINE_FINAL_ODB) --fme_top-database $(PHYSICAL_TOP_FINAL_ODB) \
 		$(addprefix --macro-mw ,$(IR_MACRO_MW)) --func-period $(IR_FUNC_PERIOD_NS) \
 		--shift-period $(IR_SHIFT_PERIOD_NS) --scale $(IR_SCALE) --out-dir $(PHYSICAL)/ir
-	$(call physical_ir,fme_engine,$(PHYSICAL_ENGINE_FINAL_ODB),)
-	$(call physical_ir,fme_top,$(PHYSICAL_TOP_FINAL_ODB),$(IR_BUMPS))
-	$(PYTHON) $(PHYSICAL_SCRIPTS)/ir.py judge --engine-log $(PHYSICAL)/ir/fme_engine.log \
-		--top-log $(PHYSICAL)/ir/fme_top.log --supply $(IR_SUPPLY_V) --budget-pct $(IR_BUDGET_PCT) \
-		--scale $(IR_SCALE) --nets $(IR_NETS) $(addprefix --layer-rc ,$(IR_LAYER_RC)) \
-		--bump-layer $(IR_BUMP_LAYER) --engine-pin-layer $(IR_ENGINE_PIN_LAYER) \
+	$(call physical_ir,$(PHYSICAL_TOP_FINAL_ODB),$(PHYSICAL_ENGINE_FINAL_ODB),$(IR_BUMPS))
+	$(PYTHON) $(PHYSICAL_SCRIPTS)/ir.py judge --log $(PHYSICAL)/ir/unit.log --supply $(IR_SUPPLY_V) \
+		--budget-pct $(IR_BUDGET_PCT) --scale $(IR_SCALE) --nets $(IR_NETS) $(addprefix --layer-rc ,$(IR_LAYER_RC)) \
+		--bump-layer $(IR_BUMP_LAYER) --copies $(ENGINE_COPIES) \
 		--engine-func-kind $(call ir_kind,$(IR_ENGINE_SIGNOFF_POWER)) --top-func-kind $(call ir_kind,$(IR_TOP_SIGNOFF_POWER))
 
 check-ir-self-test:

@@ -46,6 +46,13 @@ if {![llength $register_outputs]} {
     fail "no register outputs found in $database"
 }
 set_power_activity -pins $register_outputs -activity $activity -duty 0.5
+
+# Hold the tie cells' outputs still. Left to the propagation, one TIEHI that
+# drives the banks' write masks drew 144 uW, all at one point of the grid.
+set tie_outputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ TIE*"] -filter "direction == output"]
+if {[llength $tie_outputs]} {
+    set_power_activity -pins $tie_outputs -activity 0 -duty 1
+}
 foreach clock [all_clocks] {
     puts [format "POWER: clock %s period %.1f ps" [get_name $clock] [get_property $clock period]]
 }
