@@ -92,11 +92,13 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_r
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/scan_cleanup.tcl constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/scan_cleanup.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
-	$$(call run_stage,$(1),eco,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) $(OPENROAD) flow/route_eco.tcl)
+	$$(call run_stage,$(1),eco,$(OPENROAD) flow/route_eco.tcl)
+	@rm -f $(BUILD)/$(1)/eco_no_access.txt
+	$$(call run_stage,$(1),eco_route,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_route.sh)
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/final.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)

@@ -175,6 +175,17 @@ are those of the top-level testbench (``workload``, ``scales``, ``edges``,
      - Engine assertions ``loop_at_full_scale``, ``loop_after_vertical`` and
        ``block_within_limit``, and the sustained 1:16 phase of the
        ``scales`` run
+   * - 14
+     - A second flush request could be lost. When a ``CONTROL`` write reached
+       the core one to three cycles after the first flush's adoption, the
+       request arrived during the settle, and the end of the settle cleared
+       it. ``STATUS`` then stayed at flushing for good and the staged
+       configuration was never adopted.
+     - high
+     - The dispatcher remembers a request of the kind being served that
+       arrives after the drain was served, and keeps it pending at the end
+       of the settle.
+     - ``flush_race`` run, which failed before the fix
 
 The datapath as built takes 19 cycles from a step's last fetch to the next
 step's first fetch at 2:1, not 14 (15 cycles to the cost and 4 in control
@@ -192,14 +203,91 @@ cycles an engine block, 139 cycles a unit block), the window read width and
 slot capacity, AXI and cache bandwidth at four lanes, the scan chain rules,
 the IR-drop split, and shift load against functional load (shift at about a
 third of functional).
-   * - 14
-     - A second flush request could be lost. When a ``CONTROL`` write reached
-       the core one to three cycles after the first flush's adoption, the
-       request arrived during the settle, and the end of the settle cleared
-       it. ``STATUS`` then stayed at flushing for good and the staged
-       configuration was never adopted.
-     - high
-     - The dispatcher remembers a request of the kind being served that
-       arrives after the drain was served, and keeps it pending at the end
-       of the settle.
-     - ``flush_race`` run, which failed before the fix
+
+Implementation review
+---------------------
+
+The first full pass through the layout (runs 027 to 032) was read against
+the targets, and each finding below names the run that shows it fixed or
+still open. Figures are at the slow corner unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 28
+
+   * - No.
+     - Finding
+     - Fix
+     - State
+   * - I1
+     - Setup was repaired only after the detailed route. The engine went
+       from -24.6 ps after the tree to -457 ps at global route and
+       -1,107.6 ps at the end, the top from -57.1 to -1,851.8 ps, mostly in
+       nets that the ECO buffered and rerouted as detours.
+     - ``repair_design`` after placement and after the tree, setup then
+       hold after the tree and again on global-route parasitics; hold may
+       use the kit's delay cells; the ECO stays small.
+     - Engine at global route -8.2 ps (run 033); after the detailed route
+       -45.7 ps and 119 cells changed by the ECO (run 035).
+   * - I2
+     - The eight window banks stood in one column, and their 512 read-data
+       wires ran along 137 um of one channel. The last router violations,
+       the 12 LVS shorts, the 806 slew misses and the worst setup paths lay
+       there (runs 028, 029).
+     - Two rows of two pairs, with every bank's read-data pins facing the
+       24 um gap between the rows, where the rotation is placed.
+     - Bank read +28.6 ps at global route against -285.9 ps (run 033).
+       Router violations now gather at the mouth of one pair channel into
+       the gap (run 035): open.
+   * - I3
+     - About 1,000 pins took the middle 40 um of the spine's south edge,
+       where 7,928 of 8,403 router violations, 1,107 DRC markers and 246
+       LVS shorts lay (runs 030, 031).
+     - A pin plan over the whole width of both spine ends at every other
+       free track of M5 and M7.
+     - Trial against the earlier engine views: 0 overflows, 4 router
+       violations after 6 passes in 40 minutes (run 034). The top's own
+       build against the new views is open.
+   * - I4
+     - Clock slew 62.4 ps at TT in the engine and 280.3 ps in the top; the
+       spine's port registers 182 to 225 ps apart against 25 ps, because
+       the top was balanced to the engine's tree views.
+     - Clock nets repaired to 60 ps at the slow corner; the engine's
+       register tree brought to the mean arrival; the top balanced to the
+       routed engine's insertion delays.
+     - Engine in run 035. The top's rebuild against the routed views is
+       open.
+   * - I5
+     - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
+       core leg; 96 engine scan outputs untimed at the top; engine hold
+       -38.5 ps from ``scan_en``; unbuffered scan ports and chains ending
+       far from their pins.
+     - The muxes' core leg hung on the core tree, engine views with shift
+       arcs, ``scan_en`` and ``scan_mode`` trees, port buffers on the scan
+       outputs, chains ending at their pins.
+     - On the last databases: top shift hold -59.6 ps at 4 endpoints, 0
+       untimed scan outputs, engine ``scan_en`` hold +134.2 ps. Engine in
+       run 035; the top's rebuild is open.
+   * - I6
+     - 1,682 top crossings unlisted; signoff's ``rtl`` check failed on
+       register names of two-dimensional arrays; the top's gate-level runs
+       stopped in the engines' checks.
+     - Crossings listed by bundle with their schemes checked against the
+       RTL; synthesis keeps the RTL's register names; the engines' checks
+       wait for their reset.
+     - ``--only crossings`` on the last top database passes; ``--only rtl``
+       passes on the new netlists of both levels; top gatesim 24 of 24 on
+       the last top netlists; engine in run 035.
+   * - I7
+     - Static drop 1.00% at a bank against 0.6% in the engine and 2.07%
+       against 1.8% in the top; the own check summed each level's worst
+       point and read 2.52% on the lighter rail.
+     - An M5 grid over each memory by master and core M5 at 2.7 um in the
+       engine; M7 at 1.35 um over the engines and 2 um M8 and M9 straps in
+       the top; the own check solves the flat unit from the bumps.
+     - On regridded copies of the last databases: engine 0.37%, top 1.67%,
+       unit 2.48% against 3%. Engine in run 035; the top's rebuild is open.
+   * - I8
+     - Slew, capacitance, DRC and router misses at both levels.
+     - Items I1 to I3.
+     - Engine in run 035; the top's rebuild is open.

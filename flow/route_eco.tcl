@@ -47,13 +47,6 @@ timed repair_timing {
     remove_fillers
     global_route -start_incremental
     repair_design
-
-    # Buffer the scan enable, which the functional case analysis hides from
-    # repair although it switches in shift mode
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-
     repair_timing -setup -setup_margin 0 -skip_pin_swap
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
     foreach inst [[ord::get_db_block] getInsts] {
@@ -62,7 +55,13 @@ timed repair_timing {
             $inst setPlacementStatus LOCKED
         }
     }
+    # Keep a free site on each side of the new and resized cells. Placed
+    # against a scan flop, they took the access points of its SE pin, and the
+    # router stopped on it (DRT-1231) and left 2,362 violations after 12
+    # passes.
+    set_placement_padding -global -left 1 -right 1
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -99,24 +98,7 @@ dict for {name net} $touched {
 }
 puts "FLOW-ECO added $added cells, resized $resized, [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
-if {!$added && !$resized} {
-    filler_placement $fills
-    global_connect
-    write_db $out/5_eco.odb
-    exit
-}
 
-# Route the changed nets and fill again
-# Passes of the router, set for each level by the make file. The engine's
-# ECO, after 656 new cells and 324 resized, went from 91 violations to 13,957
-# in the first pass, stood at 1,140 after the third and at 96 after the
-# last
-set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 12}]
-timed detailed_route {
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations -or_seed 1 -or_k 1 -verbose 1
-}
-filler_placement $fills
-global_connect
-check_placement -verbose
-
-write_db $out/5_eco.odb
+# Leave the changed nets to flow/eco_route.tcl, which routes them in a
+# session of its own
+write_db $out/5_eco_pre.odb
