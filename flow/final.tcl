@@ -4,6 +4,25 @@ source $root/flow/checks.tcl
 
 # Write the layout first, because extraction drops the router's patches
 read_db $out/5_eco.odb
+
+# Rename each net that shares its name with an instance. The scan trees'
+# buffers and their nets were given one name, and a Verilog reader refuses
+# a cell and a wire of the same name in one module.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[[ord::get_db_block] findNet ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+}
+puts "FLOW-FINAL renamed $renamed nets that shared a name with an instance"
+
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
