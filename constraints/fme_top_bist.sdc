@@ -89,4 +89,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # keep the bound of the register port's period, without the core tree's
 # latency that the input delay's reference adds. Shift mode times them on
 # the core clock.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {reg_clk tck}]
+# The chains are stitched in the layout, so the bound applies only once the
+# netlist holds scan flops.
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {reg_clk tck}]
+}

@@ -24,3 +24,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 030-fme_top-route-to-gds,81fe6df,final,-1851.8,-40329.8,-1.8,59,8403,26638.1
 031-fme_top-signoff,81fe6df,signoff,-1851.8,n/a,-697.3,59,8403,n/a
 032-own-checks-final,81fe6df,final,-1851.8,n/a,-9.1,n/a,n/a,n/a
+033-fme_engine-bank-rows,781182b,grt,-8.2,-26.6,9.4,0,n/a,10654.3
+034-fme_top-pin-plan,33f1ded,grt,-156.7,-2761.8,-15.4,0,4,13272.5
+035-fme_engine-route-and-signoff,fb2edc1,signoff,-57.3,-265.3,1.0,0,2,10531.0

@@ -10,33 +10,38 @@ One unit keeps up with one 4K60 luma stream. It is built in ASAP7 for a
 with an AXI4 read master, a 16 KB reference tile cache, a register port and an
 IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 
-The unit is **not signed off**. This is the first full pass through the
-flow. Both levels are routed to GDS and `signoff` has run in full on the
-engine (run 029) and on the top (run 031), each ending in SIGNOFF FAIL, with
-every failure in `signoff/pending`. Timing, routing and drop are far from their targets
-at both levels, and the RTL is frozen (see below).
+The unit is **not signed off**. This is the second pass through the layout.
+The engine was rebuilt with its window banks in two rows of pairs and with
+every repair ahead of the detailed route, and `signoff` has run in full on it
+(run 035, SIGNOFF OPEN): it misses setup by 57.3 ps at SS in 24 endpoints and
+has 2 router shorts, both listed in `signoff/pending`. The top has not been
+rebuilt against the new engine: its pin plan was tried against the earlier
+engine views (run 034, 0 overflows and 4 router violations against 5,301), and
+its last sign-off run is run 031 of the first pass.
 
-![Engine final layout, run 028](doc/images/fme_engine_final.png)
+![Engine final layout, run 035](doc/images/fme_engine_final.png)
 
-The engine's final layout (run 028, layout stages at 93d4b79 and 6c1022d):
-the eight window banks (orange) as four upright mirrored pairs against the
-west edge with their 16 um pin channel between them, the source memory at the
-south end, and logic (grey), flops (blue) and buffers (green) filling the
-rest; the pins (black) lie on the east edge, which faces the top's spine. The
-router's last 96 violations and the worst setup paths lie in the channel
-beside the second pair of banks, where every bank's read data fans out to the
-rotation's taps. `doc/images/fme_top_cts.png` shows the top after its clock
-tree in the previous floorplan (run 024, 74 um spine).
+The engine's final layout (run 035, commit fb2edc1): the eight window banks
+(orange) as two rows of two mirrored pairs at the west edge, each bank's
+read-data pins facing the gap between the rows where the rotation and its
+tap registers lie, the source memory at the south end, and logic (grey),
+flops (blue) and buffers (green) filling the rest; the pins (black) lie on
+the east edge, which faces the top's spine.
 
 ![Top final layout, run 030](doc/images/fme_top_final.png)
 
-The top's final layout (run 030, layout stages at df3c117, ECO and final at
-81fe6df): the four engines (lavender) two on each side of the 80 um spine,
-the four cache banks (orange) in its middle with their 14 um channel, the
-port registers (red) along the engines' spine edges, and the top's logic,
-flops and buffers in the spine. The stream ports (black, south edge) take
-only the middle 40 um of the edge; 7,928 of the router's 8,403 violations
-lie there.
+The top's final layout of the first pass (run 030, layout stages at
+df3c117, ECO and final at 81fe6df): the four engines (lavender) two on each
+side of the 80 um spine, the four cache banks (orange) in its middle, the port
+registers (red) along the engines' spine edges. Its stream ports (black,
+south edge) took only the middle 40 um of the edge, where 7,928 of the
+router's 8,403 violations lay. The pin plan now spreads the pins over the
+whole width of both spine ends:
+
+| South spine end, route guides against tracks (white free, red full) | |
+|---|---|
+| ![Run 027](doc/images/fme_top_pin_field_run027.png) | ![Run 034](doc/images/fme_top_pin_field_run034.png) |
+| run 027, pins in the middle 40 um | run 034 trial, the pin plan |
 
 ## Targets and results
 
