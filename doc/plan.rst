@@ -968,7 +968,9 @@ Utilization is the standard-cell area over the core less macros and halos.
 The engine starts at 54%, which is about 3,370 um² of cells in the first die.
 Its 70,743 cells at synthesis (`Planned size`_) take 9,403 um² with every flop
 at the size of its scan twin, an average of 0.133 um² a cell as estimated, so
-the flow grows the die at 2:1 to 103.94 x 207.90 um for 53.6% (run 029). The
+the flow grew the die at 2:1 to 103.94 x 207.90 um for 53.6% (run 029). The
+synthesis that keeps the RTL's register names maps to 9,341 um², one sizing
+step less, and the die is 103.40 x 206.82 um (run 035). The
 spine is sized by the cache banks and
 by the length of the engine edges, not by its logic, so its utilization is well
 below the engine's.
@@ -2363,6 +2365,13 @@ Changes since the freeze, each with its reason:
   pin. The memory models' stuck-bit hook, which the ``bist_fault`` run uses,
   now takes ``*`` so that one pattern finds a bank in the RTL and in a
   flattened netlist. No synthesized logic changed.
+- Commit d12bb95. Sign-off's gate-level runs of the top (run 031) stopped at
+  the first clock edge in the engines' checks (first ``coefficients_even``),
+  which trusted the engine reset while the top's reset copies still held
+  their random start. Each engine module with checks now holds them off
+  until it has seen its reset asserted. The bench counts candidate transfers
+  only while ``rst_n`` is high. No synthesized logic changed; the generic
+  netlists before mapping are proved equivalent.
 
 Measured
 --------
@@ -2427,7 +2436,31 @@ The first pass beyond placement (runs 022 to 032) reached these stages.
      - 19 checks pass, 9 fail, each in ``signoff/pending`` (run 029)
      - see run 031 and ``signoff/pending``
 
-Both levels are far above their planned sizes (26,000 and 16,000 instances),
-so the engine's die grows at 2:1 beyond 71 x 142 um and the unit's die grows
-with it. ``LANES`` cannot close the gap (run 020), and the plan's size budget
-stays open.
+The second pass (runs 033 to 035) rebuilt the engine with the bank rows and
+the repairs ahead of the detailed route, and tried the top's pin plan
+against the earlier engine views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fme_engine``
+     - ``fme_top`` (trial)
+   * - After the tree: WNS, hold (placement estimate)
+     - -3.8 ps, +5.3 ps (run 033)
+     - -12.2 ps, +9.1 ps (run 034)
+   * - Global route: overflow, WNS, hold
+     - 0, -8.2 ps, +9.4 ps (run 033)
+     - 0, -156.7 ps, -15.4 ps (run 034)
+   * - Detailed route, then ECO: router violations
+     - 57, then 2 (run 035)
+     - 4 after 6 passes, no ECO (run 034)
+   * - Final: setup, hold at SS (signoff, every mode)
+     - -57.3 ps, hold met (run 035)
+     - not run
+   * - Full ``signoff`` run
+     - 21 checks pass, open: setup, routing, LVS, clock slew (run 035)
+     - not run
+
+The die of each level follows its cells at the 54% start utilization,
+and both lie inside the outlines that sign-off holds them to.

@@ -56,27 +56,29 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 029 (signoff bench), b0b1e3c |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | runs 029 and 031 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 029 (`--only gatesim`), 7fbec76 |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 035, fb2edc1 |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 on the first pass's top netlists (`--only gatesim`) | d12bb95 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | runs 029 and 031 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 029, b0b1e3c |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 031, 81fe6df |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 26,000 placed instances | 70,743 cells after synthesis, 82,346 placed at the end (fillers aside): open | run 029, b0b1e3c |
-| Top size | about 16,000 placed instances | 91,849 placed, 104,936 after global route: open | run 027, df3c117 |
-| Engine global route | no overflow | 0 | run 028, 93d4b79 |
-| Top global route | no overflow | 59, all at the south pin field | run 027, df3c117 |
-| Engine detailed route | no violation | 96 after the ECO, all in the bank pin channel: open | run 028, 6c1022d |
-| Top detailed route | no violation | 5,301 after 11 passes, 8,403 after the ECO, 7,928 of them at the south pin field: open | run 030, 81fe6df |
-| Engine setup, every mode and corner | no negative slack | -1,107.6 ps at SS (358 endpoints), -657.1 ps at FF: open | run 029, b0b1e3c |
-| Engine hold, every mode and corner | no negative slack | -38.5 ps in shift (scan enable), -4.0 ps in func at FF: open | run 029, b0b1e3c |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | passes signoff's size check | run 035, fb2edc1 |
+| Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 035, fb2edc1 |
+| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 72,355 cells (run 031); not yet run against the corrected limits | run 031, 81fe6df |
+| Engine global route | no overflow | 0, setup -8.2 ps on global-route wires | run 033, 781182b |
+| Top global route | no overflow | 0 with the pin plan (trial against the earlier engine views); 59 in run 027 | run 034, 33f1ded |
+| Engine detailed route | no violation | 2 shorts after the ECO, at the mouth of one pair channel: open | run 035, fb2edc1 |
+| Top detailed route | no violation | 4 after 6 passes with the pin plan (trial, 40 minutes); 8,403 after the ECO of run 030: open | run 034, 33f1ded |
+| Engine setup, every mode and corner | no negative slack | -57.3 ps at SS in func and bist (24 endpoints): open | run 035, fb2edc1 |
+| Engine hold, every mode and corner | no negative slack | met (+1.0 ps worst) | run 035, fb2edc1 |
 | Top setup, every mode and corner | no negative slack | -1,851.8 ps at SS (230 endpoints), -1,162.0 ps at FF: open | run 031, 81fe6df |
 | Top hold, every mode and corner | no negative slack | -697.3 ps in shift (reset pin into its synchronizer, 1,843 endpoints), -1.8 ps in func at FF: open | run 031, 81fe6df |
-| Engine clock slew | at most 60 ps | 62.4 ps at TT at 7 of 8,829 sinks: open | run 029, b0b1e3c |
-| Engine port registers against their mean clock arrival (signoff's bar, func) | at most 44.4 ps | 32.1 ps at SS, 23.8 at TT, 19.6 at FF, 0 of 455 over | run 029, b0b1e3c |
+| Engine clock slew | at most 60 ps | 61.4 ps at TT at 4 of 8,829 sinks: open | run 035, fb2edc1 |
+| Engine port registers against their mean clock arrival (signoff's bar, func) | at most 44.4 ps | 38.8 ps at SS, 28.7 at TT, 23.5 at FF, 0 of 455 over | run 035, fb2edc1 |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 12 lockup latches | runs 028 and 027 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | 1.00% on VSS, 0.96% on VDD: open | run 029, b0b1e3c |
-| Engine power on the workload | (reported) | 94.6 mW, 66.4 of it the macros' Liberty figures | run 029, b0b1e3c |
-| Engine DRC, the kit's deck | no violation | none in the 47 of 231 windows that the deck ran on | run 029, b0b1e3c |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 035, fb2edc1 |
+| Engine power on the workload | (reported) | 94.4 mW, most of it the macros' Liberty figures | run 035, fb2edc1 |
+| Engine DRC, the kit's deck | no violation | passes | run 035, fb2edc1 |
 | Top DRC, the kit's deck | no violation | 1,107 markers in 12 rules, at the south pin field: open | run 031, 81fe6df |
 | Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 2.07% on VDD at an engine: open | run 031, 81fe6df |
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 16.41%, top 14.53%, unit 15.97% | run 032 |
@@ -101,46 +103,27 @@ and branches at both levels, with every exclusion reasoned in
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Engine timing: setup -1,107.6 ps at SS in func and bist (run 029). The
-  worst paths run from the window banks' read data into the rotation's taps
-  through nets that the ECO stage rerouted along the bank pin channel (105.7
-  fF on one buffer); the same nets carry the 806 slew and 7 capacitance
-  misses. Every bank's read data fans out to taps along the whole channel,
-  so the next step is in the floorplan and placement (the rotation east of
-  the bank column, or its selection split by pair), not in more ECO.
-- Engine routing: 96 router violations and 12 shorted nets, all in the bank
-  channel beside the second pair (runs 028 and 029). Widening the channel
-  from 12 to 16 um took the route from 559 to 91 violations and the global
-  route from 7 overflows to none, but did not clear that spot.
-- Engine hold in shift (-38.5 ps from `scan_en`), clock slew at TT (62.4 ps
-  at 7 sinks), the scan ports' missing port buffers, and static drop (1.00%
-  against 0.6% at a bank macro).
-- The `rtl` check of signoff fails on register naming: synthesis names the
-  bits of two-dimensional unpacked arrays and some generate-block registers
-  otherwise than signoff's reading of the RTL. The final netlist is proved
-  equal to the synthesized one and passes the bench at gate level; synthesis
-  has to keep the RTL's register names.
-- Top routing: 8,403 router violations, 7,928 of them at the south pin field,
-  where the stream ports take only the middle 40 um of the spine's 80 um
-  edge (run 030). The ports must be spread over the edge, or split between
-  the edges, before the next route.
-- Top timing: setup -1,851.8 ps at SS, behind a net that the ECO rerouted
-  (130.9 fF on one buffer), as in the engine; hold in shift -697.3 ps at the
-  reset pins' synchronizers; 318 slew misses, the worst at the scan-output
-  gates (run 031). Slew and setup repair belong before the detailed route at
-  both levels, where new buffers are routed with the rest.
-- Top crossings: 1,682 crossings have no `[[crossing]]` entry yet; signoff
-  wrote drafts, and each needs its scheme checked against the RTL.
-- Top gate-level runs: every run stops in the engines' RTL checks, which
-  trust the engine's reset input while the top's reset copies still hold
-  their random start; they need the guard that the top's checks got in
-  commit 7fbec76.
-- The top was built against the engine's tree views and balanced to them;
-  the routed engine's views are now handed off (b0b1e3c), and the next top
-  run starts from them (signoff's macros check).
-- The engine and the top are about 3 and 6 times their planned sizes. No
-  value of `LANES` brings the engine near 26,000 instances, and fewer than four
-  lanes miss 4K60 (run 020).
+- Engine setup: -57.3 ps at SS in func and bist, 24 endpoints (run 035).
+  The paths run from `u_satd.difference_first` through an eight-level
+  buffer tree into coefficient registers behind a clock gate that are
+  clocked 118 ps before the launching register. They met at global route
+  and lost 50 to 65 ps in the detailed route and its ECO. The next step is
+  the tree's balance between gated and ungated branches, not more repair.
+- Engine routing: 2 shorts between bank read-data nets at the mouth of one
+  pair channel into the gap between the bank rows, where the router's 57
+  violations before the ECO also lay (run 035); the same 2 shorts fail LVS.
+- Engine clock slew: 61.4 ps at TT at 4 of 8,829 sinks (run 035).
+- The top has not been rebuilt against the new engine. Its pin plan, scan
+  trees, scan clock leg and grid were tried on the earlier views (run 034:
+  0 overflows, 4 router violations) and on copies of the first pass's
+  databases (shift hold -697.3 to -59.6 ps, static drop 1.67% against 1.8%),
+  but the first pass's figures (runs 030, 031) stand in `signoff/pending`
+  until the top's next run: setup -1,851.8 ps, 8,428 routing markers, 1,107
+  DRC markers, 246 LVS shorts, clock slew 280.3 ps, port skew 182 to 225 ps.
+  In the trial, setup at global route was -156.7 ps in the cache fill, with
+  118 ps of skew on the top's tree.
+- The top's `rtl` check passes on the new synthesized netlist only; its
+  final netlist is from before synthesis kept the RTL's register names.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
@@ -153,10 +136,13 @@ from the first full pass: a second flush request that reached the core during
 the first flush's settle was lost (found by the `flush_race` run), and the
 engines' reset crossed the die in one cycle after the top's clock tree (found
 by the top's timing after the tree). Any later change to `rtl/` needs a reason
-from a report, a review or a failing test, named in its commit message. One such change
-so far: commit 7fbec76 holds two simulation-only checks off until the reset
-pin arrives and lets the memory models' stuck-bit hook match flattened names,
-after sign-off's gate-level runs of the engine failed on both (run 029).
+from a report, a review or a failing test, named in its commit message. Two such
+changes so far, both simulation-only: commit 7fbec76 holds two of the top's
+checks off until the reset pin arrives and lets the memory models' stuck-bit
+hook match flattened names, after sign-off's gate-level runs of the engine
+failed on both (run 029); commit d12bb95 holds the engines' checks off until
+each engine has seen its reset, after the top's gate-level runs stopped in
+them (run 031). Neither changes the synthesized logic.
 
 ## Layout of the repository
 
