@@ -20,13 +20,6 @@ timed global_route {
         -critical_nets_percentage 0 -allow_congestion -verbose
 }
 
-# Write the routing congestion map of the global route. The map is a
-# report for the layout review, so a failure to write it is logged and the
-# stage goes on.
-if {[catch {gui::dump_heatmap Routing $out/congestion_map.csv} message]} {
-    puts "FLOW-NOTE no congestion map: $message"
-}
-
 # Repair on global-route parasitics before the detailed route: slew,
 # capacitance and fanout, then setup, then hold. Buffers that a repair after
 # the detailed route adds are routed as detours (runs 029, 031).
