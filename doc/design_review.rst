@@ -245,9 +245,10 @@ still open. Figures are at the slow corner unless a corner is named.
        LVS shorts lay (runs 030, 031).
      - A pin plan over the whole width of both spine ends at every other
        free track of M5 and M7.
-     - Trial against the earlier engine views: 0 overflows, 4 router
-       violations after 6 passes in 40 minutes (run 034). The top's own
-       build against the new views is open.
+     - Trials: 0 overflows and 4 router violations after 6 passes against
+       the earlier engine views (run 034), 0 violations after 7 passes in
+       34 minutes against the new engine (run 036). The top's own build,
+       its ECO and sign-off are open.
    * - I4
      - Clock slew 62.4 ps at TT in the engine and 280.3 ps in the top; the
        spine's port registers 182 to 225 ps apart against 25 ps, because

@@ -696,7 +696,8 @@ south end. The pins follow a pin plan (``flow/fme_top/pin_plan.txt``) that
 gives each bus a run of one spine end in proportion to its pins and spreads
 them evenly over it, on every other track of M5 and M7 clear of the straps,
 so that no layer gives more than half its tracks to pins. The spine end is
-76 um wide (the spine less 2 um at each side) and offers 1,089 such slots.
+76 um wide (the spine less 2 um at each side) and offers 1,197 such slots
+with the power grid of commit 33f1ded.
 
 .. list-table::
    :header-rows: 1
@@ -709,13 +710,13 @@ so that no layer gives more than half its tracks to pins. The spine end is
      - scan ports of ``u_engine0``, half of the top's own chains, AXI
        master, register port, scan ports of ``u_engine2``
      - 527
-     - 48%
+     - 44%
    * - South
      - scan ports of ``u_engine1``, candidate (with ``cand_src``), result,
        clocks and resets, TAP, scan control, the other half of the top's
        chains, scan ports of ``u_engine3``
      - 808
-     - 74%
+     - 68%
 
 The engines' scan ports face their engines. The candidate source bus stays
 whole at the south end with its valid, because its 512 hold registers share

@@ -27,3 +27,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 033-fme_engine-bank-rows,781182b,grt,-8.2,-26.6,9.4,0,n/a,10654.3
 034-fme_top-pin-plan,33f1ded,grt,-156.7,-2761.8,-15.4,0,4,13272.5
 035-fme_engine-route-and-signoff,fb2edc1,signoff,-57.3,-265.3,1.0,0,2,10531.0
+036-fme_top-new-views-trial,4d3a5c7,route,-84.3,-991.6,-26.1,0,0,n/a

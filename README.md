@@ -15,9 +15,10 @@ The engine was rebuilt with its window banks in two rows of pairs and with
 every repair ahead of the detailed route, and `signoff` has run in full on it
 (run 035, SIGNOFF OPEN): it misses setup by 57.3 ps at SS in 24 endpoints and
 has 2 router shorts, both listed in `signoff/pending`. The top has not been
-rebuilt against the new engine: its pin plan was tried against the earlier
-engine views (run 034, 0 overflows and 4 router violations against 5,301), and
-its last sign-off run is run 031 of the first pass.
+rebuilt in its own build against the new engine. Trials in scratch folders
+routed it with the pin plan to 4 violations against the earlier engine views
+(run 034) and to none against the new engine (run 036), against 5,301 in
+the first pass; its last sign-off run is still run 031 of the first pass.
 
 ![Engine final layout, run 035](doc/images/fme_engine_final.png)
 
@@ -68,7 +69,7 @@ vectorless load, or the macros' typical-only views.
 | Engine global route | no overflow | 0, setup -8.2 ps on global-route wires | run 033, 781182b |
 | Top global route | no overflow | 0 with the pin plan (trial against the earlier engine views); 59 in run 027 | run 034, 33f1ded |
 | Engine detailed route | no violation | 2 shorts after the ECO, at the mouth of one pair channel: open | run 035, fb2edc1 |
-| Top detailed route | no violation | 4 after 6 passes with the pin plan (trial, 40 minutes); 8,403 after the ECO of run 030: open | run 034, 33f1ded |
+| Top detailed route | no violation | 0 after 7 passes with the pin plan against the new engine (trial, no ECO yet); 8,403 after the ECO of run 030: open | run 036, 4d3a5c7 |
 | Engine setup, every mode and corner | no negative slack | -57.3 ps at SS in func and bist (24 endpoints): open | run 035, fb2edc1 |
 | Engine hold, every mode and corner | no negative slack | met (+1.0 ps worst) | run 035, fb2edc1 |
 | Top setup, every mode and corner | no negative slack | -1,851.8 ps at SS (230 endpoints), -1,162.0 ps at FF: open | run 031, 81fe6df |
@@ -177,8 +178,8 @@ The test command is:
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement, `signoff run --early` on
 the placed engine and on the synthesized top, and the floorplan and scan
-check. From a clean clone with an empty HOME it passed in about 19 minutes
-(CI dry runs at 1c01374, a340805 and 7986cef: 8 passed, 0 failed).
+check. From a clean clone with an empty HOME it passed in about 20 minutes
+(CI dry runs at 1c01374, a340805, 7986cef and 5dc1a6d: 8 passed, 0 failed).
 
 Other targets:
 
