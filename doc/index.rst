@@ -22,6 +22,18 @@ four engine partitions fed by one top, in ASAP7 at a 0.888 ns core clock.
    * - Bittern-FME design review
      - ``design_review.rst``
      - Faults found in the plan, their fixes and the tests that cover them
+   * - Scan test
+     - ``scan.rst``
+     - Shift and capture protocol, chain lengths, lockup latches, parity and
+       the chain definition files
+   * - Memory BIST
+     - ``bist.rst``
+     - BIST access sequence through the TAP, run times and the map from
+       status bits to macros
+   * - Bittern-FME integration
+     - ``integration.rst``
+     - Outline, pins and their budgets, clocks, resets, power and bumps,
+       sign-off corners, scan and BIST access, and the open items
 
 You can build HTML pages of each document with docutils, for example
 ``rst2html.py --halt=info doc/plan.rst build/<name>/plan.html``.

@@ -693,7 +693,7 @@ and a settle count of 3), so the pin may rise right after the fourth edge.
      - Minimum length
      - Other clocks
    * - ``rst_n``
-     - 4 ``clk`` cycles (4.5 ns)
+     - 4 ``clk`` cycles (3.6 ns)
      - Not needed. No ``reg_clk`` or ``tck`` flop depends on it.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (16 ns)
@@ -785,67 +785,39 @@ A BIST run tests all 40 macros. The top controller runs March C- on the four
 cache banks, and each engine runs its own March C- on its nine macros. The run
 must be started through the TAP after both ``rst_n`` and ``trst_n`` have been
 applied. You drive the TAP as follows, with ``tms`` values given in the order
-in which they are clocked.
+in which they are clocked. The tables of this section are generated from the
+sequence file that the gate-level BIST test also reads.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - ``tms``
-     - ``tdi``
-     - States and effect
-   * - 1. Reset
-     - 1 for 7 cycles, then 0
-     - any
-     - ``trst_n`` low for the first 4 of the 7 cycles with ``tck`` running.
-       Test-Logic-Reset, then Run-Test/Idle.
-   * - 2. Select ``BIST_CONTROL``
-     - 1 1 0 0, then 0 0 0 1, then 1 0
-     - 0 0 0 1 during the four shift cycles
-     - Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR, four shifts of
-       IR = 1000, Exit1-IR, Update-IR, Run-Test/Idle.
-   * - 3. Request the run
-     - 1 0 0, then 1, then 1 0
-     - 1 during the shift cycle
-     - Select-DR-Scan, Capture-DR, Shift-DR, one shift, Exit1-DR,
-       Update-DR, Run-Test/Idle. The request toggle flips as Update-DR is
-       left.
-   * - 4. Wait
-     - 0
-     - any
-     - Stay in Run-Test/Idle for at least 100 cycles.
-   * - 5. Select ``BIST_STATUS``
-     - as step 2
-     - 1 0 0 1 during the four shift cycles
-     - IR = 1001.
-   * - 6. Read the status
-     - 1 0 0, then 0 for 40 cycles and 1 for the last, then 1 0
-     - any
-     - 41 bits leave on ``tdo``, bit 0 first. If bit 0 is 0, return to
-       step 4 and repeat step 6 only.
+.. include:: generated/bist_sequence.rst
+   :start-after: .. bist-steps-begin
+   :end-before: .. bist-steps-end
 
 After the request the unit finishes the candidates in flight, then runs the
 cache test and the engine tests in parallel. The cache test takes 2,566
 ``clk`` cycles (about 58 ``tck`` cycles). The run then latches the status,
 and intake resumes after the cache and window slots have been invalidated.
 An engine that does not report done within 65,535 ``clk`` cycles of the start
-is reported with all nine of its fail bits set, so a run always ends within
-about 1,460 ``tck`` cycles of the end of the drain. The drain itself waits for
-every candidate in flight, so it ends only if the result port is not held off.
+is reported with all nine of its fail bits set, so a run always ends. The
+drain itself waits for every candidate in flight, so it ends only if the
+result port is not held off.
 
-.. list-table::
-   :header-rows: 1
+The cycle counts below start at the request edge of step 3 and were measured
+with no candidate in flight, ``clk`` at 0.888 ns and ``tck`` at 40 ns. The
+``tck`` count of done is the edge at which the TAP's synchronized done bit
+rises, so a Capture-DR at any later edge reads done. The latest done adds
+the engine timeout to the measured start of the test.
 
-   * - ``BIST_STATUS`` bit
-     - Meaning
-   * - 0
-     - Done. 0 from the request until the run ends, and after a core reset.
-   * - 1 + 9e + b
-     - Engine e (0 to 3), window bank b (0 to 7) failed.
-   * - 1 + 9e + 8
-     - Engine e source memory failed.
-   * - 37 + k
-     - Cache bank k (0 to 3) failed.
+.. include:: generated/bist_sequence.rst
+   :start-after: .. bist-cycles-begin
+   :end-before: .. bist-cycles-end
+
+``BIST_STATUS`` holds a done bit and one fail bit for each macro. Done is 0
+from the request until the run ends, and after a core reset. The bit map
+below is traced from the final netlists.
+
+.. include:: generated/bist_sequence.rst
+   :start-after: .. bist-layout-begin
+   :end-before: .. bist-layout-end
 
 The fail bits read 0 while bit 0 is 0. The core holds them from before done
 rises until after it falls, so the TAP can sample them without a handshake.

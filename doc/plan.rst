@@ -99,7 +99,7 @@ behind it is in reset.
      - Effect of this reset alone
    * - ``rst_n``
      - ``clk``
-     - 4 cycles (4.5 ns)
+     - 4 cycles (3.6 ns)
      - Engines, fills, cache and the AXI master return to idle, and the unit
        is unconfigured until the next flush. ``cand_ready`` stays low until
        then. The register file keeps its contents.
@@ -2018,26 +2018,30 @@ tracks) between the groups that the file separates by a blank line. The 426 sign
 Top pins
 ~~~~~~~~
 
-The AXI master's ports (``m_axi_*``) are on the north edge of the spine and
-every other port is on its south edge, on M5 and M7, within the spine's width
-less 2 um at each side. The pin placer spreads them on those edges.
+The pins stand at both ends of the spine, on M5 and M7, as the pin plan in
+the top layout section places them. The floorplan places each pin
+explicitly on its slot. There is no pin on the die's other edges.
 
 Power grid
 ~~~~~~~~~~
 
 Both levels use VDD and VSS. In the engine, M1 and M2 follow the rows (0.54 um
 pitch, one rail pair per row pair), M5 straps run north to south (0.12 um wide,
-5.4 um pitch) and M6 straps east to west (0.288 um wide, 5.4 um pitch). The M6
-straps are the engine's supply pins. The macros' supply pins are on M4 and join
-the M5 straps that cross them.
+2.7 um pitch) and M6 straps east to west (0.288 um wide, 5.4 um pitch). The M6
+straps are the engine's supply pins. A memory grid of its own gives each macro
+M5 straps at a 2.4 um pitch, which join the macro's M4 supply pins. The core's
+M5 stops at the macros' halo.
 
-The top has the same rails and M5/M6 mesh in the spine, and M7 straps (0.544 um
-wide, 2.7 um pitch) over the whole die. The M7 straps pick up the engines' M6
-supply pins through a macro grid, and the cache banks join M5 from M4. The
-V6 cuts between M6 and M7 are spaced at 0.34 um, because pdngen's default via
-array breaks the V6 spacing rule. M8 (east to west) and M9 (north to south)
-straps are 1.6 um wide at a 5.4 um pitch and form a near solid mesh under the
-bumps, and the V8 cuts are spaced at 0.114 um.
+The top has the same rails in the spine, with M5 straps at 5.4 um and M6 at
+5.4 um. Its M7 straps (0.544 um wide) are dense over the engines (1.35 um
+pitch), where no top signal runs, and sparse over the spine (10.8 um pitch),
+where the dense pitch took 45% of the M7 tracks. The M7 straps pick up the
+engines' M6 supply pins through a macro grid, and the cache banks join M5 from
+M4. The V6 cuts between M6 and M7 are spaced at 0.34 um, because pdngen's
+default via array breaks the V6 spacing rule. M8 (east to west) and M9 (north
+to south) straps are 2 um wide, as wide as the layers allow, 1 um apart at a
+6 um pitch, and form a near solid mesh under the bumps. The V8 cuts are spaced
+at 0.114 um.
 
 The bumps are 16 um pads on a 50 um pitch for each rail, with the VSS bumps
 offset by half a pitch in both directions from the VDD bumps. The floorplan

@@ -24,6 +24,15 @@ if {$trim_register_tree} {
     trim_register_tree
     read_constraints $sdc_func
 }
+# Give far sinks of a leaf a buffer of their own, and clock the listed
+# launch flops ahead of their leaf (both in flow/macro_clocks.tcl)
+estimate_parasitics -placement
+split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0]
+if {[llength $clock_advances]} {
+    estimate_parasitics -placement
+    advance_flop_clocks $clock_advances
+}
+read_constraints $sdc_func
 timed repair_design {
     estimate_parasitics -placement
     repair_design

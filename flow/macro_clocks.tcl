@@ -293,3 +293,108 @@ proc trim_register_tree {} {
         estimate_parasitics -placement
     }
 }
+
+# Give the flops that a leaf clock net reaches from far off a buffer of their
+# own. The tree builder can leave a leaf buffer tens of microns from some of
+# its sinks: the engine's u_mbist.byte_mismatch flops sat 55 um from theirs,
+# whose 17 ps wire brought their clock pins to 61.4 ps of slew at TT after
+# routing (run 035). Sinks farther than max_um from the driver are grouped in
+# squares of max_um, and each group gets a buffer at its centre.
+proc split_long_clock_leaves {max_um buffer_master} {
+    set db_block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $max_um]
+    set groups {}
+    foreach net [$db_block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential] || ![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
+                continue
+            }
+            set key [list [$net getName] [expr {$x / $limit}] [expr {$y / $limit}]]
+            dict lappend groups $key $iterm
+        }
+    }
+    set index 0
+    dict for {key iterms} $groups {
+        set pins {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $iterms]
+        set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+        set made [insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+            -buffer_name clock_leaf_split_$index -net_name clock_leaf_split_net_$index]
+        # insert_buffer appends a number to the names that it is given
+        set buffer [[ord::get_db_block] findInst [get_full_name $made]]
+        if {$buffer eq "NULL"} {
+            fail "split_long_clock_leaves: no instance made for $key"
+        }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        puts [format "FLOW-CLOCK leaf %s: %d sinks over %.0f um get buffer %s at %s" \
+            [lindex $key 0] $count $max_um [$buffer getName] $location]
+        incr index
+    }
+    puts "FLOW-CLOCK $index long leaves split"
+}
+
+# Clock some launch flops earlier than the tree does, for paths whose capture
+# flops sit behind a clock gate that the tree builder clocks well ahead of
+# the ungated registers. Each flop is hung on the ancestor net of its leaf
+# whose sinks are clocked at least lead ps before the flop; the flop's own
+# input paths must have the slack to give (checked after the move).
+proc advance_flop_clocks {advances} {
+    set db_block [ord::get_db_block]
+    foreach advance $advances {
+        lassign $advance name lead
+        set inst [$db_block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "advance_flop_clocks: no instance $name"
+        }
+        set clock_pin [$inst findITerm CLK]
+        set arrival [clock_arrival $clock_pin]
+        set net [$clock_pin getNet]
+        set target NULL
+        for {set level 0} {$level < 16} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set input [[$driver getInst] findITerm A]
+            set net [$input getNet]
+            if {![ungated_clock $net]} {
+                break
+            }
+            # The sinks of this net are clocked about when the driver's input is
+            if {[clock_arrival $input] <= $arrival - $lead} {
+                set target $net
+                break
+            }
+        }
+        if {$target eq "NULL"} {
+            fail "advance_flop_clocks: no ungated net $lead ps ahead of $name"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $target
+        estimate_parasitics -placement
+        puts [format "FLOW-CLOCK %s moved to %s: %.1f -> %.1f ps" $name [$target getName] \
+            $arrival [clock_arrival $clock_pin]]
+    }
+}

@@ -18,6 +18,13 @@ timed global_placement {
 }
 release_port_registers $port_registers
 
+# Drop the floorplan's placement blockages once the global placer has kept
+# cells out of them. The taps and end caps inside them would fail the
+# legality check, and later legalization moves cells by only a few sites.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Stitch the chains by location
 timed scan_stitch {
     source $root/flow/scan_stitch.tcl

@@ -38,6 +38,40 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLOW-ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# Trade hold delay for setup on paths that fail setup. Hold repair puts
+# delay cells on input paths whose capture flops are clocked late against the
+# port's reference at the fast corner and early at the slow one: an HB4 on
+# the engine's res_ready path cost 106 ps of setup at SS for 28 ps of hold
+# slack at FF (run 037). Each such cell steps down the ladder below while
+# its hold slack stays above the margin.
+proc trade_hold_buffers {margin} {
+    set ladder {HB4xp67 HB3xp67 HB2xp67 BUFx2}
+    set traded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(HB[234]xp67)_ASAP7_75t_(.+)$} $master -> size flavour]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/Y]
+        if {[get_property $pin slack_max] >= 0} {
+            continue
+        }
+        set kept $master
+        foreach step [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
+            replace_cell [$inst getName] ${step}_ASAP7_75t_$flavour
+            if {[get_property $pin slack_min] < $margin} {
+                break
+            }
+            set kept ${step}_ASAP7_75t_$flavour
+        }
+        replace_cell [$inst getName] $kept
+        if {$kept ne $master} {
+            incr traded
+        }
+    }
+    puts "FLOW-ECO stepped down $traded delay cells on paths that fail setup"
+}
+
 # Repair on the extracted wires and keep the cells that did not change in place
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,6 +81,7 @@ timed repair_timing {
     remove_fillers
     global_route -start_incremental
     repair_design
+    trade_hold_buffers $hold_margin_ps
     repair_timing -setup -setup_margin 0 -skip_pin_swap
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
     foreach inst [[ord::get_db_block] getInsts] {

@@ -24,5 +24,6 @@ step engine-early signoff_step build/ci/engine_early.log signoff/fme_engine.toml
 step top-synth make top-synth
 step top-early signoff_step build/ci/top_early.log signoff/fme_top.toml --early build/fme_top/1_synth.v
 step floorplan-check make check-floorplan
+step bist-doc make gate-bist-doc
 
 finish ci

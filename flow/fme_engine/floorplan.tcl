@@ -58,6 +58,26 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] -location [list $east_x $y] -orientation $east_orientation
 }
 
+# Keep cells out of the mouth of each pair's channel, where the read-data
+# wires of both banks leave it for the row gap: mouth_depth um on either side
+# of the row's inner edge, across the channel. The detailed route's 57
+# violations and the two shorts left after the ECO all lay in one 5 um square
+# there, at pair 0 (run 035).
+for {set pair 0} {$pair < 4} {incr pair} {
+    set column [expr {$pair % 2}]
+    set west_x [snap [expr {$pair_x0 + $column * ($pair_width + $pair_gap)}] $site_width]
+    set x0 [expr {$west_x + $bank_width + $macro_halo}]
+    set x1 [expr {$west_x + $bank_width + $bank_channel - $macro_halo}]
+    if {$pair < 2} {
+        set edge $north_row_y
+    } else {
+        set edge [expr {$south_row_y + $bank_height}]
+    }
+    odb::dbBlockage_create $db_block \
+        [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr {$edge - $mouth_depth}]] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$edge + $mouth_depth}]]
+}
+
 # Place the source memory at the south end, pins facing west to the datapath,
 # with the spine band free for the port registers
 set spine_band 20.0

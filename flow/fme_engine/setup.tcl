@@ -18,6 +18,7 @@ set macro_halo 1.0
 set bank_channel 14.0
 set bank_row_gap 24.0
 set pair_gap 8.0
+set mouth_depth 3.0
 
 # Pins and layers
 set pin_side east
@@ -52,5 +53,12 @@ set hold_margin_ps 10
 # Repair
 set cts_setup_margin_ps 20
 set trim_register_tree 1
+# Clock tree: split leaves longer than this, and clock these launch flops
+# ahead of their leaf by at least the lead (ps). u_satd.difference_first
+# selects about 960 coefficient inputs behind the coefficient clock gate,
+# whose branch the tree builder clocks 118 ps ahead of the register tree;
+# its own input has 486 ps of slack (run 035).
+set clock_leaf_max_um 25
+set clock_advances {{u_satd.difference_first$_DFF_P_ 90}}
 set grt_setup_margin_ps 0
 set grt_setup_passes 100

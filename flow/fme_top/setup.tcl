@@ -58,6 +58,14 @@ set scan_balance 0.02
 
 # Timing
 set sdc_func constraints/fme_top_func.sdc
+
+# Let repair size the scan flops once they are placed. Every flop is an
+# SDFHx1 after the swap, and the cache's tag compare started at one driving
+# 16.5 fF at 168 ps of slew (run 036). Synthesis keeps them barred.
+if {[llength [info commands read_db]]} {
+    set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells SDF*]
+    lappend dont_use_cells SDFL*
+}
 set place_density 0.70
 
 # Routing
@@ -67,5 +75,8 @@ set hold_margin_ps 10
 # Repair
 set cts_setup_margin_ps 20
 set trim_register_tree 0
-set grt_setup_margin_ps 0
+# Clock tree: split leaves longer than this; no launch flop is clocked ahead
+set clock_leaf_max_um 25
+set clock_advances {}
+set grt_setup_margin_ps 20
 set grt_setup_passes 100

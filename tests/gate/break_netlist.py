@@ -8,6 +8,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+import scan_trace  # noqa: E402
 
 
 def instance_span(text, name):
@@ -19,10 +20,19 @@ def instance_span(text, name):
     return match.start(), text.index(";", match.end()) + 1
 
 
+def connection(text, name, pin):
+    start, end = instance_span(text, name)
+    match = re.search(r"\." + pin + r"\(((?:[^()]|\([^()]*\))*)\)", text[start:end])
+    if not match:
+        raise SystemExit(f"break_netlist: {name} has no pin {pin}")
+    return match.group(1)
+
+
 def rewire(text, name, pin, net):
     start, end = instance_span(text, name)
     statement = text[start:end]
-    changed, count = re.subn(r"\." + pin + r"\((?:[^()]|\([^()]*\))*\)", f".{pin}({net})", statement, count=1)
+    changed, count = re.subn(r"\." + pin + r"\((?:[^()]|\([^()]*\))*\)", lambda _: f".{pin}({net})", statement,
+                             count=1)
     if count != 1:
         raise SystemExit(f"break_netlist: {name} has no pin {pin}")
     print(f"break_netlist: {name}.{pin} now connects to {net}")
@@ -38,6 +48,31 @@ def cut_scan(text, chains, chain, position):
                 name = words[3 + position].replace("\\", "")
                 return rewire(text, name, "SI", "1'b0")
     raise SystemExit(f"break_netlist: no chain {chain} in {chains}")
+
+
+# Swap two flops of one chain by moving the scan inputs of both and of the
+# flops behind them, so that the chain is whole but out of order
+def swap_scan(text, definitions, chain, position, other):
+    _, chains = scan_trace.read_definitions(definitions)
+    if chain not in chains:
+        raise SystemExit(f"break_netlist: no chain {chain} in {definitions}")
+    elements = chains[chain].elements
+    flops = [index for index, element in enumerate(elements) if element.kind == "flop"]
+    first, second = sorted((flops[position], flops[other]))
+    chosen = [first, first + 1, second, second + 1]
+    if first == second or second + 1 >= len(elements) or any(elements[index].kind != "flop" for index in chosen):
+        raise SystemExit(f"break_netlist: flops {position} and {other} of chain {chain} and the flops behind them "
+                         "must be four flops, or three when the two are neighbours")
+    names = [elements[index].name for index in range(first, second + 2)]
+    if second == first + 1:
+        moves = {names[1]: names[0], names[0]: names[2], names[2]: names[1]}
+    else:
+        moves = {names[-2]: names[0], names[1]: names[-1], names[0]: names[-2], names[-1]: names[1]}
+    sources = {name: connection(text, name, "SI") for name in moves}
+    print(f"break_netlist: chain {chain}: {names[0]} and {names[-2]} swap places")
+    for name, source in moves.items():
+        text = rewire(text, name, "SI", sources[source])
+    return text
 
 
 # Feed the flop behind an output port its own output, so that no reset
@@ -73,12 +108,14 @@ def drop_reset(text, path, context, port, kit, macros):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["cut-scan", "drop-reset"])
+    parser.add_argument("mode", choices=["cut-scan", "swap-scan", "drop-reset"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--position", type=int, default=100)
+    parser.add_argument("--other", type=int, default=101, help="the flop that swaps places with --position")
+    parser.add_argument("--definitions", help="chain definitions of the netlist, for swap-scan")
     parser.add_argument("--port", default="res_valid")
     parser.add_argument("--context", nargs="*", default=[], help="netlists of the blocks it instantiates")
     parser.add_argument("--kit")
@@ -89,6 +126,8 @@ def main():
         text = handle.read()
     if args.mode == "cut-scan":
         text = cut_scan(text, args.chains, args.chain, args.position)
+    elif args.mode == "swap-scan":
+        text = swap_scan(text, args.definitions, args.chain, args.position, args.other)
     else:
         text = drop_reset(text, args.netlist, args.context, args.port, args.kit, args.macros)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)

@@ -1,0 +1,671 @@
+Bittern-FME integration
+=======================
+
+Bittern-FME is delivered as one hard block, ``fme_top``. Four copies of the
+hardened engine partition ``fme_engine`` (``u_engine0`` to ``u_engine3``)
+stand two on each side of a vertical spine, and the spine holds the logic of
+the top and its four cache banks. The block contains 40 SRAM macros, runs its
+core clock at 888 ps (1.126 GHz) and takes one supply pair, VDD and VSS, on
+M9. You connect it through an AXI4 read master, a candidate input, a result
+output, a register port, a TAP and the scan ports. Their protocols are defined
+in the Bittern-FME interface document, and the sizes and budgets used here are
+derived in the Bittern-FME design specification.
+
+The unit is not signed off. Each figure below names the run and the commit it
+comes from, and whatever is still open is listed in one table at the end
+(`Open items`_).
+
+Outline
+-------
+
+The engines have their long edges on an 80 um spine, with 4 um between the
+two engines of a column. The east engines are mirrored copies (MY) of the one
+hardened layout, so all four show the spine the same edge. The die is derived
+from the engine. Its width is two engine widths and the spine, its height two
+engine heights and the gap, and a core margin of 1.08 um (four rows) is added
+on every side. The height is then rounded up to a whole row of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Run, commit
+   * - ``fme_top`` die, trial against the present engine
+     - 288.96 x 419.85 um, 121,320 um²
+     - run 036, 4d3a5c7
+   * - ``fme_top`` die, last full build (first pass, earlier engine)
+     - 290.04 x 422.01 um, 122,400 um²
+     - runs 030 and 031, 81fe6df
+   * - ``fme_engine`` die
+     - 103.40 x 206.82 um, 21,385 um²
+     - run 035, fb2edc1
+   * - Sign-off bar on the die area
+     - ``fme_top`` at most 123,500 um², ``fme_engine`` at most 21,800 um²
+     -
+
+The trial die, seen from above, with x measured from the west edge::
+
+       x = 0          104.48             184.48          288.96 um
+       +----------------+------------------+----------------+
+       |                |  north end pins  |                |
+       |   u_engine0    |                  |   u_engine2    |
+       |   R0           |      spine       |   MY           |
+       |                |                  |                |
+       +----------------+   cache banks    +----------------+  4 um gap
+       |                |   (two pairs)    |                |
+       |   u_engine1    |                  |   u_engine3    |
+       |   R0           |                  |   MY           |
+       |                |  south end pins  |                |
+       +----------------+------------------+----------------+
+
+Signal pins lie only at the two ends of the spine, on the north and south
+edges of the die between x = 106.5 and 182.4 um. The east and west edges carry
+no pin. Inside the die, the 426 signal pins of each engine face the spine on
+M4 in one bus order from north to south (window write, source write, candidate
+header, clock and reset, result and slot release, memory BIST, scan), and the
+port registers of the top stand beside them in the spine. None of these is a
+pin of the unit.
+
+The unit routes its signals on M2 to M7 and covers the whole die with its M8
+and M9 supply mesh. The repository does not settle the orientations in which
+the unit may be placed on a chip, a keep-out round it, or whether chip wires
+may cross it.
+
+At commit b98080a, ``handoff/`` holds the abstract and timing models of the
+engine (``handoff/fme_engine.lef``, ``handoff/fme_engine_slow.lib``,
+``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib`` and
+``handoff/insertion_*.txt``), which the top is built from, and the scan chain
+lists of both levels. The abstract, timing models, netlist and GDS of the unit
+itself are not yet handed off.
+
+Pins and timing budgets
+-----------------------
+
+The floorplan of the top places the pins from a pin plan. Each line of the
+plan names a spine end and a group of ports. The groups of one end take runs
+of that end from west to east in the order of the plan, each run in proportion
+to the pin count of its group, and the pins of a group are spread evenly over
+its run in dictionary order of their names. The slots are every other track of
+M5 and of M7 that lies 0.2 um clear of the supply straps, within the spine
+less 2 um at each side (76 um). A group therefore alternates between the two
+layers, and neither layer gives more than half its tracks to pins. M5 pins are
+0.024 x 0.084 um and M7 pins 0.032 x 0.069 um, both on the die edge. Each end
+offers 1,197 slots, of which the north end takes 527 (44%) and the south end
+808 (68%) (run 036). The floorplan stops if a port is in no line of the plan.
+
+The table gives each interface with the x range of its pins in the floorplan
+of run 036. All signal pins are on M5 or M7. The budget is the largest
+external delay, at input and output, with which the unit is timed in ``func``
+and ``bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction
+     - Clock
+     - Edge, M5 and M7
+     - Budget outside
+   * - AXI4 read master (316 pins)
+     - ``m_axi_araddr``, ``m_axi_arlen``, ``m_axi_arsize``,
+       ``m_axi_arburst``, ``m_axi_arvalid``, ``m_axi_rready``
+     - out
+     - ``clk``
+     - north, x 118.6 to 164.6 um
+     - 445 ps
+   * -
+     - ``m_axi_arready``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``,
+       ``m_axi_rvalid``
+     - in
+     - ``clk``
+     - north, as above
+     - 445 ps
+   * - Register port (77 pins)
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - north, x 164.9 to 175.8 um
+     - 1.8 ns
+   * -
+     - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - north, as above
+     - 1.8 ns
+   * -
+     - ``reg_clk`` (x 166.1 um), ``reg_rst_n`` (x 170.8 um)
+     - in
+     -
+     - north
+     - ``reg_rst_n`` asynchronous
+   * - Candidate input (603 pins)
+     - ``cand_valid``, ``cand_tag``, ``cand_blk_x``, ``cand_blk_y``,
+       ``cand_mv_x``, ``cand_mv_y``, ``cand_ref``, ``cand_filter_x``,
+       ``cand_filter_y``, ``cand_cost``, ``cand_src``
+     - in
+     - ``clk``
+     - south, x 111.4 to 167.7 um
+     - 355 ps
+   * -
+     - ``cand_ready``
+     - out
+     - ``clk``
+     - south, as above
+     - 355 ps
+   * - Result output (64 pins)
+     - ``res_valid``, ``res_tag``, ``res_mv_x``, ``res_mv_y``, ``res_cost``
+     - out
+     - ``clk``
+     - south, x 167.8 to 173.3 um
+     - 355 ps
+   * -
+     - ``res_ready``
+     - in
+     - ``clk``
+     - south, as above
+     - 355 ps
+   * - Core clock and reset
+     - ``clk`` (x 173.5 um), ``rst_n`` (x 173.5 um)
+     - in
+     -
+     - south
+     - ``rst_n`` asynchronous
+   * - TAP
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - in
+     - ``tck``
+     - south, x 173.6 to 173.8 um
+     - ``tms`` and ``tdi`` 16 ns at the pins, ``trst_n`` asynchronous
+   * -
+     - ``tdo``
+     - out
+     - ``tck``, falling edge
+     - south, x 174.0 um
+     - 16 ns at the pin
+   * - Scan control
+     - ``scan_mode``, ``scan_en``
+     - in
+     -
+     - south, x 174.1 to 174.4 um
+     - held at 0
+   * - Scan data, north end
+     - ``scan_in`` and ``scan_out`` bits 0 to 23 (``u_engine0``), 96 to 114
+       (top), 48 to 71 (``u_engine2``), in that order
+     - in, out
+     - ``clk``
+     - north, x 106.5 to 118.4 and 176.1 to 182.4 um
+     - 355 ps
+   * - Scan data, south end
+     - ``scan_in`` and ``scan_out`` bits 24 to 47 (``u_engine1``), 115 to 132
+       (top), 72 to 95 (``u_engine3``), in that order
+     - in, out
+     - ``clk``
+     - south, x 106.5 to 111.3 and 174.7 to 182.4 um
+     - 355 ps
+
+The budgets of the core and register ports count from the mean clock arrival
+at the registers of the unit on that clock, not from the clock pin. The
+registers at your end of each path must therefore be clocked with those of the
+unit, which means that your tree has to account for the clock insertion delay
+of the unit. The repository does not yet give that delay as a hand-off
+figure. The TAP is timed at its pins. ``tms`` and ``tdi`` may reach their pins
+up to 16 ns (40% of the period) after the rising edge of ``tck``. ``tdo``
+changes on the falling edge, and your side has 16 ns from the pin to the
+rising edge that captures it.
+
+The smallest external delay is 0 ps on all ports. Your side can therefore
+change an input right at the clock edge, and the unit promises no output hold
+beyond the edge itself. In all modes the inputs are timed as driven by a
+``BUFx4_ASAP7_75t_R`` and the outputs with a 4 fF load, and these budgets do
+not cover a weaker driver or a larger load.
+
+The reset pins are asynchronous. The unit bounds the path from each one to
+its synchronizer by one period of the domain of the reset (888 ps, 4 ns and
+40 ns)
+and checks no hold on it, so you can assert and release a reset at any time,
+within the lengths given in `Resets`_.
+
+In ``shift`` every port except ``clk``, ``reg_clk`` and ``tck`` has 4 ns at
+input and output (40% of the 10 ns shift period), counted from the mean
+arrival of ``clk``. ``scan_mode`` is then 1 and ``scan_en`` is timed as an
+input. The ``bist`` mode has the functional budgets. The shares of each period
+are derived in the Bittern-FME design specification, section "Port budgets".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func`` and ``bist``
+     - In ``shift``
+     - Drives
+   * - ``clk``
+     - south end
+     - 888 ps
+     - 10 ns
+     - Engines, cache, AXI master, dispatch, results and memory BIST
+   * - ``reg_clk``
+     - north end
+     - 4 ns
+     - replaced by ``clk``
+     - Register file and the register side of the configuration crossing
+   * - ``tck``
+     - south end
+     - 40 ns
+     - replaced by ``clk``
+     - TAP controller and its data registers
+
+Each clock comes from its pin, and the three are asynchronous to each other.
+The unit has no clock generator. Inside the unit, each signal between the
+clocks passes a two-flop synchronizer or a bundle that is held under a
+handshake, so you need no phase relation between them. The reset ordering
+described below does need the ``reg_clk`` and ``tck`` periods to be more than
+three ``clk`` periods, which the 4 ns and 40 ns clocks meet with margin. In
+scan mode the ``reg_clk`` and ``tck`` trees are driven from ``clk`` through
+the scan clock muxes, so only ``clk`` has to run in ``shift``.
+
+The constraints take a 50% duty cycle and 27 ps of setup and 8 ps of hold
+uncertainty on all three clocks. ``tdo`` is launched on the falling edge of
+``tck``, so its path depends on the duty cycle of ``tck``. The repository does
+not set a source, a duty-cycle tolerance or a jitter figure for any of the
+clocks, and it does not split the uncertainty into jitter and skew. See the
+Bittern-FME interface, section "Clocks and resets", and the Bittern-FME design
+specification, sections "Clocks" and "Modes".
+
+Resets
+------
+
+Each reset is active low and asynchronous at its pin. It passes a two-flop
+synchronizer clocked by its domain and acts synchronously from then on.
+The core also takes synchronized views of ``reg_rst_n`` and ``trst_n``,
+and these lead the slow domains on assertion and release. A reset of
+one domain leaves the other domains running, and the three resets need no
+order among themselves for normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - The same length in ``clk`` cycles
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - 4
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles (16 ns)
+     - 18, against the 3 that the view of the core and the 3 that the
+       cleared toggles need
+   * - ``trst_n``
+     - ``tck``
+     - 4 ``tck`` cycles (160 ns), with ``tck`` running
+     - 180
+
+Note the following rules:
+
+- After ``rst_n`` the unit is unconfigured and ``cand_ready`` stays low until
+  a flush through the register port has completed.
+- ``trst_n`` acts on the edges of ``tck``, so ``tck`` must run while it is
+  low. At power-up, hold it low for its minimum length with ``tck`` running.
+  The core blocks BIST starts while it sees ``trst_n``, which keeps a request
+  toggle left at 1 from starting a test in live traffic.
+- Keep ``tms`` high for 3 ``tck`` cycles after ``trst_n`` rises.
+- A memory BIST run must be started after both ``rst_n`` and ``trst_n`` have
+  been applied.
+- In scan mode every synchronized reset is replaced by its pin, so the tester
+  controls the resets directly.
+
+``rst_n`` is also the ARESETn of the AXI4 read master. You must reset the
+interconnect port that the master connects to with the same signal, so that
+reads outstanding at a core reset are ended there and none of their beats
+returns after it. While ``rst_n`` is low, ``m_axi_arvalid`` and
+``m_axi_rready`` are low. A read beat that arrives with no read outstanding is
+dropped and counted in ``AXI_ERRORS``.
+
+The minimum lengths, what each reset clears and the behaviour of each port
+during a reset are given in the Bittern-FME interface, sections "AXI4 read
+master", "Resets" and "Reset hazards", and in the Bittern-FME design
+specification, section "Resets".
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The unit has one supply domain with two rails, VDD and VSS, and no other
+supply pin. Its supply pins are the M9 straps, 2 um wide, which run north to
+south from y = 1.07 to 418.78 um. Straps of the two rails alternate 3 um
+apart, so each rail has one strap every 6 um, 48 straps a rail on the trial
+die (VSS from x = 0.58 um and VDD from x = 3.58 um, run 036). M8 straps of
+the same width and pitch run east to west below them. Below M8, the engines
+take their supply from M7 straps at a 1.35 um pitch that cross their M6 supply
+pins, and the spine has M7 straps at 10.8 um over its M5 and M6 mesh.
+
+Bump plan
+~~~~~~~~~
+
+The bump plan places C4 bumps with 16 um pads on a 50 um pitch on each rail.
+VDD bumps are centred at x = 12.5 + 50i and y = 12.5 + 50j um from the
+lower-left corner of the die. VSS bumps are offset by half a pitch in both
+directions, at x = 37.5 + 50i and y = 37.5 + 50j um. Each bump feeds the mesh
+at every M9 strap of its rail under its pad. The layout draws no pad. The plan
+is a list of feed points that the floorplan writes and that sign-off takes as
+the sources of the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - VDD bumps (feed points)
+     - VSS bumps (feed points)
+     - Run, commit
+   * - 288.96 x 419.85 um (trial)
+     - 54, 6 columns by 9 rows (144)
+     - 48, 6 columns by 8 rows (120)
+     - run 036, 4d3a5c7
+   * - 290.04 x 422.01 um (first pass)
+     - 54 (162)
+     - 48 (136)
+     - run 031, 81fe6df
+
+The committed bump list, ``signoff/fme_top.bumps.toml``, is still that of the
+first pass. Sign-off holds it equal to the list that the floorplan writes, so
+it must be taken again from the next build of the top.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run, commit
+   * - Unit power on the workload of sign-off (``func``, typical corner)
+     - 432.3 mW
+     - run 031, 81fe6df
+   * - Engine power on the workload, each
+     - 94.4 mW, most of it the macros' Liberty figures
+     - run 035, fb2edc1
+   * - Current in each rail
+     - not measured, about 0.62 A derived below
+     - run 031, 81fe6df
+
+The repository records power, not current. At the 0.70 V of the typical
+corner, the 432.3 mW of run 031 corresponds to about 0.62 A in each rail. That
+run is the top of the first pass with the earlier engines, so its figure must
+be taken again after the top is rebuilt.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop inside the unit, from the bumps to its cells, is budgeted at
+3% of the supply at 1.25 times the heavier of full load at 2:1 and scan shift.
+The functional load is the heavier, so the budget at that load is 2.4%, shared
+between the levels as below. The drop in your package and grid before the
+bumps is outside this budget, and the repository gives no figure for it. The
+shares are derived in the Bittern-FME design specification, section "Routing
+and power grid".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at functional load
+     - Measured
+     - Run, commit
+   * - Engine, from its M6 supply pins
+     - 0.6% (3.8 mV at 0.63 V)
+     - passes
+     - run 035, fb2edc1
+   * - Top, from the bumps
+     - 1.8% (11.3 mV at 0.63 V)
+     - open (`Open items`_, ``fme_top:ir``)
+     - run 031, 81fe6df
+   * - Unit, both levels (own check)
+     - 2.4%, or 3% at 1.25 times the load
+     - 2.52% at 1.25 times the load (``func``, VSS), passes. The 1.38% of
+       the top in it rests on an estimated load.
+     - run 032, 81fe6df
+
+Sign-off corners and derates
+----------------------------
+
+Both levels are signed off in the ``func``, ``shift`` and ``bist`` modes at
+three corners, on parasitics extracted from the final layout. The top is timed
+flat with the engines as their hand-off timing models, and the checks of the
+project also time the netlists of both levels flat across the hierarchy. Setup
+and hold are checked at all three corners. Setup is closed at SS, and hold at
+SS and FF. The supplies and temperatures are those of the hand-off Liberty of
+the engine (``handoff/fme_engine_slow.lib``,
+``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Clock slew, power and the static IR drop are taken at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value at sign-off
+   * - On-chip variation, cells and nets, all modes
+     - 5% early and late (0.95 and 1.05)
+   * - Macros that have only a typical view (the cache banks in the top, the
+       window banks and source memories in the engine)
+     - 10% early and late on delays, 10% late on their checks
+   * - Clock uncertainty, all clocks and modes
+     - 27 ps for setup, 8 ps for hold
+   * - Input driver and output load
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - Clock slew at the registers' clock pins, TT
+     - at most 60 ps
+   * - Port registers against their mean clock arrival
+     - within 44.4 ps in ``func`` and ``bist``, 500 ps in ``shift``
+   * - Port registers on the two sides of the spine edge (own check)
+     - within 25 ps
+   * - Static IR drop
+     - as in `Static IR drop`_
+
+See the Bittern-FME design specification, sections "Clocks" and "Clocking and
+constraints".
+
+Scan hookup
+-----------
+
+The unit has 133 scan chains on ``scan_in[132:0]`` and ``scan_out[132:0]``.
+Engine e uses bits 24e to 24e + 23 and the top uses bits 96 to 132. The chains
+of the engines are 367 to 368 flops long and those of the top 371 to 372 (runs
+028 and 027). The scan ports of each engine sit at the spine end nearest that
+engine, as the pin table shows. ``scan_mode`` at 1 selects scan test, in which
+the ``reg_clk`` and ``tck`` trees are clocked from ``clk`` and each reset is
+taken from its pin. ``scan_en`` at 1 shifts the chains and opens all clock
+gates. Shift runs on ``clk`` at 10 ns. In function and in BIST, hold
+``scan_mode`` and ``scan_en`` at 0, and ``scan_out`` is then low. The chain
+definitions, the shift and capture protocol and the states of the reset pins
+are given in the Scan test document.
+
+Memory BIST access
+------------------
+
+Memory BIST tests all 40 macros at speed and is reached only through the TAP
+(``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``). No mode pin selects it.
+``scan_mode`` and ``scan_en`` stay at 0, ``clk`` runs at 888 ps and ``tck`` at
+40 ns. The TAP has a 4-bit instruction register with ``IDCODE`` (0x0BF2_E001)
+after reset, ``BIST_CONTROL`` (1000) to request a run and ``BIST_STATUS``
+(1001) to read the done bit and one fail bit a macro in 41 bits. The unit has
+no boundary-scan register. A run takes no candidate from the request until
+the cache and the window slots have been invalidated after the test, and the
+drain before the test ends only if the result port is not held off. The
+access sequence, its cycle counts and the status bit map are given in the
+Memory BIST document, and the TAP in the Bittern-FME interface, section
+"TAP".
+
+Open items
+----------
+
+.. Open items are given in this table only. Refresh it from signoff/pending
+   (one row a key, keyed as there) and from the README's open list.
+
+Each row is an item that is open in the pending list of sign-off (by its key)
+or in the open list of the README, with its figure, run and commit.
+The figures of the top are those of the first pass (runs 030 to 032), built
+against the engine before run 035, until the top is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Figure
+     - Run
+     - Commit
+   * - ``descent_loop``
+     - 19 cycles from a step's last fetch to the next step's first fetch at
+       2:1, against the plan's 14. A block takes 566 cycles and the unit
+       141.5 cycles a block, inside 144.
+     - engine assertions, no run
+     - 50c4866
+   * - ``fme_engine:routing``
+     - 2 shorts between bank read-data nets (M2 at 19.9, 113.5 um and M3 at
+       22.5, 112.7 um) where pair 0's channel opens into the gap between the
+       bank rows
+     - 035
+     - fb2edc1
+   * - ``fme_engine:lvs``
+     - 2 shorts, the same two router shorts
+     - 035
+     - fb2edc1
+   * - ``fme_engine:slack``
+     - Setup -57.3 ps in ``func`` and ``bist`` at SS, 24 of 18,585
+       endpoints (265 ps in all), from ``u_satd.difference_first`` into
+       ``u_satd.coefficient`` registers behind a clock gate that is clocked
+       118 ps before the launching register
+     - 035
+     - fb2edc1
+   * - ``fme_engine:clocks``
+     - Clock slew 61.4 ps at TT against 60 ps, at 4 of 8,829 sinks, in every
+       mode
+     - 035
+     - fb2edc1
+   * - ``fme_top:size``
+     - 72,355 cells after synthesis against the old bar of 48,000. The
+       corrected setting of 146,000 allows it, but no sign-off run of the top
+       has read it yet.
+     - 031
+     - 81fe6df
+   * - ``fme_top:macros``
+     - The top's last layout was built against earlier engine views. The
+       handed-off engine is now 103.40 x 206.82 um, and the top must be
+       rebuilt from its floorplan.
+     - 030, 031
+     - 81fe6df
+   * - ``fme_top:electrical``
+     - Slew over its limit at 318 pins at SS (worst 5.69 ns at the
+       scan-output gates ``scan_out_gate_35`` and ``_36``), capacitance at 4
+       (worst 130.9 fF), in every mode
+     - 031
+     - 81fe6df
+   * - ``fme_top:slack``
+     - Setup -1,851.8 ps in ``func`` and ``bist`` at SS (230 of 29,264
+       endpoints), -1,422.8 ps at TT, -1,162.0 ps at FF. Hold -1.8 ps at FF
+       (1 endpoint), and -697.3 ps in ``shift`` at SS from ``reg_rst_n``
+       into its synchronizer (1,843 endpoints). Output setup -81.3 ps in
+       ``shift`` at ``tdo``. On a copy of the same database the scan clock
+       leg took the shift hold to -59.6 ps.
+     - 031, and the copy without a run record
+     - 81fe6df, copy at 33f1ded
+   * - ``fme_top:ir``
+     - 2.07% on VDD against 1.8%, at ``u_engine3`` (237.0, 103.0 um), with
+       the 162 VDD bump points as sources. 1.67% on a copy of the same
+       database with the grid of commit 33f1ded.
+     - 031, and the copy without a run record
+     - 81fe6df, copy at 33f1ded
+   * - ``fme_top:rtl``
+     - 236 of 13,692 registers and 12 of 1,860 engine inputs are named
+       otherwise by synthesis than by sign-off's reading of the RTL
+       (``u_dispatch.queue_origin_x`` and the registers that read it). The
+       final netlist is proved equal to the synthesized one. The check passes
+       on the new synthesized netlist only.
+     - 031
+     - 81fe6df
+   * - ``fme_top:lvs``
+     - 246 shorts, VDD to VSS among them, from the router's 2,678 shorts at
+       the south pin field
+     - 030, 031
+     - 81fe6df
+   * - ``fme_top:clocks``
+     - Clock slew 280.3 ps at TT against 60 ps at 261 of 13,744 sinks. Port
+       registers 52.2 ps from their mean arrival at SS against 44.4 ps (6 of
+       1,011), and in ``shift`` 752.3 ps against 500 ps at ``u_tap.tdo``
+       (944 of 13,732 over).
+     - 031
+     - 81fe6df
+   * - ``fme_top:constrained``
+     - 96 ``scan_out`` ports, those of the engines' chains, have no
+       constraint in ``shift``. The cause is not yet read from the shift SDC.
+     - 031
+     - 81fe6df
+   * - ``fme_top:routing``
+     - 8,428 rule markers, from the router's 8,403 violations, 7,928 of them
+       at the south pin field
+     - 030, 031
+     - 81fe6df
+   * - ``fme_top:drc``
+     - 1,107 markers of the kit's deck in 12 rules, at the south pin field
+     - 031
+     - 81fe6df
+   * - ``fme_top:levels``
+     - The engine's own run ended in FAIL on setup and two router shorts,
+       and the top has not been rebuilt since the engine's views changed.
+     - 035
+     - fb2edc1
+   * - ``own_flat_timing``
+     - Setup -1,851.8 ps (``func``, slow), hold -688.3 ps (``shift``, slow)
+       across both levels' final netlists
+     - 032
+     - 81fe6df
+   * - ``own_clock_slew``
+     - 5,347 clock pins over 60 ps, up to 122.1 ps at the engines' clock
+       gates at the fast corner
+     - 032
+     - 81fe6df
+   * - ``own_port_skew``
+     - The spine's port registers spread 182 to 225 ps at slow against
+       25 ps
+     - 030, 032
+     - 81fe6df
+   * - Top rebuild (README)
+     - The top has not been rebuilt against the engine of run 035. Trials
+       with the pin plan routed to 0 overflows and 4 router violations
+       against the earlier engine views, and to 0 router violations after 7
+       passes against the new engine, with no ECO and setup at -84.3 ps on
+       global-route wires.
+     - 034, 036
+     - 33f1ded, 4d3a5c7
+   * - Surviving mutants (README)
+     - Four engine mutants (26 of 30 caught) and two top mutants (28 of 30
+       caught) survive, within the bars.
+     - 029, 031
+     - b0b1e3c, 81fe6df

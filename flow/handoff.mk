@@ -1,0 +1,90 @@
+# Hand-off views of both levels
+
+HANDOFF_DIR ?= handoff
+HANDOFF_LEVELS := fme_engine fme_top
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+HANDOFF_SOURCE_fme_engine ?= $(BUILD)/fme_engine
+HANDOFF_SOURCE_fme_top ?= $(BUILD)/fme_top
+HANDOFF_RUN ?=
+HANDOFF_RUN_fme_engine ?= $(HANDOFF_RUN)
+HANDOFF_RUN_fme_top ?= $(HANDOFF_RUN)
+HANDOFF_LOGS ?= $(BUILD)/handoff_views/logs
+HANDOFF_OPENROAD ?= openroad -exit -no_init -threads 4
+HANDOFF_REPORTS ?= $(BUILD)/signoff/fme_engine/report.json $(BUILD)/signoff/fme_top/report.json
+HANDOFF_SCRIPT := scripts/handoff_views.py
+
+# Name the final databases by their absolute paths. Make then compares
+# their dates but never starts the flow that writes them, which may be
+# running in another shell.
+handoff_source = $(abspath $(HANDOFF_SOURCE_$(1)))
+
+# The top's models read the engine's views as handed off for its own flow
+HANDOFF_READS_fme_engine :=
+HANDOFF_READS_fme_top := $(abspath handoff/fme_engine.lef $(foreach corner,$(HANDOFF_CORNERS),handoff/fme_engine_$(corner).lib))
+
+handoff_views = $(HANDOFF_DIR)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds.gz .v.gz _pg.v.gz .spef.gz $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+	$(call handoff_views,$(1))
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+# Zip a file without its name and date, so that it repeats byte for byte
+define handoff_zip
+	@mkdir -p $(@D)
+	@echo "handoff: zipping $< into $@"
+	@gzip -n -c $< > $@
+endef
+
+# Write the views of one corner (level, corner). The sessions take a lock,
+# so that only one runs at a time.
+define handoff_session
+	@echo "handoff: $(1) views at the $(2) corner"
+	@BLOCK=$(1) OUT=$(HANDOFF_SOURCE_$(1)) CORNER=$(2) VIEWS=$(HANDOFF_DIR)/$(1) WORK=$(HANDOFF_LOGS)/$(1) \
+		flock $(HANDOFF_LOGS)/session.lock $(HANDOFF_OPENROAD) flow/handoff_views.tcl > $(HANDOFF_LOGS)/$(1)/views_$(2).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/$(1)/views_$(2).log; echo "handoff: $(1) $(2) session failed, see $(HANDOFF_LOGS)/$(1)/views_$(2).log"; exit 1; }
+	@grep -h '^FLOW-' $(HANDOFF_LOGS)/$(1)/views_$(2).log
+endef
+
+# Files of one level
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds.gz: $(call handoff_source,$(1))/final.gds
+	$$(handoff_zip)
+$(HANDOFF_DIR)/$(1)/$(1).v.gz: $(call handoff_source,$(1))/final.v
+	$$(handoff_zip)
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v.gz: $(call handoff_source,$(1))/final_pg.v
+	$$(handoff_zip)
+$(HANDOFF_DIR)/$(1)/$(1).spef.gz: $(call handoff_source,$(1))/final.spef
+	$$(handoff_zip)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	@echo "handoff: copying $$< into $$@"
+	@( echo "# Copied by 'make handoff-views' from $$<"; cat $$< ) > $$@
+
+$(call handoff_views,$(1)) &: $(call handoff_source,$(1))/final.odb $(call handoff_source,$(1))/final.spef \
+		flow/handoff_views.tcl flow/view_constraints.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_bist.sdc \
+		$(HANDOFF_READS_$(1))
+	@mkdir -p $(HANDOFF_LOGS)/$(1)
+	@rm -f $(call handoff_views,$(1))
+	$(call handoff_session,$(1),slow)
+	$(call handoff_session,$(1),typical)
+	$(call handoff_session,$(1),fast)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+.PHONY: handoff-views handoff-views-run handoff-views-self-test
+
+# Write the views, check them and list them in the README, which is removed
+# first so that a failed check never leaves an old one behind
+handoff-views: handoff-views-run handoff-views-self-test $(HANDOFF_FILES)
+	@rm -f $(HANDOFF_DIR)/README.md
+	$(PYTHON) $(HANDOFF_SCRIPT) --dir $(HANDOFF_DIR) --constraints constraints --readme \
+		$(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_RUN_$(level))) \
+		--commit=$$(git rev-parse HEAD) $(addprefix --report ,$(HANDOFF_REPORTS))
+
+# Stop before any work when a level has no run to name in the README
+handoff-views-run:
+	@$(foreach level,$(HANDOFF_LEVELS),test -n "$(HANDOFF_RUN_$(level))" || { echo "handoff: FAIL, no run for $(level): set HANDOFF_RUN=NNN or HANDOFF_RUN_$(level)=NNN"; exit 1; };)
+
+handoff-views-self-test:
+	$(PYTHON) $(HANDOFF_SCRIPT) --self-test
