@@ -43,8 +43,12 @@ puts [format "FLOW-ECO before: setup %.1f ps, hold %.1f ps" $setup_slack $hold_s
 # port's reference at the fast corner and early at the slow one: an HB4 on
 # the engine's res_ready path cost 106 ps of setup at SS for 28 ps of hold
 # slack at FF (run 037). Each such cell steps down the ladder below while
-# its hold slack stays above the margin.
-proc trade_hold_buffers {margin} {
+# its hold slack stays above the margin. Setup is judged with a margin of its
+# own, because this session loads both corners, and the port budgets, which
+# count from the mean clock arrival, then differ from those of a session of
+# one corner: the path above met setup here and missed it by 17 ps in the
+# final report.
+proc trade_hold_buffers {margin setup_margin} {
     set ladder {HB4xp67 HB3xp67 HB2xp67 BUFx2}
     set traded 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -53,7 +57,7 @@ proc trade_hold_buffers {margin} {
             continue
         }
         set pin [get_pins [$inst getName]/Y]
-        if {[get_property $pin slack_max] >= 0} {
+        if {[get_property $pin slack_max] >= $setup_margin} {
             continue
         }
         set kept $master
@@ -72,6 +76,45 @@ proc trade_hold_buffers {margin} {
     puts "FLOW-ECO stepped down $traded delay cells on paths that fail setup"
 }
 
+# Give each flop that hangs on a net of the tree above its leaves (one that
+# drives the tree builder's own buffers) a buffer of its own beside it. The
+# engine's u_satd.difference_first, clocked from a trunk net ahead of its
+# leaf, saw 144 ps of slew there (run 037).
+proc buffer_trunk_clock_sinks {buffer_master} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(SDF|DFF)} [$master getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$clock_pin getNet] getITerms] {
+            if {[$load isInputSignal] && [string match clkbuf_* [[$load getInst] getName]]} {
+                lappend sinks $inst
+                break
+            }
+        }
+    }
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        set made [insert_buffer -buffer_cell $buffer_master -load_pins [get_pins [$inst getName]/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_sink_buffer -net_name clock_sink_net]
+        set buffer [[ord::get_db_block] findInst [get_full_name $made]]
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        # Hang the buffer one level up the tree, so that the flop keeps its
+        # clock arrival
+        set input [$buffer findITerm A]
+        set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+        $input disconnect
+        $input connect [$parent getNet]
+        puts "FLOW-ECO [$inst getName] gets clock buffer [$buffer getName] on [[$parent getNet] getName]"
+    }
+}
+
 # Repair on the extracted wires and keep the cells that did not change in place
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -80,10 +123,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 timed repair_timing {
     remove_fillers
     global_route -start_incremental
+    buffer_trunk_clock_sinks [lindex $clock_buffers 0]
     repair_design
-    trade_hold_buffers $hold_margin_ps
+    # Twice the flow's hold margin, for the same difference in port budgets
+    # as the hold repair below
+    trade_hold_buffers [expr {2 * $hold_margin_ps}] 30
     repair_timing -setup -setup_margin 0 -skip_pin_swap
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    # The port budgets differ between this session of both corners and the
+    # sign-off's session of one by up to 15 ps: a margin of 5 left -3.8 ps at
+    # an engine input at the fast corner (run 037)
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 5
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {

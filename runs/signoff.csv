@@ -1,17 +1,17 @@
 name,figure,value
 fme_engine,bench_block_cycles,137.2
-fme_engine,cell_area_um2,10531
+fme_engine,cell_area_um2,10582.7
 fme_engine,core_area_um2,20710.8
 fme_engine,die_area_um2,21385.2
 fme_engine,excepted_endpoints,0
 fme_engine,exceptions,5
-fme_engine,hold_slack_ns,0.001013
+fme_engine,hold_slack_ns,0.001699
 fme_engine,period_ns,0.888
-fme_engine,power_mw,94.3731
-fme_engine,setup_slack_ns,-0.057258
+fme_engine,power_mw,94.8736
+fme_engine,setup_slack_ns,-0.023657
 fme_engine,synth_cells,70101
 fme_engine,timed_endpoints,65068
-fme_engine,wire_length_um,500157
+fme_engine,wire_length_um,505648
 fme_top,bench_block_cycles,137.2
 fme_top,cell_area_um2,13379.7
 fme_top,core_area_um2,120864
