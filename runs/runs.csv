@@ -29,3 +29,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 035-fme_engine-route-and-signoff,fb2edc1,signoff,-57.3,-265.3,1.0,0,2,10531.0
 036-fme_top-new-views-trial,4d3a5c7,route,-84.3,-991.6,-26.1,0,0,n/a
 037-fme_engine-tree-mouths-eco,61584d3,signoff,-23.7,-266.8,1.7,0,0,10583
+038-fme_top-rebuild-and-signoff,533015a,signoff,-176.9,-27090,-588.7,0,0,13314

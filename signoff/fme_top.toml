@@ -130,10 +130,3 @@ from = ["u_mbist.status_fail"]
 to = ["u_tap.data_shift"]
 reason = "BIST fail bits, loaded with the rise of status_done and unchanged until the next run ends. Capture-DR takes them only while the done bit out of u_done_sync reads 1"
 
-# Engine scan outputs in shift
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_engine*.scan_out"]
-to = ["scan_out"]
-reason = "the engines' scan outputs, launched by each chain's last flop on clk and passed to the port by scan_mode gates. The engine's timing model is written in func, where those gates are held low, so it has no arc to scan_out and the top reads these pins as unclocked"

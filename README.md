@@ -11,33 +11,35 @@ with an AXI4 read master, a 16 KB reference tile cache, a register port and an
 IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 
 The unit is **not signed off**. This is the second pass through the layout.
-The engine was rebuilt with its window banks in two rows of pairs and with
-every repair ahead of the detailed route, and `signoff` has run in full on it
-(run 035, SIGNOFF OPEN): it misses setup by 57.3 ps at SS in 24 endpoints and
-has 2 router shorts, both listed in `signoff/pending`. The top has not been
-rebuilt in its own build against the new engine. Trials in scratch folders
-routed it with the pin plan to 4 violations against the earlier engine views
-(run 034) and to none against the new engine (run 036), against 5,301 in
-the first pass; its last sign-off run is still run 031 of the first pass.
+Both levels have been rebuilt and routed without a router violation, and
+`signoff` has run in full on each: the engine (run 037) fails on setup
+(-23.7 ps at SS, 38 endpoints) and on the slew at its scan-enable tree, and
+the top (run 038) on setup (-176.9 ps), shift hold, slew and two crossings,
+each listed in `signoff/pending`. Routing, DRC of the engine, LVS, IR drop,
+gate-level bench runs and the clock slew at every sink now pass at both
+levels. Only SIGNOFF PASS from `signoff`, the machine's sign-off command,
+counts as signed off; the project needs that tool and does not repeat its
+checks.
 
-![Engine final layout, run 035](doc/images/fme_engine_final.png)
+![Engine final layout, run 037](doc/images/fme_engine_final.png)
 
-The engine's final layout (run 035, commit fb2edc1): the eight window banks
-(orange) as two rows of two mirrored pairs at the west edge, each bank's
-read-data pins facing the gap between the rows where the rotation and its
-tap registers lie, the source memory at the south end, and logic (grey),
-flops (blue) and buffers (green) filling the rest; the pins (black) lie on
-the east edge, which faces the top's spine.
+The engine's final layout (run 037, layout stages at 61584d3, ECO at
+533015a): the eight window banks (orange) as two rows of two mirrored pairs
+at the west edge, each bank's read-data pins facing the gap between the rows
+where the rotation and its tap registers lie, the source memory at the south
+end, and logic (grey), flops (blue) and buffers (green) filling the rest. The
+pins (black) lie on the east edge, which faces the top's spine. Cells are kept
+out of the mouth of each pair's channel during global placement, where the
+router's last violations lay in run 035.
 
-![Top final layout, run 030](doc/images/fme_top_final.png)
+![Top final layout, run 038](doc/images/fme_top_final.png)
 
-The top's final layout of the first pass (run 030, layout stages at
-df3c117, ECO and final at 81fe6df): the four engines (lavender) two on each
-side of the 80 um spine, the four cache banks (orange) in its middle, the port
-registers (red) along the engines' spine edges. Its stream ports (black,
-south edge) took only the middle 40 um of the edge, where 7,928 of the
-router's 8,403 violations lay. The pin plan now spreads the pins over the
-whole width of both spine ends:
+The top's final layout (run 038, layout at 61584d3, ECO at 533015a): the four
+engines (lavender) two on each side of the 80 um spine, the four cache banks
+(orange) in its middle, the port registers (red) along the engines' spine
+edges, and the pins (black) over the whole width of both spine ends, as the
+pin plan places them. It routed without a violation in 10 passes (32
+minutes). The pin field before the plan and with it:
 
 | South spine end, route guides against tracks (white free, red full) | |
 |---|---|
