@@ -227,8 +227,9 @@ still open. Figures are at the slow corner unless a corner is named.
      - ``repair_design`` after placement and after the tree, setup then
        hold after the tree and again on global-route parasitics; hold may
        use the kit's delay cells; the ECO stays small.
-     - Engine at global route -8.2 ps (run 033); after the detailed route
-       -45.7 ps and 119 cells changed by the ECO (run 035).
+     - Engine at global route -8.2 ps (run 033), -6.0 ps (run 037); final
+       -23.7 ps after four ECO rounds (run 037): open. Top at global route
+       -30.8 ps, final -176.9 ps (run 038): open.
    * - I2
      - The eight window banks stood in one column, and their 512 read-data
        wires ran along 137 um of one channel. The last router violations,
@@ -237,18 +238,17 @@ still open. Figures are at the slow corner unless a corner is named.
      - Two rows of two pairs, with every bank's read-data pins facing the
        24 um gap between the rows, where the rotation is placed.
      - Bank read +28.6 ps at global route against -285.9 ps (run 033).
-       Router violations now gather at the mouth of one pair channel into
-       the gap (run 035): open.
+       With cells kept out of the channel mouths, 1 router violation before
+       the ECO and 0 after; routing and LVS pass (run 037): closed.
    * - I3
      - About 1,000 pins took the middle 40 um of the spine's south edge,
        where 7,928 of 8,403 router violations, 1,107 DRC markers and 246
        LVS shorts lay (runs 030, 031).
      - A pin plan over the whole width of both spine ends at every other
        free track of M5 and M7.
-     - Trials: 0 overflows and 4 router violations after 6 passes against
-       the earlier engine views (run 034), 0 violations after 7 passes in
-       34 minutes against the new engine (run 036). The top's own build,
-       its ECO and sign-off are open.
+     - 0 overflows, 0 router violations after 10 passes in 32 minutes and
+       after the ECO; signoff's routing, DRC and LVS pass (run 038):
+       closed.
    * - I4
      - Clock slew 62.4 ps at TT in the engine and 280.3 ps in the top; the
        spine's port registers 182 to 225 ps apart against 25 ps, because
@@ -256,8 +256,10 @@ still open. Figures are at the slow corner unless a corner is named.
      - Clock nets repaired to 60 ps at the slow corner; the engine's
        register tree brought to the mean arrival; the top balanced to the
        routed engine's insertion delays.
-     - Engine in run 035. The top's rebuild against the routed views is
-       open.
+     - Sink slew at TT and port skew in func pass at both levels (runs 037,
+       038). Open: the top's tree on routed wires (setup -176.9 ps), tdo
+       764 ps off the mean in shift, and the own check's 2,604 clock pins
+       over 60 ps at some corner (run 038).
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold
@@ -266,9 +268,10 @@ still open. Figures are at the slow corner unless a corner is named.
      - The muxes' core leg hung on the core tree, engine views with shift
        arcs, ``scan_en`` and ``scan_mode`` trees, port buffers on the scan
        outputs, chains ending at their pins.
-     - On the last databases: top shift hold -59.6 ps at 4 endpoints, 0
-       untimed scan outputs, engine ``scan_en`` hold +134.2 ps. Engine in
-       run 035; the top's rebuild is open.
+     - Engine hold met in every mode (run 037); 0 untimed scan outputs at
+       the top. Open: top shift hold -588.7 ps from ``scan_in`` into the
+       TAP's data register, and the engine's ``scan_en`` tree slew 456.8 ps
+       (runs 037, 038).
    * - I6
      - 1,682 top crossings unlisted; signoff's ``rtl`` check failed on
        register names of two-dimensional arrays; the top's gate-level runs
@@ -276,9 +279,9 @@ still open. Figures are at the slow corner unless a corner is named.
      - Crossings listed by bundle with their schemes checked against the
        RTL; synthesis keeps the RTL's register names; the engines' checks
        wait for their reset.
-     - ``--only crossings`` on the last top database passes; ``--only rtl``
-       passes on the new netlists of both levels; top gatesim 24 of 24 on
-       the last top netlists; engine in run 035.
+     - ``rtl`` and ``gatesim`` pass at both levels (runs 037, 038). Open:
+       the stitch follows the register port's reset synchronizer's first
+       stage with a lockup latch, which ``crossings`` fails (run 038).
    * - I7
      - Static drop 1.00% at a bank against 0.6% in the engine and 2.07%
        against 1.8% in the top; the own check summed each level's worst
@@ -286,9 +289,11 @@ still open. Figures are at the slow corner unless a corner is named.
      - An M5 grid over each memory by master and core M5 at 2.7 um in the
        engine; M7 at 1.35 um over the engines and 2 um M8 and M9 straps in
        the top; the own check solves the flat unit from the bumps.
-     - On regridded copies of the last databases: engine 0.37%, top 1.67%,
-       unit 2.48% against 3%. Engine in run 035; the top's rebuild is open.
+     - Signoff passes at both levels: engine (run 037), top 1.33% on VDD
+       and 1.48% on VSS against 1.8% (run 038): closed.
    * - I8
      - Slew, capacitance, DRC and router misses at both levels.
      - Items I1 to I3.
-     - Engine in run 035; the top's rebuild is open.
+     - DRC and routing pass at both levels (runs 037, 038). Slew open at
+       both: the engine's scan_en tree (18 pins) and the top's constant
+       AXI outputs behind one tie cell (296 pins at SS).

@@ -31,15 +31,12 @@ on every side. The height is then rounded up to a whole row of 0.27 um.
    * - Item
      - Size
      - Run, commit
-   * - ``fme_top`` die, trial against the present engine
+   * - ``fme_top`` die
      - 288.96 x 419.85 um, 121,320 um²
-     - run 036, 4d3a5c7
-   * - ``fme_top`` die, last full build (first pass, earlier engine)
-     - 290.04 x 422.01 um, 122,400 um²
-     - runs 030 and 031, 81fe6df
+     - run 038, c34b371
    * - ``fme_engine`` die
      - 103.40 x 206.82 um, 21,385 um²
-     - run 035, fb2edc1
+     - run 037, 533015a
    * - Sign-off bar on the die area
      - ``fme_top`` at most 123,500 um², ``fme_engine`` at most 21,800 um²
      -
@@ -531,8 +528,8 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures of the top are those of the first pass (runs 030 to 032), built
-against the engine before run 035, until the top is rebuilt.
+The figures come from the engine's run 037 and the top's run 038, both
+built from one session's commits.
 
 .. list-table::
    :header-rows: 1
@@ -543,129 +540,85 @@ against the engine before run 035, until the top is rebuilt.
      - Commit
    * - ``descent_loop``
      - 19 cycles from a step's last fetch to the next step's first fetch at
-       2:1, against the plan's 14. A block takes 566 cycles and the unit
-       141.5 cycles a block, inside 144.
+       2:1 against the plan's 14; the block takes 566 cycles and the unit
+       141.5 a block, inside 144
      - engine assertions, no run
      - 50c4866
-   * - ``fme_engine:routing``
-     - 2 shorts between bank read-data nets (M2 at 19.9, 113.5 um and M3 at
-       22.5, 112.7 um) where pair 0's channel opens into the gap between the
-       bank rows
-     - 035
-     - fb2edc1
-   * - ``fme_engine:lvs``
-     - 2 shorts, the same two router shorts
-     - 035
-     - fb2edc1
+   * - ``fme_engine:electrical``
+     - slew over its limit at 18 pins at SS (worst scan_en_tree_1_17608/A
+       456.8 ps against 320 ps), 9 at TT, 5 at FF, in every mode: the inputs
+       of the scan_en tree's first level, driven by one level-2 buffer over a
+       90 x 65 um net; placement repairs these nets with the scan ports free,
+       the later repairs pass them by under case analysis (run 037)
+     - 037
+     - 533015a
    * - ``fme_engine:slack``
-     - Setup -57.3 ps in ``func`` and ``bist`` at SS, 24 of 18,585
-       endpoints (265 ps in all), from ``u_satd.difference_first`` into
-       ``u_satd.coefficient`` registers behind a clock gate that is clocked
-       118 ps before the launching register
-     - 035
-     - fb2edc1
-   * - ``fme_engine:clocks``
-     - Clock slew 61.4 ps at TT against 60 ps, at 4 of 8,829 sinks, in every
-       mode
-     - 035
-     - fb2edc1
-   * - ``fme_top:size``
-     - 72,355 cells after synthesis against the old bar of 48,000. The
-       corrected setting of 146,000 allows it, but no sign-off run of the top
-       has read it yet.
-     - 031
-     - 81fe6df
-   * - ``fme_top:macros``
-     - The top's last layout was built against earlier engine views. The
-       handed-off engine is now 103.40 x 206.82 um, and the top must be
-       rebuilt from its floorplan.
-     - 030, 031
-     - 81fe6df
+     - setup -23.7 ps func and bist at SS (38 of 18,585 endpoints, 266.8 ps
+       in all): u_vfilt.pair[0] into u_rowbuf.read_taps[37], then
+       u_satd.difference_first into the coefficient registers; the ECO's
+       repairs run with both corners loaded, where the port budgets count
+       from another register than in signoff's one-corner sessions, and its
+       hold repair at a 15 ps margin added 1,038 cells (run 037); attempts:
+       repair after the route (run 029), repair before it (runs 033, 035),
+       the launch flop clocked ahead of the gated branch and hold cells
+       traded for setup (run 037)
+     - 037
+     - 533015a
    * - ``fme_top:electrical``
-     - Slew over its limit at 318 pins at SS (worst 5.69 ns at the
-       scan-output gates ``scan_out_gate_35`` and ``_36``), capacitance at 4
-       (worst 130.9 fF), in every mode
-     - 031
-     - 81fe6df
+     - slew over its limit at 296 pins at SS, 62 at TT, 40 at FF, in every
+       mode (worst 1.557 ns at _143459_/A, a port buffer of m_axi_arsize that
+       one TIELO cell drives together with the other constant AXI outputs
+       across the north spine end) (run 038)
+     - 038
+     - c34b371
    * - ``fme_top:slack``
-     - Setup -1,851.8 ps in ``func`` and ``bist`` at SS (230 of 29,264
-       endpoints), -1,422.8 ps at TT, -1,162.0 ps at FF. Hold -1.8 ps at FF
-       (1 endpoint), and -697.3 ps in ``shift`` at SS from ``reg_rst_n``
-       into its synchronizer (1,843 endpoints). Output setup -81.3 ps in
-       ``shift`` at ``tdo``. On a copy of the same database the scan clock
-       leg took the shift hold to -59.6 ps.
-     - 031, and the copy without a run record
-     - 81fe6df, copy at 33f1ded
-   * - ``fme_top:ir``
-     - 2.07% on VDD against 1.8%, at ``u_engine3`` (237.0, 103.0 um), with
-       the 162 VDD bump points as sources. 1.67% on a copy of the same
-       database with the grid of commit 33f1ded.
-     - 031, and the copy without a run record
-     - 81fe6df, copy at 33f1ded
-   * - ``fme_top:rtl``
-     - 236 of 13,692 registers and 12 of 1,860 engine inputs are named
-       otherwise by synthesis than by sign-off's reading of the RTL
-       (``u_dispatch.queue_origin_x`` and the registers that read it). The
-       final netlist is proved equal to the synthesized one. The check passes
-       on the new synthesized netlist only.
-     - 031
-     - 81fe6df
-   * - ``fme_top:lvs``
-     - 246 shorts, VDD to VSS among them, from the router's 2,678 shorts at
-       the south pin field
-     - 030, 031
-     - 81fe6df
+     - setup -176.9 ps func and bist at SS (1,007 of 29,274 endpoints, 27.09
+       ns in all): u_cache.read_data into the fills' window data, launched at
+       1,007.6 ps and captured at 810.6 ps through five wire buffers across
+       the spine, the top's tree unbalanced on routed wires (87 ps later than
+       its estimate on average, 35 ps of spread); hold -15.9 ps at FF in func
+       and bist (1 endpoint), -588.7 ps in shift at SS from scan_in[126] into
+       u_tap.data_shift (185 endpoints); output setup -38.6 ps in shift at
+       tdo (run 038); attempts: repair before the route (runs 034, 036, 038),
+       scan flops sized by repair and a 20 ps margin at global route (run
+       038: -30.8 ps at global route against -84.3)
+     - 038
+     - c34b371
    * - ``fme_top:clocks``
-     - Clock slew 280.3 ps at TT against 60 ps at 261 of 13,744 sinks. Port
-       registers 52.2 ps from their mean arrival at SS against 44.4 ps (6 of
-       1,011), and in ``shift`` 752.3 ps against 500 ps at ``u_tap.tdo``
-       (944 of 13,732 over).
-     - 031
-     - 81fe6df
-   * - ``fme_top:constrained``
-     - 96 ``scan_out`` ports, those of the engines' chains, have no
-       constraint in ``shift``. The cause is not yet read from the shift SDC.
-     - 031
-     - 81fe6df
-   * - ``fme_top:routing``
-     - 8,428 rule markers, from the router's 8,403 violations, 7,928 of them
-       at the south pin field
-     - 030, 031
-     - 81fe6df
-   * - ``fme_top:drc``
-     - 1,107 markers of the kit's deck in 12 rules, at the south pin field
-     - 031
-     - 81fe6df
+     - port register u_tap.tdo at 1.674 ns against a mean of 0.910 ns in
+       shift at SS, 764.1 ps against 500 ps (run 038); clock slew and port
+       skew in func and bist pass
+     - 038
+     - c34b371
    * - ``fme_top:levels``
-     - The engine's own run ended in FAIL on setup and two router shorts,
-       and the top has not been rebuilt since the engine's views changed.
-     - 035
-     - fb2edc1
+     - the engine's own run (run 037) ends in FAIL on setup and scan_en slew,
+       so the top's levels check stays open (run 038)
+     - 038
+     - c34b371
    * - ``own_flat_timing``
-     - Setup -1,851.8 ps (``func``, slow), hold -688.3 ps (``shift``, slow)
-       across both levels' final netlists
-     - 032
-     - 81fe6df
+     - own check-flat-timing across both levels' final netlists: setup -176.9
+       ps (func and bist, slow, 407 endpoints), hold -629.1 ps (shift, slow,
+       366 endpoints), -15.9 ps (func, fast) (run 038)
+     - 038
+     - c34b371
    * - ``own_clock_slew``
-     - 5,347 clock pins over 60 ps, up to 122.1 ps at the engines' clock
-       gates at the fast corner
-     - 032
-     - 81fe6df
+     - own check-clock-slew, every clock pin at every corner: 2,604 pins over
+       60 ps, worst 413.5 ps at the top's cache clock buffer clock_macro_0/A
+       at slow, and 124.7 ps at the engines' macro clock buffers
+       (clock_macro_5/A); signoff's sink check at TT passes (run 038)
+     - 038
+     - c34b371
    * - ``own_port_skew``
-     - The spine's port registers spread 182 to 225 ps at slow against
-       25 ps
-     - 030, 032
-     - 81fe6df
-   * - Top rebuild (README)
-     - The top has not been rebuilt against the engine of run 035. Trials
-       with the pin plan routed to 0 overflows and 4 router violations
-       against the earlier engine views, and to 0 router violations after 7
-       passes against the new engine, with no ECO and setup at -84.3 ps on
-       global-route wires.
-     - 034, 036
-     - 33f1ded, 4d3a5c7
-   * - Surviving mutants (README)
-     - Four engine mutants (26 of 30 caught) and two top mutants (28 of 30
-       caught) survive, within the bars.
-     - 029, 031
-     - b0b1e3c, 81fe6df
+     - own check-port-skew: the registers on both sides of each engine's
+       spine edge spread 59 to 202 ps against 25 ps (func, bist, slow and
+       fast), the spine's valid registers late and the engines' window-data
+       registers early (run 038)
+     - 038
+     - c34b371
+   * - ``fme_top:crossings``
+     - reset crossing of reg_rst_n fails in func and bist: the scan stitch
+       follows u_reset.u_reg_sync.sync_stage1 with the lockup latch
+       scan_lockup_17_13, so the synchronizer's first stage feeds more than
+       its second stage (run 038)
+     - 038
+     - c34b371

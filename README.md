@@ -59,40 +59,40 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 029 (signoff bench), b0b1e3c |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | runs 029 and 031 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 035, fb2edc1 |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 on the first pass's top netlists (`--only gatesim`) | d12bb95 |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 037, 533015a |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 038, c34b371 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | runs 029 and 031 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | run 029, b0b1e3c |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 031, 81fe6df |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | passes signoff's size check | run 035, fb2edc1 |
-| Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 035, fb2edc1 |
-| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 72,355 cells (run 031); not yet run against the corrected limits | run 031, 81fe6df |
-| Engine global route | no overflow | 0, setup -8.2 ps on global-route wires | run 033, 781182b |
-| Top global route | no overflow | 0 with the pin plan (trial against the earlier engine views); 59 in run 027 | run 034, 33f1ded |
-| Engine detailed route | no violation | 2 shorts after the ECO, at the mouth of one pair channel: open | run 035, fb2edc1 |
-| Top detailed route | no violation | 0 after 7 passes with the pin plan against the new engine (trial, no ECO yet); 8,403 after the ECO of run 030: open | run 036, 4d3a5c7 |
-| Engine setup, every mode and corner | no negative slack | -57.3 ps at SS in func and bist (24 endpoints): open | run 035, fb2edc1 |
-| Engine hold, every mode and corner | no negative slack | met (+1.0 ps worst) | run 035, fb2edc1 |
-| Top setup, every mode and corner | no negative slack | -1,851.8 ps at SS (230 endpoints), -1,162.0 ps at FF: open | run 031, 81fe6df |
-| Top hold, every mode and corner | no negative slack | -697.3 ps in shift (reset pin into its synchronizer, 1,843 endpoints), -1.8 ps in func at FF: open | run 031, 81fe6df |
-| Engine clock slew | at most 60 ps | 61.4 ps at TT at 4 of 8,829 sinks: open | run 035, fb2edc1 |
-| Engine port registers against their mean clock arrival (signoff's bar, func) | at most 44.4 ps | 38.8 ps at SS, 28.7 at TT, 23.5 at FF, 0 of 455 over | run 035, fb2edc1 |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 037, 533015a |
+| Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 037, 533015a |
+| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 038, c34b371 |
+| Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 037, 61584d3 |
+| Top global route | no overflow | 0, setup -30.8 ps on global-route wires | run 038, 61584d3 |
+| Engine detailed route | no violation | 1 before the ECO, 0 after; routing and LVS pass | run 037, 533015a |
+| Top detailed route | no violation | 0 after 10 passes (32 minutes), 0 after the ECO; routing and LVS pass | run 038, c34b371 |
+| Engine setup, every mode and corner | no negative slack | -23.7 ps at SS in func and bist (38 endpoints): open | run 037, 533015a |
+| Engine hold, every mode and corner | no negative slack | met (+1.7 ps worst) | run 037, 533015a |
+| Top setup, every mode and corner | no negative slack | -176.9 ps at SS in func and bist (1,007 endpoints), -38.6 ps at tdo in shift: open | run 038, c34b371 |
+| Top hold, every mode and corner | no negative slack | -588.7 ps in shift at SS (scan_in into the TAP's data register, 185 endpoints), -15.9 ps in func at FF (1 endpoint): open | run 038, c34b371 |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | runs 037 and 038 |
+| Port registers against their mean clock arrival (signoff's bar, func) | at most 44.4 ps | pass at both levels; the top's tdo register 764.1 ps off in shift against 500: open | runs 037 and 038 |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 12 lockup latches | runs 028 and 027 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 035, fb2edc1 |
-| Engine power on the workload | (reported) | 94.4 mW, most of it the macros' Liberty figures | run 035, fb2edc1 |
-| Engine DRC, the kit's deck | no violation | passes | run 035, fb2edc1 |
-| Top DRC, the kit's deck | no violation | 1,107 markers in 12 rules, at the south pin field: open | run 031, 81fe6df |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 2.07% on VDD at an engine: open | run 031, 81fe6df |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 16.41%, top 14.53%, unit 15.97% | run 032 |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.02 um | run 032 |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 037, 533015a |
+| Power on the workload (signoff) | (reported) | engine 94.9 mW, unit 434.2 mW, most of it the macros' Liberty figures | runs 037 and 038 |
+| Engine DRC, the kit's deck | no violation | passes | run 037, 533015a |
+| Top DRC, the kit's deck | no violation | passes on the 244 windows that the deck ran on | run 038, c34b371 |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.33% on VDD, 1.48% on VSS | run 038, c34b371 |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.22%, top 12.86%, unit 17.73% | this session, 533015a and c34b371 databases |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | this session, same databases |
 | Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.52% (func, VSS; the top's load an estimate) | run 032 |
-| Scan shift through every chain of the final netlists (`gate-scan`) | all pass | pass | run 032 |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 032 |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass | pass, no fail bit | run 032 |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -1,851.8 ps (func, slow), hold -688.3 ps (shift, slow): open | run 032 |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 122.1 ps at the engines' clock gates (fast), 5,347 misses: open | run 032 |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 182 to 225 ps at slow: open | run 032 |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | this session, 533015a and c34b371 netlists |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | this session, same netlists |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | this session, same netlists |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -176.9 ps (func, slow), hold -629.1 ps (shift, slow): open | this session, same netlists |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 413.5 ps at the top's cache clock buffer (slow), 2,604 pins over: open | this session, same netlists |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 59 to 202 ps: open | this session, same netlists |
 
 ## What is closed and what is open
 
@@ -106,27 +106,30 @@ and branches at both levels, with every exclusion reasoned in
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Engine setup: -57.3 ps at SS in func and bist, 24 endpoints (run 035).
-  The paths run from `u_satd.difference_first` through an eight-level
-  buffer tree into coefficient registers behind a clock gate that are
-  clocked 118 ps before the launching register. They met at global route
-  and lost 50 to 65 ps in the detailed route and its ECO. The next step is
-  the tree's balance between gated and ungated branches, not more repair.
-- Engine routing: 2 shorts between bank read-data nets at the mouth of one
-  pair channel into the gap between the bank rows, where the router's 57
-  violations before the ECO also lay (run 035); the same 2 shorts fail LVS.
-- Engine clock slew: 61.4 ps at TT at 4 of 8,829 sinks (run 035).
-- The top has not been rebuilt against the new engine. Its pin plan, scan
-  trees, scan clock leg and grid were tried on the earlier views (run 034:
-  0 overflows, 4 router violations) and on copies of the first pass's
-  databases (shift hold -697.3 to -59.6 ps, static drop 1.67% against 1.8%),
-  but the first pass's figures (runs 030, 031) stand in `signoff/pending`
-  until the top's next run: setup -1,851.8 ps, 8,428 routing markers, 1,107
-  DRC markers, 246 LVS shorts, clock slew 280.3 ps, port skew 182 to 225 ps.
-  In the trial, setup at global route was -156.7 ps in the cache fill, with
-  118 ps of skew on the top's tree.
-- The top's `rtl` check passes on the new synthesized netlist only; its
-  final netlist is from before synthesis kept the RTL's register names.
+- Engine setup: -23.7 ps at SS in func and bist, 38 endpoints (run 037),
+  from `u_vfilt.pair[0]` into the row buffer's taps and from
+  `u_satd.difference_first` into the coefficient registers. The ECO's
+  repairs run with both corners loaded, where the port budgets count from
+  another register than in signoff's sessions of one corner; a repair
+  session of one corner is the next step.
+- Engine slew: 456.8 ps at 18 inputs of the scan_en tree's first level, fed
+  by one buffer over a 90 x 65 um net (run 037).
+- Top setup: -176.9 ps at SS (run 038). The top's tree is balanced on
+  estimated wires and lands 87 ps later on average, with 35 ps of spread,
+  on routed ones; the worst paths cross the spine from the cache into the
+  fills with 200 ps of skew against them.
+- Top shift hold: -588.7 ps from scan_in into the TAP's data register, and
+  tdo's register 764 ps from the mean in shift (run 038).
+- Top slew: 296 pins at SS, the worst behind one tie cell that drives every
+  constant AXI output (run 038).
+- Top crossings: the scan stitch follows the register port's reset
+  synchronizer's first stage with a lockup latch (run 038).
+- The top was laid out against the engine's views from before run 037's ECO
+  rounds; sign-off read the final ones (same LEF). The next `make top`
+  rebuilds it from the floorplan.
+- Own checks: flat timing, clock slew at every pin and corner (2,604 pins,
+  the macros' clock buffers among them) and port skew across the spine edge
+  fail, as listed above.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
@@ -157,7 +160,7 @@ them (run 031). Neither changes the synthesized logic.
 | `tests/` | Unit tests of each block, the generated bench inputs in `tests/cases/` with their generator, and the gate-level simulations in `tests/gate/` |
 | `constraints/` | One SDC per level and mode (`func`, `shift`, `bist`) |
 | `flow/` | The Tcl flow from synthesis to GDS, and the engine's views |
-| `handoff/` | The engine's views as handed to the top (LEF, Liberty at three corners, insertion delay), generated by `flow/abstract.tcl`, and the scan chain definitions of the engine, the top and the flat unit (`*.scan.txt`, traced from the final netlists by `make scan-handoff`) |
+| `handoff/` | The engine's views as the top's flow reads them (LEF, Liberty at three corners, insertion delay), written by `flow/abstract.tcl`; the scan chain definitions of the engine, the top and the flat unit (`*.scan.txt`, traced from the final netlists by `make scan-handoff`); and each level's hand-off views in `handoff/<level>/` with their table in `handoff/README.md` (`make handoff-views`). The gzipped GDS and SPEF of each level (about 150 MB together) are not committed, because of the size of a submission; `make handoff-views` writes them again from the final databases, and `handoff/README.md` gives their sha256. |
 | `scripts/` | CI and sign-off drivers, the placement check, and the project's own timing (`scripts/timing/`) and physical (`scripts/physical/`) checks |
 | `signoff/` | Sign-off configurations, locked limits, coverage exclusions, the top's bumps and the pending list |
 | `doc/` | Specification (`plan.rst`), interface (`interface.rst`) and review table |
