@@ -52,18 +52,17 @@ effect on the shift. In capture they are ordinary inputs of the pattern and
 can be at either level. The engines register the core reset once more, and
 that copy is a scan flop set by the load. You must change the reset pins only
 while ``scan_en`` is high, because in shift mode the path from ``reg_rst_n``
-into its synchronizer still fails hold by 0.70 ns in the top's sign-off
-(run 031).
+into its synchronizer failed hold by 0.70 ns in the top's sign-off of run
+031, and shift hold from ``scan_in`` still fails by 0.59 ns in run 038.
 
 The shift-mode constraints of both levels clock ``clk`` at 10 ns, the fastest
 shift that they time. Every input except the clocks may change from 0 to 4 ns
 after a rising edge of ``clk``, and every output must be valid 4 ns before the
 next rising edge. Drive ``scan_in`` and ``scan_en`` in those first 4 ns, and
 strobe ``scan_out`` in the last 4 ns before the next rising edge. The shift
-cycles in the definition files count from such a strobe. Chain 111 ends on
-``u_tap.tdo``, which shifts on the falling edge, so its output changes half a
-period after the others and has only 1 ns from that edge to the limit. Strobe
-late in the window, as the test does.
+cycles in the definition files count from such a strobe. Chain 124 holds ``u_tap.tdo``, the only
+flop that shifts on the falling edge, at its 21st position between two
+lockup latches, so the chain takes 372 shift cycles for its 371 flops.
 
 The gate-level test shifts at the same 10 ns period. It has no delays, so it
 drives each bit 2 ns after the falling edge and strobes 1 ns before the
@@ -72,8 +71,8 @@ rising edge.
 Chains
 ------
 
-These figures come from the final netlists of the engine (run 035, sha256
-``ec0d2cb1a2a2...``) and the top (run 030, sha256 ``0272953ef0df...``).
+These figures come from the final netlists of the engine (run 037, sha256
+``324879d96b83...``) and the top (run 038, sha256 ``a89af6a7eeb5...``).
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +92,27 @@ These figures come from the final netlists of the engine (run 035, sha256
      - 367
      - 0
      - 1
-   * - 96
+   * - 96 to 99
      - Top
      - 372
      - 0
      - 0
-   * - 97 to 100
+   * - 100
      - Top
      - 372
      - 1
      - 0
-   * - 101 to 104, 110, 112
+   * - 101 to 114, 122, 123, 125, 126
      - Top
      - 371
      - 1
      - 1
-   * - 111
+   * - 124
      - Top
      - 371
      - 2
      - 1
-   * - 105 to 109, 113 to 132
+   * - 115 to 121, 127 to 132
      - Top
      - 371
      - 0
@@ -134,8 +133,8 @@ tree to another, for example from a ``clk`` flop to a ``reg_clk`` flop. It is
 clocked by the tree of the flop ahead of it and is transparent while that
 clock is low, so it holds the bit through the high phase, and the next flop
 takes it at the following rising edge whatever the skew between the trees.
-The latches add no shift cycle. The 12 latches are all in the top, in chains
-97 to 104 and 110 to 112, and the engine chains have none.
+The latches add no shift cycle. The 21 latches are all in the top, in chains
+100 to 114 and 122 to 126, and the engine chains have none.
 
 Chain definition files
 ----------------------
