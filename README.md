@@ -86,7 +86,7 @@ vectorless load, or the macros' typical-only views.
 | Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.33% on VDD, 1.48% on VSS | run 038, c34b371 |
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.22%, top 12.86%, unit 17.73% | this session, 533015a and c34b371 databases |
 | Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | this session, same databases |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.52% (func, VSS; the top's load an estimate) | run 032 |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.13% on VDD, 1.70% on VSS (func, from the bumps to each cell) | this session, 533015a and c34b371 databases |
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | this session, 533015a and c34b371 netlists |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | this session, same netlists |
 | Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | this session, same netlists |
