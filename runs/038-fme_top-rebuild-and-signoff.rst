@@ -62,3 +62,59 @@ Sign-off
 
 ``signoff run signoff/fme_top.toml --record`` on this build, every mode and
 corner. The figures are in ``signoff/pending`` and in the table below.
+The run ended::
+
+    SIGNOFF FAIL fme_top (not signed off): 17 passed; failed: size, rtl,
+    crossings, macros, routing, ir, drc, lvs, constrained; open: slack,
+    clocks, electrical, levels
+
+``size``, ``rtl``, ``macros``, ``routing``, ``ir``, ``drc``, ``lvs`` and
+``constrained`` failed only on their pending rows, under which nothing failed
+any more, and the rows are removed. Static drop is 1.33% on VDD and 1.48% on
+VSS against 1.8%, and gatesim runs 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 031
+     - This run
+   * - Setup, func and bist, SS
+     - -1,851.8 ps (230 endpoints)
+     - -176.9 ps (1,007 endpoints)
+   * - Hold, func, FF
+     - -1.8 ps
+     - -15.9 ps (1 endpoint)
+   * - Hold, shift, SS
+     - -697.3 ps (1,843 endpoints)
+     - -588.7 ps (185 endpoints, scan_in into u_tap.data_shift)
+   * - Router violations and LVS shorts
+     - 8,403 and 246
+     - 0 and 0
+   * - DRC markers of the kit's deck
+     - 1,107
+     - 0 on the 244 windows drawn
+   * - Static drop
+     - 2.07% on VDD
+     - 1.33% on VDD, 1.48% on VSS
+   * - Clock slew at the sinks, TT
+     - 280.3 ps at 261 sinks
+     - passes
+   * - Slew at data pins, SS
+     - 318 pins, worst 5.69 ns
+     - 296 pins, worst 1.557 ns behind one shared tie cell
+
+Still open: ``crossings`` fails on the scan stitch, which follows the
+register port's reset synchronizer's first stage with a lockup latch;
+``clocks`` on the tdo register, 764.1 ps from the mean in shift against
+500 ps.
+
+The own checks ran on the same netlists and databases afterwards:
+check-slvt, check-floorplan-final, check-ir (unit 2.13% on VDD at 1.25 times
+the functional load), gate-scan, gate-reset and gate-bist pass;
+check-flat-timing, check-clock-slew and check-port-skew fail as
+``signoff/pending`` lists. Of the self-tests, the cells, reset, BIST and
+reorder ones pass; the cut self-test of gate-scan was stopped unrun, because
+its own make call started to rebuild the top from the tree against the
+engine's final views (it overwrote the top's ``4_cts.odb`` in the build
+folder, not the final database).
