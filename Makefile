@@ -69,8 +69,12 @@ endef
 # engine still had 1,331 violations after 10 passes of 2 to 9 minutes each.
 DROUTE_END_ITER_fme_engine := 12
 DROUTE_END_ITER_fme_top := 10
-# Passes of the ECO stage's router. With the pin plan the top's detailed
-# route reached no violation after 7 passes in 34 minutes (run 036).
+# The ECO stage runs rounds of repair and routing on extracted wires
+# (flow/eco_rounds.sh): in run 037 the routed engine's -58.0 ps came to
+# -23.7 after one round, the loss in the nets that the round had routed
+# again. Passes of the ECO stage's router, in each round: with the pin plan
+# the top's detailed route reached no violation after 7 passes in 34 minutes
+# (run 036).
 ECO_DROUTE_END_ITER_fme_engine := 12
 ECO_DROUTE_END_ITER_fme_top := 12
 
@@ -81,23 +85,20 @@ $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl fl
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/routing_layers.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.hash
 	$$(call run_stage,$(1),grt,$(OPENROAD) flow/global_route.tcl)
 
-$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl FORCE
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/routing_layers.tcl FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/scan_cleanup.tcl constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
-	$$(call run_stage,$(1),extract,STAGE=5_route $(OPENROAD) flow/extract.tcl)
-	$$(call run_stage,$(1),eco,$(OPENROAD) flow/route_eco.tcl)
-	@rm -f $(BUILD)/$(1)/eco_no_access.txt
-	$$(call run_stage,$(1),eco_route,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_route.sh)
+	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/final.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)

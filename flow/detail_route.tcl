@@ -11,7 +11,8 @@ foreach vt $vt_list {
 }
 
 read_db $out/5_1_grt.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+source $root/flow/routing_layers.tcl
+set_stage_routing_layers
 
 # Route in detail. The make file sets the number of passes for each level.
 set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]

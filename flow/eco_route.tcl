@@ -1,5 +1,9 @@
-# ECO detailed route
+# ECO detailed route of one round: ECO_PRE names the database that
+# flow/route_eco.tcl wrote, ECO_OUT the routed one, ECO_LOG this stage's log
 source [file join [file dirname [info script]] common.tcl]
+set eco_pre [expr {[info exists ::env(ECO_PRE)] ? $::env(ECO_PRE) : "5_eco_pre"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_eco"}]
+set eco_log [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "eco_route.log"}]
 
 # Fill with every flavour, since a row segment between cells of one flavour
 # takes that flavour's filler (DPL-0050 with the first flavour alone)
@@ -10,8 +14,9 @@ foreach vt $vt_list {
     }
 }
 
-read_db $out/5_eco_pre.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_db $out/$eco_pre.odb
+source $root/flow/routing_layers.tcl
+set_stage_routing_layers
 
 # Take the wires off the nets whose pins had no access point in an earlier
 # attempt, so that the router draws them from their guides
@@ -34,9 +39,9 @@ if {[file exists $no_access]} {
 # next attempt.
 set iterations [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 12}]
 timed detailed_route {
-    if {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $iterations \
+    if {[catch {detailed_route -output_drc $out/${eco_out}_drc.rpt -droute_end_iter $iterations \
             -or_seed 1 -or_k 1 -verbose 1} message]} {
-        set stage_log $out/eco_route.log
+        set stage_log $out/$eco_log
         if {![string match *DRT-1231* $message] || ![file exists $stage_log]} {
             fail "detailed route: $message"
         }
@@ -61,4 +66,4 @@ timed detailed_route {
 filler_placement $fills
 global_connect
 check_placement -verbose
-write_db $out/5_eco.odb
+write_db $out/$eco_out.odb

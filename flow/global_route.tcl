@@ -4,7 +4,8 @@ source $root/flow/checks.tcl
 
 set ::clock_tree_built 1
 load_stage $out/4_cts.odb {slow fast} $sdc_func
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+source $root/flow/routing_layers.tcl
+set_stage_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 # Leave more of M4 and above to the router, since M2 and M3 carried 49% and
 # 60% of their tracks on the engine and the layers above only a third

@@ -1,5 +1,9 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, one round: read a routed stage and its
+# extracted wires, repair, and leave the changed nets to flow/eco_route.tcl.
+# ECO_IN names the routed stage and ECO_PRE the database that this writes.
 source [file join [file dirname [info script]] common.tcl]
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_pre [expr {[info exists ::env(ECO_PRE)] ? $::env(ECO_PRE) : "5_eco_pre"}]
 
 # Fill with every flavour, since a row segment between cells of one flavour
 # takes that flavour's filler (DPL-0050 with the first flavour alone)
@@ -10,13 +14,14 @@ foreach vt $vt_list {
     }
 }
 
-read_db $out/5_route.odb
+read_db $out/$eco_in.odb
 read_timing {slow fast}
 set_dont_use $::dont_use_cells
 # Wire resistance for the repairs' buffer spacing (RSZ-0089 without it);
 # the routed nets are timed from the extracted SPEF below
 set_parasitics
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+source $root/flow/routing_layers.tcl
+set_stage_routing_layers
 
 # Remove the scan outputs' stale tie drivers, and fill the sites they held
 source $root/flow/scan_cleanup.tcl
@@ -27,7 +32,7 @@ if {[remove_stale_scan_ties]} {
 
 # Time the wires that the extraction stage found
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_route.spef
+    read_spef -corner $corner $out/$eco_in.spef
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -115,6 +120,74 @@ proc buffer_trunk_clock_sinks {buffer_master} {
     }
 }
 
+# Split the long nets of the scan_en and scan_mode trees. Placement repairs
+# their slew with the scan ports free; every later repair sees them held
+# constant by case analysis and passes them by. The engine's level-2 scan_en
+# nets, 12 loads over up to 88 x 71 um, reached 456.8 ps of slew at SS
+# against 320 (run 037). Each net whose loads span more than max_span_um
+# (half the bounding box's perimeter) is cut into groups within that span by
+# halving its longer side, and each group gets a buffer of the driver's kind
+# at its centre (a load alone stays on the driver's net); the driver is
+# sized up to drive them.
+proc span_groups {items max_span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] < 2 || $width + $height <= $max_span} {
+        return [list $items]
+    }
+    set items [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [span_groups [lrange $items 0 [expr {$half - 1}]] $max_span] \
+        [span_groups [lrange $items $half end] $max_span]]
+}
+
+set scan_tree_span_um 100.0
+
+proc split_scan_tree_nets {max_span_um} {
+    set block [ord::get_db_block]
+    set drivers [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] \
+        {^scan_(en|mode)_(tree|delay|port)}]
+    set split 0
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm Y] getNet]
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend items [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+        set groups [span_groups $items $max_span_um]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach group $groups {
+            # A load alone keeps its wire from the driver
+            if {[llength $group] < 2} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            set pins [lmap item $group {
+                set iterm [lindex $item 0]
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }]
+            insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] -load_pins $pins \
+                -location [list $x $y] -buffer_name ${name}_split -net_name ${name}_split
+        }
+        replace_cell $name [regsub {^BUFx[0-9]+f?_} $master BUFx12f_]
+        puts "FLOW-ECO $name: [llength $items] loads in [llength $groups] groups within $max_span_um um"
+        incr split
+    }
+    puts "FLOW-ECO split $split scan tree nets"
+}
+
 # Repair on the extracted wires and keep the cells that did not change in place
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -124,15 +197,22 @@ timed repair_timing {
     remove_fillers
     global_route -start_incremental
     buffer_trunk_clock_sinks [lindex $clock_buffers 0]
-    repair_design
+    split_scan_tree_nets $scan_tree_span_um
+    # Repair slew 5% inside the limit: a data pin that this repair left at
+    # 320 ps read 320.6 ps against 320 in sign-off once its net was routed
+    # again (run 039)
+    repair_design -slew_margin 5 -cap_margin 5
     # Twice the flow's hold margin, for the same difference in port budgets
     # as the hold repair below
     trade_hold_buffers [expr {2 * $hold_margin_ps}] 30
     repair_timing -setup -setup_margin 0 -skip_pin_swap
-    # The port budgets differ between this session of both corners and the
-    # sign-off's session of one by up to 15 ps: a margin of 5 left -3.8 ps at
-    # an engine input at the fast corner (run 037)
-    repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+    # The flow's hold margin. Run 037 repaired at 15 ps here, for port
+    # budgets that were thought to differ from sign-off's sessions of one
+    # corner; on its final engine the register nearest the mean is 0.3 ps
+    # (slow) and 0.7 ps (fast) from the one that this session of both
+    # corners picks, and the 15 ps margin cost 1,038 cells. The misses
+    # came from the rerouted nets, which the next round repairs.
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
@@ -185,4 +265,4 @@ global_route -end_incremental -allow_congestion
 
 # Leave the changed nets to flow/eco_route.tcl, which routes them in a
 # session of its own
-write_db $out/5_eco_pre.odb
+write_db $out/$eco_pre.odb

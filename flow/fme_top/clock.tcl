@@ -12,8 +12,9 @@ foreach iterm [detach_macro_clocks] {
     }
 }
 
-# Build the tree from the first-flavour buffers on M5 and above
-set_wire_rc -clock -layer M5
+# Build the tree from the first-flavour buffers, estimating its wires on the
+# lower of the clock's routing layers
+set_wire_rc -clock -layer [lindex [split $clock_routing_layers -] 0]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
     -balance_levels -apply_ndr none -dont_use_dummy_load
 # Repair the clock nets to the kit's 60 ps bar at the slow corner, so that
@@ -21,11 +22,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
 set_max_transition -clock_path 60 [all_clocks]
 repair_clock_nets
 
-# Hang the scan clock muxes' core leg on the core tree where the muxed
-# registers meet the core registers in shift
+# Hang the scan clock muxes' core legs on the core tree where the muxed
+# registers meet the core registers in shift. Each mux has a leg of its own:
+# placement's repair gave the tck mux's gate a clone for the reg_clk mux, and
+# a single call moved only the reg_clk leg, which left the tck leg padded
+# with 20 delay buffers and the TAP's registers 0.59 ns behind the core tree
+# in shift (run 038). One call a mux; a second round takes out the pull that
+# the other mux's registers, still padded, had on the core mean in the first.
 source $root/flow/scan_clock_leg.tcl
-estimate_parasitics -placement
-balance_scan_clock_leg {reg_clk_tree tck_tree} 0
+foreach round {1 2} {
+    foreach muxed_net {tck_tree reg_clk_tree} {
+        estimate_parasitics -placement
+        balance_scan_clock_leg [list $muxed_net] 0
+    }
+}
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the
 # read path needs and the macro's input hold allows

@@ -31,6 +31,12 @@ set port_register_columns 4
 # Pins and layers
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets on M6 and M7, whose wires have 40% less resistance than M4 and
+# M5. On the tree of run 038, global routing on M4 to M7 put the register
+# clock pins 51 ps later at the median and 95 ps later at the 90th
+# percentile than the tree's estimate, and on M6 and M7 42 and 69 ps; the
+# worst setup path before repair was -188.3 and -142.9 ps (trial, run 039).
+set clock_routing_layers M6-M7
 set supply_pin_layer M9
 
 # Bumps and the straps under them. M8 and M9 carry no signal, so their straps

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Timing ECO on the routed database, in rounds. Each round extracts the
+# routed wires (flow/extract.tcl), repairs on them (flow/route_eco.tcl) and
+# routes the changed nets (flow/eco_route.sh). The first round reads
+# 5_route, each later one the database that the round before routed, and the
+# last writes 5_eco. A round's repairs are routed as detours that the next
+# round sees: in run 039 the engine's first round took setup from -58.0 to
+# -26.6 ps and the second to +0.1 ps, with 0.6 ps of slew left over at one
+# pin, so the engine takes a third round.
+set -uo pipefail
+case "$BLOCK" in
+    fme_engine) rounds=3 ;;
+    *) rounds=2 ;;
+esac
+
+# Run one step, log it as OUT/NAME.log, record its wall time and print its
+# FLOW- lines, as the Makefile's stages do
+step() {
+    local name=$1
+    shift
+    echo "eco_rounds: $name started"
+    local start
+    start=$(date +%s)
+    env "$@" > "$OUT/$name.log" 2>&1
+    local status=$?
+    echo "$name $(( $(date +%s) - start ))" >> "$OUT/stage_times.txt"
+    grep -h '^FLOW-' "$OUT/$name.log"
+    if [ "$status" -ne 0 ]; then
+        tail -n 20 "$OUT/$name.log"
+        echo "eco_rounds: $name failed, see $OUT/$name.log"
+        exit 1
+    fi
+}
+
+input=5_route
+for round in $(seq 1 "$rounds"); do
+    suffix=$([ "$round" -eq 1 ] && echo "" || echo "_$round")
+    output=$([ "$round" -eq "$rounds" ] && echo 5_eco || echo "5_eco_$round")
+    step "extract$suffix" STAGE="$input" $OPENROAD flow/extract.tcl
+    step "eco$suffix" ECO_IN="$input" ECO_PRE="5_eco${suffix}_pre" $OPENROAD flow/route_eco.tcl
+    rm -f "$OUT/eco_no_access.txt"
+    step "eco_route$suffix" ECO_PRE="5_eco${suffix}_pre" ECO_OUT="$output" ECO_LOG="eco_route$suffix.log" \
+        OPENROAD="$OPENROAD" bash flow/eco_route.sh
+    input=$output
+done
+echo "eco_rounds: $rounds rounds"
