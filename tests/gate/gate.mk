@@ -6,6 +6,12 @@ GATE_WORK ?= $(GATE_BUILD)/main
 
 ENGINE_NETLIST ?= $(BUILD)/fme_engine/final.v
 TOP_NETLIST ?= $(BUILD)/fme_top/final.v
+# Prerequisites name the netlists by their absolute paths, so that make
+# compares their dates but never starts the flow that writes them: a gate
+# run on netlists older than the engine's views began to rebuild the top
+# (run 038). A missing netlist stops the run.
+GATE_ENGINE_FILE = $(abspath $(ENGINE_NETLIST))
+GATE_TOP_FILE = $(abspath $(TOP_NETLIST))
 ENGINE_SCAN_CHAINS ?= $(BUILD)/fme_engine/scan_chains.txt
 TOP_SCAN_CHAINS ?= $(BUILD)/fme_top/scan_chains.txt
 SCAN_DEF_DIR ?= handoff
@@ -26,7 +32,7 @@ GATE_SEED ?= 1
 GATE_VFLAGS := --binary --timing -j 1 --timescale 1ps/1ps --x-initial unique -CFLAGS -O0 \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 GATE_SOURCES = rtl/fme_pkg.sv $(GATE_WORK)/cells.v $(GATE_DIR)/cells_sequential.v $(GATE_MACROS) \
-	$(ENGINE_NETLIST) $(TOP_NETLIST)
+	$(GATE_ENGINE_FILE) $(GATE_TOP_FILE)
 GATE_NETLIST_ARGS = --engine $(ENGINE_NETLIST) --top $(TOP_NETLIST) --kit $(GATE_KIT) --macros rtl/macros
 
 .PHONY: gate gate-scan gate-reset gate-bist gate-selftest gate-cells-selftest gate-scan-selftest \
@@ -42,7 +48,7 @@ echo "gate: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status)
 endef
 
 # Cell models for the cells that the netlists use
-$(GATE_WORK)/cells.v: $(GATE_DIR)/make_cells.py $(GATE_DIR)/netlist.py $(ENGINE_NETLIST) $(TOP_NETLIST)
+$(GATE_WORK)/cells.v: $(GATE_DIR)/make_cells.py $(GATE_DIR)/netlist.py $(GATE_ENGINE_FILE) $(GATE_TOP_FILE)
 	@mkdir -p $(@D)
 	$(PYTHON) $(GATE_DIR)/make_cells.py --kit $(GATE_KIT) --out $@ $(ENGINE_NETLIST) $(TOP_NETLIST)
 
@@ -64,11 +70,11 @@ $(eval $(call gate_verilator,scan))
 $(eval $(call gate_verilator,bist))
 
 # Icarus model of the flat unit, four-state, with its high-fanout nets split
-$(GATE_WORK)/reset/engine.v: $(ENGINE_NETLIST) $(GATE_DIR)/split_fanout.py
+$(GATE_WORK)/reset/engine.v: $(GATE_ENGINE_FILE) $(GATE_DIR)/split_fanout.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(GATE_DIR)/split_fanout.py $< $@
 
-$(GATE_WORK)/reset/top.v: $(TOP_NETLIST) $(GATE_DIR)/split_fanout.py
+$(GATE_WORK)/reset/top.v: $(GATE_TOP_FILE) $(GATE_DIR)/split_fanout.py
 	@mkdir -p $(@D)
 	$(PYTHON) $(GATE_DIR)/split_fanout.py $< $@
 
@@ -135,7 +141,7 @@ $(GATE_WORK)/bist/sequence.txt: $(GATE_BIST_SEQUENCE) $(GATE_DIR)/bist_sequence.
 	@mkdir -p $(@D)
 	$(GATE_BIST_TOOL) data --out $@
 
-$(GATE_WORK)/bist/bist_probes.svh: $(TOP_NETLIST) $(GATE_DIR)/bist_sequence.py $(GATE_DIR)/netlist.py
+$(GATE_WORK)/bist/bist_probes.svh: $(GATE_TOP_FILE) $(GATE_DIR)/bist_sequence.py $(GATE_DIR)/netlist.py
 	@mkdir -p $(@D)
 	$(GATE_BIST_TOOL) probes --top $(TOP_NETLIST) --out $@
 
@@ -205,11 +211,11 @@ gate-bist-map-update:
 GATE_FAULTS := $(GATE_BUILD)/faults
 GATE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-$(GATE_FAULTS)/engine_cut.v: $(ENGINE_NETLIST) $(ENGINE_SCAN_CHAINS) $(GATE_DIR)/break_netlist.py
+$(GATE_FAULTS)/engine_cut.v: $(GATE_ENGINE_FILE) $(ENGINE_SCAN_CHAINS) $(GATE_DIR)/break_netlist.py
 	$(PYTHON) $(GATE_DIR)/break_netlist.py cut-scan --netlist $(ENGINE_NETLIST) --chains $(ENGINE_SCAN_CHAINS) \
 		--chain 5 --position 100 --out $@
 
-$(GATE_FAULTS)/top_no_reset.v: $(TOP_NETLIST) $(ENGINE_NETLIST) $(GATE_DIR)/break_netlist.py
+$(GATE_FAULTS)/top_no_reset.v: $(GATE_TOP_FILE) $(GATE_ENGINE_FILE) $(GATE_DIR)/break_netlist.py
 	$(PYTHON) $(GATE_DIR)/break_netlist.py drop-reset --netlist $(TOP_NETLIST) --context $(ENGINE_NETLIST) \
 		--port res_valid --kit $(GATE_KIT) --macros rtl/macros --out $@
 
@@ -242,11 +248,11 @@ gate-scan-selftest: $(GATE_FAULTS)/engine_cut.v
 .PHONY: gate-scan-reorder-selftest
 gate-selftest: gate-scan-reorder-selftest
 
-$(GATE_FAULTS)/engine_swap.v: $(ENGINE_NETLIST) $(ENGINE_SCAN_DEF) $(GATE_DIR)/break_netlist.py
+$(GATE_FAULTS)/engine_swap.v: $(GATE_ENGINE_FILE) $(ENGINE_SCAN_DEF) $(GATE_DIR)/break_netlist.py
 	$(PYTHON) $(GATE_DIR)/break_netlist.py swap-scan --netlist $(ENGINE_NETLIST) --definitions $(ENGINE_SCAN_DEF) \
 		--chain 9 --position 200 --other 203 --out $@
 
-$(GATE_FAULTS)/top_swap.v: $(TOP_NETLIST) $(TOP_SCAN_DEF) $(GATE_DIR)/break_netlist.py
+$(GATE_FAULTS)/top_swap.v: $(GATE_TOP_FILE) $(TOP_SCAN_DEF) $(GATE_DIR)/break_netlist.py
 	$(PYTHON) $(GATE_DIR)/break_netlist.py swap-scan --netlist $(TOP_NETLIST) --definitions $(TOP_SCAN_DEF) \
 		--chain 120 --position 10 --other 11 --out $@
 
