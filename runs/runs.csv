@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 036-fme_top-new-views-trial,4d3a5c7,route,-84.3,-991.6,-26.1,0,0,n/a
 037-fme_engine-tree-mouths-eco,61584d3,signoff,-23.7,-266.8,1.7,0,0,10583
 038-fme_top-rebuild-and-signoff,533015a,signoff,-176.9,-27090,-588.7,0,0,13314
+039-fme_engine-eco-rounds,0c766bd,signoff,0.6,0.0,10.0,0,0,10521
