@@ -107,14 +107,25 @@ proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_
 
     # Delay the later side a buffer at a time, until no block's registers
     # are clocked after the level's port registers of that block
+    # A step moves one side by about 26 ps, more than the 16 ps window, and
+    # the blocks spread by 8 ps: once the side to delay changes, the loop
+    # stops and leaves the rest to the trims below. Without that stop it
+    # took turns 16 times in run 040 and added about 210 ps to both trees,
+    # which the port paths pay for in on-chip variation.
     set trunk_loads [list [$center findITerm A]]
+    set last_side ""
     for {set step 0} {$step < 24} {incr step} {
         set differences [block_clock_differences $blocks $insertion]
         set latest [tcl::mathfunc::max {*}$differences]
         if {$latest <= 4.0 && $latest > -12.0} {
             break
         }
-        if {$latest > 4.0} {
+        set side [expr {$latest > 4.0 ? "level" : "blocks"}]
+        if {$last_side ne "" && $side ne $last_side} {
+            break
+        }
+        set last_side $side
+        if {$side eq "level"} {
             lassign [[[lindex $tree_loads 0] getInst] getLocation] x y
             set delay [clock_buffer $delay_master clock_tree_delay_$step $root_net $x $y]
             move_loads $tree_loads [[$delay findITerm Y] getNet]
