@@ -227,9 +227,11 @@ still open. Figures are at the slow corner unless a corner is named.
      - ``repair_design`` after placement and after the tree, setup then
        hold after the tree and again on global-route parasitics; hold may
        use the kit's delay cells; the ECO stays small.
-     - Engine at global route -8.2 ps (run 033), -6.0 ps (run 037); final
-       -23.7 ps after four ECO rounds (run 037): open. Top at global route
-       -30.8 ps, final -176.9 ps (run 038): open.
+     - Engine at global route -6.0 ps, -58.0 ps once routed; the ECO in
+       three rounds on extracted wires met setup by 0.6 ps in signoff (run
+       039): closed. Top at global route -9.7 ps, routed -69.4 ps, final
+       -14.5 ps after two ECO rounds (run 040; -176.9 ps in run 038): open,
+       11 input-port endpoints.
    * - I2
      - The eight window banks stood in one column, and their 512 read-data
        wires ran along 137 um of one channel. The last router violations,
@@ -256,10 +258,12 @@ still open. Figures are at the slow corner unless a corner is named.
      - Clock nets repaired to 60 ps at the slow corner; the engine's
        register tree brought to the mean arrival; the top balanced to the
        routed engine's insertion delays.
-     - Sink slew at TT and port skew in func pass at both levels (runs 037,
-       038). Open: the top's tree on routed wires (setup -176.9 ps), tdo
-       764 ps off the mean in shift, and the own check's 2,604 clock pins
-       over 60 ps at some corner (run 038).
+     - Signoff's clocks check passes at both levels in every mode (runs
+       039, 040; the tdo register is back on the core tree). The top's
+       clocks route on M6 and M7 (run 039 trial: -142.9 against -188.3 ps
+       before repair). Open: the engine alignment loop of the top's tree
+       took turns 16 times and added about 210 ps to both trees (run 040),
+       and the own checks' clock slew and port skew.
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold
@@ -268,10 +272,12 @@ still open. Figures are at the slow corner unless a corner is named.
      - The muxes' core leg hung on the core tree, engine views with shift
        arcs, ``scan_en`` and ``scan_mode`` trees, port buffers on the scan
        outputs, chains ending at their pins.
-     - Engine hold met in every mode (run 037); 0 untimed scan outputs at
-       the top. Open: top shift hold -588.7 ps from ``scan_in`` into the
-       TAP's data register, and the engine's ``scan_en`` tree slew 456.8 ps
-       (runs 037, 038).
+     - Engine hold met in every mode, and its ``scan_en`` tree within the
+       slew limit (run 039); 0 untimed scan outputs at the top. Each scan
+       clock mux's leg is balanced (the tck leg had kept 20 delay buffers):
+       top shift hold from -588.7 to -85.0 ps (run 040). Open: the 34
+       endpoints left, ``scan_in`` into the first flop of a chain on the
+       register port's tree, which no repair times in shift.
    * - I6
      - 1,682 top crossings unlisted; signoff's ``rtl`` check failed on
        register names of two-dimensional arrays; the top's gate-level runs
@@ -279,9 +285,9 @@ still open. Figures are at the slow corner unless a corner is named.
      - Crossings listed by bundle with their schemes checked against the
        RTL; synthesis keeps the RTL's register names; the engines' checks
        wait for their reset.
-     - ``rtl`` and ``gatesim`` pass at both levels (runs 037, 038). Open:
-       the stitch follows the register port's reset synchronizer's first
-       stage with a lockup latch, which ``crossings`` fails (run 038).
+     - ``rtl`` and ``gatesim`` pass at both levels (runs 039, 040). A
+       synchronizer's first stage no longer feeds a lockup latch:
+       ``crossings`` passes at the top (run 040): closed.
    * - I7
      - Static drop 1.00% at a bank against 0.6% in the engine and 2.07%
        against 1.8% in the top; the own check summed each level's worst
@@ -294,6 +300,8 @@ still open. Figures are at the slow corner unless a corner is named.
    * - I8
      - Slew, capacitance, DRC and router misses at both levels.
      - Items I1 to I3.
-     - DRC and routing pass at both levels (runs 037, 038). Slew open at
-       both: the engine's scan_en tree (18 pins) and the top's constant
-       AXI outputs behind one tie cell (296 pins at SS).
+     - DRC and routing pass at both levels (runs 039, 040). The engine's
+       electrical check passes (run 039). Top: one tie cell a load, and the
+       296 slew misses are 10 (run 040): open, on nets that case analysis
+       holds constant (scan-tree and scan-out nets) and one macro clock
+       buffer's input.

@@ -33,10 +33,10 @@ on every side. The height is then rounded up to a whole row of 0.27 um.
      - Run, commit
    * - ``fme_top`` die
      - 288.96 x 419.85 um, 121,320 um²
-     - run 038, c34b371
+     - run 040, 0c766bd
    * - ``fme_engine`` die
      - 103.40 x 206.82 um, 21,385 um²
-     - run 037, 533015a
+     - run 039, 0c766bd
    * - Sign-off bar on the die area
      - ``fme_top`` at most 123,500 um², ``fme_engine`` at most 21,800 um²
      -
@@ -364,18 +364,17 @@ the sources of the supply.
      - VDD bumps (feed points)
      - VSS bumps (feed points)
      - Run, commit
-   * - 288.96 x 419.85 um (trial)
+   * - 288.96 x 419.85 um
      - 54, 6 columns by 9 rows (144)
      - 48, 6 columns by 8 rows (120)
-     - run 036, 4d3a5c7
+     - run 040, 0c766bd (as in run 036)
    * - 290.04 x 422.01 um (first pass)
      - 54 (162)
      - 48 (136)
      - run 031, 81fe6df
 
-The committed bump list, ``signoff/fme_top.bumps.toml``, is still that of the
-first pass. Sign-off holds it equal to the list that the floorplan writes, so
-it must be taken again from the next build of the top.
+The committed bump list, ``signoff/fme_top.bumps.toml``, is the one that the
+floorplan of run 040 writes; sign-off holds the two equal, and they are.
 
 Power and current
 ~~~~~~~~~~~~~~~~~
@@ -387,19 +386,17 @@ Power and current
      - Value
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
-     - 432.3 mW
-     - run 031, 81fe6df
+     - 433.7 mW
+     - run 040, 0c766bd
    * - Engine power on the workload, each
-     - 94.4 mW, most of it the macros' Liberty figures
-     - run 035, fb2edc1
+     - 94.8 mW, most of it the macros' Liberty figures
+     - run 039, 0c766bd
    * - Current in each rail
      - not measured, about 0.62 A derived below
-     - run 031, 81fe6df
+     - run 040, 0c766bd
 
 The repository records power, not current. At the 0.70 V of the typical
-corner, the 432.3 mW of run 031 corresponds to about 0.62 A in each rail. That
-run is the top of the first pass with the earlier engines, so its figure must
-be taken again after the top is rebuilt.
+corner, the 433.7 mW of run 040 corresponds to about 0.62 A in each rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -422,11 +419,11 @@ and power grid".
    * - Engine, from its M6 supply pins
      - 0.6% (3.8 mV at 0.63 V)
      - passes
-     - run 035, fb2edc1
+     - run 039, 0c766bd
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
-     - open (`Open items`_, ``fme_top:ir``)
-     - run 031, 81fe6df
+     - 1.47% on VDD, 1.32% on VSS, passes
+     - run 040, 0c766bd
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
      - 2.52% at 1.25 times the load (``func``, VSS), passes. The 1.38% of
