@@ -426,9 +426,9 @@ and power grid".
      - run 040, 0c766bd
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.52% at 1.25 times the load (``func``, VSS), passes. The 1.38% of
-       the top in it rests on an estimated load.
-     - run 032, 81fe6df
+     - 2.06% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
+       from the bumps to each cell), passes
+     - runs 039 and 040, 0c766bd
 
 Sign-off corners and derates
 ----------------------------
@@ -525,8 +525,9 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from the engine's run 037 and the top's run 038, both
-built from one session's commits.
+The figures come from the engine's run 039 and the top's run 040, both
+built at commit 0c766bd. The engine is signed off (SIGNOFF PASS in run 039)
+and has no open item.
 
 .. list-table::
    :header-rows: 1
@@ -541,81 +542,43 @@ built from one session's commits.
        141.5 a block, inside 144
      - engine assertions, no run
      - 50c4866
-   * - ``fme_engine:electrical``
-     - slew over its limit at 18 pins at SS (worst scan_en_tree_1_17608/A
-       456.8 ps against 320 ps), 9 at TT, 5 at FF, in every mode: the inputs
-       of the scan_en tree's first level, driven by one level-2 buffer over a
-       90 x 65 um net; placement repairs these nets with the scan ports free,
-       the later repairs pass them by under case analysis (run 037)
-     - 037
-     - 533015a
-   * - ``fme_engine:slack``
-     - setup -23.7 ps func and bist at SS (38 of 18,585 endpoints, 266.8 ps
-       in all): u_vfilt.pair[0] into u_rowbuf.read_taps[37], then
-       u_satd.difference_first into the coefficient registers; the ECO's
-       repairs run with both corners loaded, where the port budgets count
-       from another register than in signoff's one-corner sessions, and its
-       hold repair at a 15 ps margin added 1,038 cells (run 037); attempts:
-       repair after the route (run 029), repair before it (runs 033, 035),
-       the launch flop clocked ahead of the gated branch and hold cells
-       traded for setup (run 037)
-     - 037
-     - 533015a
    * - ``fme_top:electrical``
-     - slew over its limit at 296 pins at SS, 62 at TT, 40 at FF, in every
-       mode (worst 1.557 ns at _143459_/A, a port buffer of m_axi_arsize that
-       one TIELO cell drives together with the other constant AXI outputs
-       across the north spine end) (run 038)
-     - 038
-     - c34b371
+     - slew over its limit at 10 pins at SS and 5 at TT and FF, in every
+       mode (worst 663.9 ps at a scan_en tree buffer that the ECO's split
+       hung 252 um from its driver; the scan clock mux gate at 529.0 ps;
+       seven scan-out port buffers up to 417.8 ps; a clock gate's test
+       enable at 377.1 ps; the cache's clock buffer clock_macro_0 at
+       354.0 ps): nets held constant by case analysis, or clock nets, which
+       the ECO's repairs pass by
+     - 040
+     - 0c766bd
    * - ``fme_top:slack``
-     - setup -176.9 ps func and bist at SS (1,007 of 29,274 endpoints, 27.09
-       ns in all): u_cache.read_data into the fills' window data, launched at
-       1,007.6 ps and captured at 810.6 ps through five wire buffers across
-       the spine, the top's tree unbalanced on routed wires (87 ps later than
-       its estimate on average, 35 ps of spread); hold -15.9 ps at FF in func
-       and bist (1 endpoint), -588.7 ps in shift at SS from scan_in[126] into
-       u_tap.data_shift (185 endpoints); output setup -38.6 ps in shift at
-       tdo (run 038); attempts: repair before the route (runs 034, 036, 038),
-       scan flops sized by repair and a 20 ps margin at global route (run
-       038: -30.8 ps at global route against -84.3)
-     - 038
-     - c34b371
-   * - ``fme_top:clocks``
-     - port register u_tap.tdo at 1.674 ns against a mean of 0.910 ns in
-       shift at SS, 764.1 ps against 500 ps (run 038); clock slew and port
-       skew in func and bist pass
-     - 038
-     - c34b371
-   * - ``fme_top:levels``
-     - the engine's own run (run 037) ends in FAIL on setup and scan_en slew,
-       so the top's levels check stays open (run 038)
-     - 038
-     - c34b371
+     - setup -14.5 ps func and bist at SS (11 of 29,274 endpoints, all AXI
+       read data inputs into ``u_axi_read.beat_data_q``, through hold
+       buffers, with the input budget counted from a register about 900 ps
+       down the tree); hold -85.0 ps in shift at SS (34 endpoints, -53.0 ps
+       at FF): ``scan_in`` into the first flop of the chains on the register
+       port's tree
+     - 040
+     - 0c766bd
    * - ``own_flat_timing``
-     - own check-flat-timing across both levels' final netlists: setup -176.9
-       ps (func and bist, slow, 407 endpoints), hold -629.1 ps (shift, slow,
-       366 endpoints), -15.9 ps (func, fast) (run 038)
-     - 038
-     - c34b371
+     - own check-flat-timing across both levels' final netlists: setup
+       -158.1 ps (func and bist, slow, 59 endpoints: ``scan_in`` into the
+       engines' scan inputs through two hold cells inside the engine, the
+       first at 396 ps of input slew from the top's wire), hold -84.6 ps
+       (shift, slow, 34 endpoints) and -40.1 ps (shift, fast, 67)
+     - 040
+     - 0c766bd
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 2,604 pins over
-       60 ps, worst 413.5 ps at the top's cache clock buffer clock_macro_0/A
-       at slow, and 124.7 ps at the engines' macro clock buffers
-       (clock_macro_5/A); signoff's sink check at TT passes (run 038)
-     - 038
-     - c34b371
+     - own check-clock-slew, every clock pin at every corner: 2,544 pins
+       over 60 ps, worst 354.0 ps at the top's cache clock buffer at slow
+       and 125.6 ps at the engines' macro clock buffers; signoff's sink
+       check at TT passes
+     - 039, 040
+     - 0c766bd
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 59 to 202 ps against 25 ps (func, bist, slow and
-       fast), the spine's valid registers late and the engines' window-data
-       registers early (run 038)
-     - 038
-     - c34b371
-   * - ``fme_top:crossings``
-     - reset crossing of reg_rst_n fails in func and bist: the scan stitch
-       follows u_reset.u_reg_sync.sync_stage1 with the lockup latch
-       scan_lockup_17_13, so the synchronizer's first stage feeds more than
-       its second stage (run 038)
-     - 038
-     - c34b371
+       spine edge spread 60.8 to 150.4 ps against 25 ps (func, bist, slow
+       and fast)
+     - 039, 040
+     - 0c766bd

@@ -150,6 +150,23 @@ input net runs 177 um; the ECO's repairs pass all of them by.
 The electrical row went back into ``signoff/pending`` after the run, with
 the new slack row.
 
+Own checks
+----------
+
+The own checks of ``make signoff`` ran one by one on the finals of runs 039
+and 040 and on this run's sign-off outputs: check-slvt (engine 19.45%, top
+13.15%, unit 17.99%), check-floorplan-final (channels 4.00 um), check-ir
+(unit 2.06% on VDD and 1.71% on VSS at 1.25 times the functional load),
+timing-self-tests, gate-selftest (its cut self-test included), gate-scan
+(133 chains, 49,069 elements), gate-reset and gate-bist pass.
+check-flat-timing fails: setup -158.1 ps in func and bist at slow (59
+endpoints, ``scan_in`` into the engines' scan inputs through two HB4 hold
+cells inside the engine, the first at 396 ps of input slew from the top's
+wire, which the engine's timing model does not see), hold -84.6 ps in shift
+at slow and -40.1 ps at fast. check-clock-slew fails on 2,544 pins (worst
+354.0 ps at ``clock_macro_0/A``), check-port-skew on spreads of 60.8 to
+150.4 ps against 25 ps. ``signoff/pending`` lists the three.
+
 Trials on this build, for the next one
 --------------------------------------
 
@@ -170,5 +187,6 @@ Both ran in scratch folders from this build's databases; neither changed it.
   and leaves the rest to the per-engine trims. The tree stage on this
   build's placement, with the change: the top's port registers at 633.6 ps
   against 838.5, the engines' registers 1.9 to 9.7 ps ahead of them, setup
-  +1.4 ps and hold +9.8 ps after the tree (against +3.1 and +0.9). Not yet
-  routed.
+  +1.4 ps and hold +9.8 ps after the tree (against +3.1 and +0.9). A routed
+  trial was stopped before its global route ended, to keep the cores for
+  the own checks; the change is not yet routed.

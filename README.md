@@ -68,7 +68,7 @@ vectorless load, or the macros' typical-only views.
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
 | Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 039, 0c766bd |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 039, 0c766bd |
-| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | passes signoff's size check | run 040, 0c766bd |
+| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 040, 0c766bd |
 | Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 037, 61584d3 |
 | Top global route | no overflow | 0, setup -9.7 ps on global-route wires | run 040, 0c766bd |
 | Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 039, 0c766bd |
@@ -87,10 +87,14 @@ vectorless load, or the macros' typical-only views.
 | Power on the workload (signoff) | (reported) | engine 94.8 mW, most of it the macros' Liberty figures | run 039, 0c766bd |
 | DRC, the kit's deck | no violation | engine passes | run 039, 0c766bd |
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.15%, unit 17.99% | runs 039 and 040 databases, own check this session |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.71% on VSS (func, from the bumps to each cell) | runs 039 and 040 databases, own check this session |
 | Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 040 database, own check this session |
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | runs 039 and 040 netlists, own check this session |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | same netlists |
 | Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | same netlists |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -158.1 ps (func and bist, slow, 59 endpoints: `scan_in` into the engines' scan inputs through hold cells at 396 ps of input slew), hold -84.6 ps (shift, slow): open | same netlists, with signoff's parasitics of runs 039 and 040 |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 354.0 ps at the top's cache clock buffer (slow), 125.6 ps at the engines' macro clock buffers; 2,544 pins over: open | same |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 60.8 to 150.4 ps: open | same |
 
 ## What is closed and what is open
 
@@ -185,8 +189,10 @@ The test command is:
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the engine's flow through placement, `signoff run --early` on
 the placed engine and on the synthesized top, and the floorplan and scan
-check. From a clean clone with an empty HOME it passed in about 20 minutes
-(CI dry runs at 1c01374, a340805, 7986cef and 5dc1a6d: 8 passed, 0 failed).
+check, and the BIST sequence document's check. From a clean clone with an
+empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
+7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6 and 5c4d4f1,
+with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 
