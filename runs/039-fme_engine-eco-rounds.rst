@@ -162,6 +162,7 @@ all pass. The setup margin is thin: the top's levels check reads this run,
 and a change to the engine's ECO is to be judged against it.
 
 The views handed off from this build differ from the first build's in their
-Liberty and insertion delay (by 0.1 ps) and not in their LEF. The top of
+Liberty and in their insertion delay (by 0.1 ps at each corner), and not in
+their LEF. The top of
 run 040 was laid out against the first build's views and its second ECO
 round and sign-off read these.

@@ -130,8 +130,8 @@ Open, each in `signoff/pending` or in the specification with its figure:
   repairs pass these nets by; a trial repair with the scan ports free left
   them and cost 43 ps of setup (run 040).
 - The top was laid out against the engine views of run 039's first build;
-  its second ECO round and sign-off read the final ones (same LEF, Liberty
-  within 0.1 ps of insertion). The next `make top` rebuilds it from the
+  its second ECO round and sign-off read the final ones (same LEF, new
+  Liberty, insertion delay 0.1 ps apart). The next `make top` rebuilds it from the
   floorplan.
 - Own checks: see the table; flat timing, clock slew at every pin and
   corner and port skew across the spine edge are listed in
