@@ -95,7 +95,7 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_r
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)

@@ -6,10 +6,13 @@
 # last writes 5_eco. A round's repairs are routed as detours that the next
 # round sees: in run 039 the engine's first round took setup from -58.0 to
 # -26.6 ps and the second to +0.1 ps, with 0.6 ps of slew left over at one
-# pin, so the engine takes a third round.
+# pin, so the engine takes a third round. The top takes three as well: its
+# own repairs (flow/fme_top/route_eco_fixes.tcl) read each pin's slew from
+# the extracted wires, which the nets that a round draws again get only in
+# the next round.
 set -uo pipefail
 case "$BLOCK" in
-    fme_engine) rounds=3 ;;
+    fme_engine|fme_top) rounds=3 ;;
     *) rounds=2 ;;
 esac
 

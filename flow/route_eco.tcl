@@ -188,6 +188,21 @@ proc split_scan_tree_nets {max_span_um} {
     puts "FLOW-ECO split $split scan tree nets"
 }
 
+# A block's own repairs, in flow/BLOCK/route_eco_fixes.tcl where it has one:
+# the procedures eco_before_repairs and eco_after_repairs that it defines run
+# inside the round's incremental global route, before the slew repair and
+# after the hold repair, and eco_setup_options is added to the setup repair
+set eco_setup_options {}
+proc eco_hook {point} {
+    if {[llength [info procs ::eco_$point]]} {
+        ::eco_$point
+    }
+}
+set block_fixes $root/flow/$block/route_eco_fixes.tcl
+if {[file exists $block_fixes]} {
+    source $block_fixes
+}
+
 # Repair on the extracted wires and keep the cells that did not change in place
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -198,6 +213,7 @@ timed repair_timing {
     global_route -start_incremental
     buffer_trunk_clock_sinks [lindex $clock_buffers 0]
     split_scan_tree_nets $scan_tree_span_um
+    eco_hook before_repairs
     # Repair slew 5% inside the limit: a data pin that this repair left at
     # 320 ps read 320.6 ps against 320 in sign-off once its net was routed
     # again (run 039)
@@ -205,7 +221,7 @@ timed repair_timing {
     # Twice the flow's hold margin, for the same difference in port budgets
     # as the hold repair below
     trade_hold_buffers [expr {2 * $hold_margin_ps}] 30
-    repair_timing -setup -setup_margin 0 -skip_pin_swap
+    repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$eco_setup_options
     # The flow's hold margin. Run 037 repaired at 15 ps here, for port
     # budgets that were thought to differ from sign-off's sessions of one
     # corner; on its final engine the register nearest the mean is 0.3 ps
@@ -213,6 +229,7 @@ timed repair_timing {
     # corners picks, and the 15 ps margin cost 1,038 cells. The misses
     # came from the rerouted nets, which the next round repairs.
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+    eco_hook after_repairs
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
