@@ -1,0 +1,307 @@
+# The top's own repairs in each ECO round (flow/route_eco.tcl sources this
+# file; see eco_hook there). Run as a script of its own with ECO_MODE_SESSION
+# set to a mode, it times the round's input database under that mode's
+# constraints and lists what the round is to repair.
+#
+# Run 040 left three kinds of misses that the round's stock repairs pass by:
+# - Slew at 10 pins on long wires (a scan_en split buffer 252 um from its
+#   driver, a cloned AND gate 310 um from the rest of its net, seven
+#   scan-out port buffers up to 158 um from their gate, a clock gate's test
+#   enable, and the cache clock buffer clock_macro_0 177 um down its clock
+#   net). repair_design works on estimated wires; on a routed database it
+#   reads none (EST-0027) and used wire-load models: on run 040's final it
+#   found 3 misses where the extracted wires give 10, and left all 10.
+# - Hold in shift, -85.0 ps at SS and -53.0 at FF, from scan_in ports into
+#   the first flop of chains on the register port's tree. The round's hold
+#   repair runs under the functional constraints, in which scan_en holds
+#   every scan input untimed.
+# - A gate clone, made by the round's setup repair on wire-load estimates,
+#   that dragged its input net 310 um (clone_1__142764_ above).
+
+if {[info exists ::env(ECO_MODE_SESSION)]} {
+    source [file join [pwd] flow common.tcl]
+}
+
+# Pins within this share of the slew limit count as misses, as for the
+# round's repair_design
+set eco_slew_margin 0.05
+# A long wire is one whose load is this far from its driver
+set eco_repeater_min_um 60.0
+set eco_repeater_buffer BUFx12f_ASAP7_75t_R
+set eco_mode_sdc [dict create func $root/$sdc_func shift $root/constraints/fme_top_shift.sdc]
+set eco_hold_cell HB4xp67_ASAP7_75t_R
+set eco_hold_cells_max 6
+set eco_shift_data_margin_ps 5.0
+
+# The load pins whose slew lies within the margin of the limit, as
+# {instance pin slew_ps} with the instance's name as the database keeps it.
+# Ports are left: the port buffers stand at the pins.
+proc eco_slew_misses {limit_ps} {
+    set_max_transition $limit_ps [current_design]
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators -max_count 100000 -no_line_splits -digits 3
+    }
+    set misses {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        lappend misses [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+    }
+    return $misses
+}
+
+# A mode's session: time the round's input database, routed and extracted,
+# under the mode's constraints, before any change of the round. It writes
+# the slew misses (eco_slew_MODE.txt) and, in shift, the delay cells that
+# meet hold at each scan input of a flop (eco_shift_hold.txt: instance, pin,
+# cells, slack before and after). The count is found by putting the cells in
+# one at a time in this session; its database is not written.
+proc eco_mode_session {mode} {
+    global out eco_in eco_mode_sdc eco_slew_margin eco_hold_cell eco_hold_cells_max hold_margin_ps \
+        eco_shift_data_margin_ps
+    read_db $out/$eco_in.odb
+    read_timing {slow fast}
+    set_dont_use $::dont_use_cells
+    set_parasitics
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/$eco_in.spef
+    }
+    set ::clock_tree_built 1
+    read_constraints [dict get $eco_mode_sdc $mode]
+    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 1
+    # The limit of the kit's Liberty, 320 ps
+    set misses [eco_slew_misses [expr {320.0 * (1.0 - $eco_slew_margin)}]]
+    set handle [open $out/eco_slew_$mode.txt w]
+    foreach miss $misses {
+        puts $handle $miss
+    }
+    close $handle
+    puts "FLOW-ECO $mode session: [llength $misses] pins within [expr {100 * $eco_slew_margin}]% of the slew limit"
+    if {$mode ne "shift"} {
+        return
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $hold_margin_ps] {
+        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set handle [open $out/eco_shift_hold.txt w]
+    foreach end $ends {
+        lassign $end pin slack
+        set pin_name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        # Only the data and scan inputs of flops. A delay at a scan input
+        # times nothing in func or bist, where scan_en holds them untimed;
+        # one at a data input is judged in the round, under the functional
+        # constraints (eco_shift_hold).
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ni {SI D}
+                || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            puts "FLOW-ECO shift hold [format %.1f $slack] ps at $pin_name: not an input of a flop, left"
+            continue
+        }
+        # A data input takes cells only below a margin of its own: in run
+        # 040's final, 216 data inputs lay under the flow's 10 ps in shift
+        # and 108 under 5 ps, each a cell on a functional path
+        if {[[$iterm getMTerm] getName] eq "D" && $slack >= $eco_shift_data_margin_ps} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set count 0
+        set now $slack
+        while {$now < $hold_margin_ps && $count < $eco_hold_cells_max} {
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location $location \
+                -buffer_name eco_shift_hold -net_name eco_shift_hold_net
+            incr count
+            set now [get_property $pin slack_min]
+        }
+        puts $handle [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count \
+            [format %.1f $slack] [format %.1f $now]]
+        puts "FLOW-ECO shift hold [format %.1f $slack] ps at $pin_name: $count $eco_hold_cell, [format %.1f $now] ps"
+    }
+    close $handle
+    puts "FLOW-ECO shift session: [llength $ends] endpoints under [format %.1f $hold_margin_ps] ps"
+}
+
+# Run a mode's session on the round's input, after removing the files that
+# it writes
+proc eco_run_session {mode} {
+    global root out eco_in
+    file delete $out/eco_slew_$mode.txt $out/eco_shift_hold.txt
+    set log $out/eco_${mode}_[file tail $eco_in].log
+    if {[catch {exec env ECO_MODE_SESSION=$mode ECO_IN=$eco_in openroad -exit -no_init \
+            $root/flow/fme_top/route_eco_fixes.tcl > $log 2>@1} message]} {
+        fail "$mode session: $message (see $log)"
+    }
+}
+
+# The lines of a file that a session wrote, each checked for its number of
+# fields
+proc eco_read_lines {file fields} {
+    global out
+    if {![file exists $out/$file]} {
+        fail "no $file from the mode sessions"
+    }
+    set handle [open $out/$file]
+    set lines {}
+    foreach line [split [string trim [read $handle]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        if {[llength $line] != $fields} {
+            fail "unparsed line '$line' in $file"
+        }
+        lappend lines $line
+    }
+    close $handle
+    return $lines
+}
+
+# The pin of a database instance, as sta names it; the database escapes the
+# brackets in a name, as get_pins wants
+proc eco_pin {inst term} {
+    set pin [get_pins -quiet [$inst getName]/$term]
+    if {[llength $pin] != 1} {
+        fail "no single pin [$inst getName]/$term"
+    }
+    return $pin
+}
+
+# Put a repeater halfway along each long wire whose far loads miss the slew
+# limit in any mode. The loads of one net that miss are grouped within
+# 100 um (the scan tree split's span), and each group gets a repeater halfway
+# between the driver and the group's centre. A clock net gets a clock buffer,
+# and its new net stays a clock net. A load near its driver is left to
+# repair_design, which sizes the driver.
+proc eco_repeat_long_wires {misses} {
+    global eco_repeater_min_um eco_repeater_buffer clock_buffers
+    set block [ord::get_db_block]
+    set worst [dict create]
+    foreach miss $misses {
+        lassign $miss inst_name term slew
+        set key [list $inst_name $term]
+        if {![dict exists $worst $key] || [dict get $worst $key] < $slew} {
+            dict set worst $key $slew
+        }
+    }
+    set by_net [dict create]
+    dict for {key slew} $worst {
+        lassign $key inst_name term
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            fail "slew repair: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $term]
+        set net [$iterm getNet]
+        set label "$inst_name/$term [format %.1f $slew] ps"
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            puts "FLOW-ECO slew $label: no driving cell, left"
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        lassign [$inst getLocation] lx ly
+        set distance [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+        if {$distance < $eco_repeater_min_um} {
+            puts "FLOW-ECO slew $label: [format %.0f $distance] um from its driver, left to repair_design"
+            continue
+        }
+        dict lappend by_net [$net getName] [list $iterm [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly] $label]
+    }
+    set added 0
+    dict for {net_name items} $by_net {
+        set net [$block findNet $net_name]
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+        set dx [ord::dbu_to_microns $dx]
+        set dy [ord::dbu_to_microns $dy]
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set master [expr {$clock ? [lindex $clock_buffers end] : $eco_repeater_buffer}]
+        foreach group [span_groups $items 100.0] {
+            set gx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            set pins [lmap item $group {
+                set iterm [lindex $item 0]
+                eco_pin [$iterm getInst] [[$iterm getMTerm] getName]
+            }]
+            set made [insert_buffer -buffer_cell $master -net [sta::find_net $net_name] -load_pins $pins \
+                -location [list [expr {($dx + $gx) / 2}] [expr {($dy + $gy) / 2}]] \
+                -buffer_name eco_repeater -net_name eco_repeater_net]
+            set buffer [$block findInst [get_full_name $made]]
+            if {$clock} {
+                [[$buffer findITerm Y] getNet] setSigType CLOCK
+            }
+            foreach item $group {
+                puts "FLOW-ECO slew [lindex $item 3]: repeater [$buffer getName] ($master) on $net_name"
+            }
+            incr added
+        }
+    }
+    puts "FLOW-ECO $added repeaters on long wires, for [dict size $worst] pins near the slew limit"
+}
+
+# Put the delay cells that the shift session counted at each flop input. At
+# a data input they also delay the functional path, so they go in only where
+# that path has setup slack for them under the functional constraints (or is
+# untimed there, as the reset synchronizers' first stages and the register
+# port's crossings are): the cells' delay at the slow corner, taken as
+# eco_hold_cell_ps each, and the round's 30 ps setup margin.
+set eco_hold_cell_ps 80.0
+proc eco_shift_hold {targets} {
+    global eco_hold_cell eco_hold_cell_ps
+    set block [ord::get_db_block]
+    set cells 0
+    set placed 0
+    foreach line $targets {
+        lassign $line inst_name term count before after
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            fail "shift hold: no instance $inst_name"
+        }
+        set pin [eco_pin $inst $term]
+        if {$term eq "D"} {
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $count * $eco_hold_cell_ps + 30.0} {
+                puts "FLOW-ECO shift hold [get_full_name $pin]: left, $before ps in shift, setup slack $setup ps in func"
+                continue
+            }
+        }
+        lassign [$inst getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -location $location \
+                -buffer_name eco_shift_hold -net_name eco_shift_hold_net
+            incr cells
+        }
+        incr placed
+        puts "FLOW-ECO shift hold [get_full_name $pin]: $count $eco_hold_cell ($before -> $after ps in the shift session)"
+    }
+    puts "FLOW-ECO shift hold: $cells delay cells at $placed of [llength $targets] flop inputs"
+}
+
+if {[info exists ::env(ECO_MODE_SESSION)]} {
+    set eco_in $::env(ECO_IN)
+    eco_mode_session $::env(ECO_MODE_SESSION)
+    exit 0
+}
+
+# The round's hooks. Gate cloning is left out of the setup repair: on a
+# routed database it estimates the clone's new input wire by wire-load models
+# and left one in run 040 310 um from its driver, at 529 ps of slew.
+set eco_setup_options {-skip_gate_cloning}
+proc eco_before_repairs {} {
+    eco_run_session func
+    eco_run_session shift
+    set misses [concat [eco_read_lines eco_slew_func.txt 3] [eco_read_lines eco_slew_shift.txt 3]]
+    set targets [eco_read_lines eco_shift_hold.txt 5]
+    eco_repeat_long_wires $misses
+    eco_shift_hold $targets
+}
