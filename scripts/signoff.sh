@@ -2,8 +2,11 @@
 # Full sign-off run: both levels to GDS, signoff on each, then the own
 # checks. The two levels build side by side (make -j2: the top reads the
 # engine's handed-off views, and waits for the engine only to merge its GDS).
-# The top's signoff, the engine's signoff and the own checks then run in two
-# lanes, and the drop check, which reads both levels' signoff power, last.
+# The engine's signoff runs next, alone: the top's levels check and its power
+# read the engine's run, and a top run beside it found none (run 041: levels
+# failed and the power left out the engines). The top's signoff and the own
+# checks then run in two lanes, and the drop check, which reads both levels'
+# signoff power, last.
 # SIGNOFF_RELEASE=1 judges each level by the release bars (--release).
 set -u
 cd "$(dirname "$0")/.."
@@ -68,15 +71,16 @@ join_lane() {
 # Build every level to GDS
 step build make -j2 engine top
 
-# The top's signoff in one lane; the engine's and the own checks but the
-# drop check in the other
+# The engine's signoff, then the top's in one lane and the own checks but
+# the drop check in the other
+step fme_engine-signoff signoff_level fme_engine
 own_checks=()
 for target in $SIGNOFF_CHECKS; do
     [ "$target" = check-ir ] || own_checks+=("$target")
 done
 lane top signoff:fme_top
 top_pid=$!
-lane rest signoff:fme_engine "${own_checks[@]}"
+lane rest "${own_checks[@]}"
 rest_pid=$!
 join_lane top "$top_pid"
 join_lane rest "$rest_pid"
