@@ -204,9 +204,9 @@ Other targets:
     make -C tb run TEST=workload
 
 `make signoff` takes hours: it builds the two levels side by side
-(`make -j2`, eight threads each), then runs the top's signoff beside the
-engine's signoff and the own checks, and the drop check last, since it reads
-both levels' signoff power. `SIGNOFF_RELEASE=1 make signoff` judges each
+(`make -j2`, eight threads each), runs the engine's signoff, whose run the
+top's levels check and power read, then the top's signoff beside the own
+checks, and the drop check last, since it reads both levels' signoff power. `SIGNOFF_RELEASE=1 make signoff` judges each
 level by the release bars (`signoff run --release`), which allow no open
 item. Its own checks are also targets of their own:
 `check-slvt`, `check-floorplan-final` and `check-ir` (`scripts/physical/`),
