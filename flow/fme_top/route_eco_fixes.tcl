@@ -293,11 +293,45 @@ if {[info exists ::env(ECO_MODE_SESSION)]} {
     exit 0
 }
 
+# Give every net that shares its name with an instance a name of its own, as
+# the final stage does. insert_buffer names the scan tree split's buffer and
+# its net alike, and so the port buffers of the scan outputs: in the SPEF
+# that a round extracts, a node of such a net (scan_en_tree_0_163297_split12824:77)
+# reads as a pin of the instance (STA-1652), and the net is timed without
+# its wire. In run 041 the nets of the split's buffers, of the scan-out port
+# buffers and of two clock gates' test enables kept slews up to 514 ps that
+# no round saw.
+proc eco_rename_shared_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        set suffix 0
+        while {[$block findNet ${name}_net$suffix] ne "NULL"} {
+            incr suffix
+        }
+        $net rename ${name}_net$suffix
+        incr renamed
+    }
+    puts "FLOW-ECO renamed $renamed nets that shared a name with an instance"
+}
+
+# The scan tree split runs in the first round only. A split in a later round
+# draws new long wires that no round after it times; the repeaters of the
+# later rounds serve the long wires that the first round's split leaves.
+if {$eco_in ne "5_route"} {
+    set scan_tree_span_um 1e9
+}
+
 # The round's hooks. Gate cloning is left out of the setup repair: on a
 # routed database it estimates the clone's new input wire by wire-load models
 # and left one in run 040 310 um from its driver, at 529 ps of slew.
 set eco_setup_options {-skip_gate_cloning}
 proc eco_before_repairs {} {
+    eco_rename_shared_nets
     eco_run_session func
     eco_run_session shift
     set misses [concat [eco_read_lines eco_slew_func.txt 3] [eco_read_lines eco_slew_shift.txt 3]]
