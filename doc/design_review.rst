@@ -230,8 +230,10 @@ still open. Figures are at the slow corner unless a corner is named.
      - Engine at global route -6.0 ps, -58.0 ps once routed; the ECO in
        three rounds on extracted wires met setup by 0.6 ps in signoff (run
        039): closed. Top at global route -9.7 ps, routed -69.4 ps, final
-       -14.5 ps after two ECO rounds (run 040; -176.9 ps in run 038): open,
-       11 input-port endpoints.
+       -14.5 ps after two ECO rounds (run 040; -176.9 ps in run 038). With
+       the tree's alignment fixed and three ECO rounds, routed -81.6 ps and
+       final -10.8 ps (run 041): open, 2 endpoints in the request key's
+       fanout into the cache's tags.
    * - I2
      - The eight window banks stood in one column, and their 512 read-data
        wires ran along 137 um of one channel. The last router violations,
@@ -261,9 +263,11 @@ still open. Figures are at the slow corner unless a corner is named.
      - Signoff's clocks check passes at both levels in every mode (runs
        039, 040; the tdo register is back on the core tree). The top's
        clocks route on M6 and M7 (run 039 trial: -142.9 against -188.3 ps
-       before repair). Open: the engine alignment loop of the top's tree
-       took turns 16 times and added about 210 ps to both trees (run 040),
-       and the own checks' clock slew and port skew.
+       before repair). The engine alignment loop of the top's tree took
+       turns 16 times and added about 210 ps to both trees (run 040); it
+       now stops when its side changes (run 041: the top's registers at
+       633.6 ps after the tree against 838.5). Open: the own checks' clock
+       slew and port skew (run 041).
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold
@@ -275,9 +279,9 @@ still open. Figures are at the slow corner unless a corner is named.
      - Engine hold met in every mode, and its ``scan_en`` tree within the
        slew limit (run 039); 0 untimed scan outputs at the top. Each scan
        clock mux's leg is balanced (the tck leg had kept 20 delay buffers):
-       top shift hold from -588.7 to -85.0 ps (run 040). Open: the 34
-       endpoints left, ``scan_in`` into the first flop of a chain on the
-       register port's tree, which no repair times in shift.
+       top shift hold from -588.7 to -85.0 ps (run 040). Each ECO round of
+       the top now counts shift hold cells in a shift-mode session: hold met
+       in every mode (run 041): closed.
    * - I6
      - 1,682 top crossings unlisted; signoff's ``rtl`` check failed on
        register names of two-dimensional arrays; the top's gate-level runs
@@ -302,6 +306,7 @@ still open. Figures are at the slow corner unless a corner is named.
      - Items I1 to I3.
      - DRC and routing pass at both levels (runs 039, 040). The engine's
        electrical check passes (run 039). Top: one tie cell a load, and the
-       296 slew misses are 10 (run 040): open, on nets that case analysis
-       holds constant (scan-tree and scan-out nets) and one macro clock
-       buffer's input.
+       296 slew misses are 10 (run 040). Repeaters from each mode's
+       extracted slews in each ECO round fixed those ten; 12 others stand
+       (run 041): open, ten of them on nets named like a buffer on them,
+       whose SPEF nodes each round read as that buffer's pins (STA-1652).

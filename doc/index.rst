@@ -34,6 +34,10 @@ four engine partitions fed by one top, in ASAP7 at a 0.888 ns core clock.
      - ``integration.rst``
      - Outline, pins and their budgets, clocks, resets, power and bumps,
        sign-off corners, scan and BIST access, and the open items
+   * - Bittern-FME release 1.0
+     - ``release.rst``
+     - What version 1.0 delivers, the figures of its release run and the
+       open items
 
 You can build HTML pages of each document with docutils, for example
 ``rst2html.py --halt=info doc/plan.rst build/<name>/plan.html``.

@@ -33,10 +33,10 @@ on every side. The height is then rounded up to a whole row of 0.27 um.
      - Run, commit
    * - ``fme_top`` die
      - 288.96 x 419.85 um, 121,320 um²
-     - run 040, 0c766bd
+     - run 041, e2cb467
    * - ``fme_engine`` die
      - 103.40 x 206.82 um, 21,385 um²
-     - run 039, 0c766bd
+     - run 041, e2cb467
    * - Sign-off bar on the die area
      - ``fme_top`` at most 123,500 um², ``fme_engine`` at most 21,800 um²
      -
@@ -367,14 +367,14 @@ the sources of the supply.
    * - 288.96 x 419.85 um
      - 54, 6 columns by 9 rows (144)
      - 48, 6 columns by 8 rows (120)
-     - run 040, 0c766bd (as in run 036)
+     - run 041, e2cb467 (as in run 036)
    * - 290.04 x 422.01 um (first pass)
      - 54 (162)
      - 48 (136)
      - run 031, 81fe6df
 
 The committed bump list, ``signoff/fme_top.bumps.toml``, is the one that the
-floorplan of run 040 writes; sign-off holds the two equal, and they are.
+floorplan of run 041 writes; sign-off holds the two equal, and they are.
 
 Power and current
 ~~~~~~~~~~~~~~~~~
@@ -387,16 +387,16 @@ Power and current
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
      - 433.7 mW
-     - run 040, 0c766bd
+     - run 041, e2cb467
    * - Engine power on the workload, each
      - 94.8 mW, most of it the macros' Liberty figures
-     - run 039, 0c766bd
+     - run 041, e2cb467
    * - Current in each rail
      - not measured, about 0.62 A derived below
-     - run 040, 0c766bd
+     - run 041, e2cb467
 
 The repository records power, not current. At the 0.70 V of the typical
-corner, the 433.7 mW of run 040 corresponds to about 0.62 A in each rail.
+corner, the 433.7 mW of run 041 corresponds to about 0.62 A in each rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -419,16 +419,16 @@ and power grid".
    * - Engine, from its M6 supply pins
      - 0.6% (3.8 mV at 0.63 V)
      - passes
-     - run 039, 0c766bd
+     - run 041, e2cb467
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
      - 1.47% on VDD, 1.32% on VSS, passes
-     - run 040, 0c766bd
+     - run 041, e2cb467
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.06% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
+     - 2.03% on VDD and 1.68% on VSS at 1.25 times the load (``func``,
        from the bumps to each cell), passes
-     - runs 039 and 040, 0c766bd
+     - run 041, e2cb467
 
 Sign-off corners and derates
 ----------------------------
@@ -525,9 +525,9 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from the engine's run 039 and the top's run 040, both
-built at commit 0c766bd. The engine is signed off (SIGNOFF PASS in run 039)
-and has no open item.
+The figures come from the release run 041 at commit e2cb467 (version 1.0),
+which built both levels from a clean checkout. The engine is signed off
+(SIGNOFF PASS with the release bars) and has no open item.
 
 .. list-table::
    :header-rows: 1
@@ -543,42 +543,38 @@ and has no open item.
      - engine assertions, no run
      - 50c4866
    * - ``fme_top:electrical``
-     - slew over its limit at 10 pins at SS and 5 at TT and FF, in every
-       mode (worst 663.9 ps at a scan_en tree buffer that the ECO's split
-       hung 252 um from its driver; the scan clock mux gate at 529.0 ps;
-       seven scan-out port buffers up to 417.8 ps; a clock gate's test
-       enable at 377.1 ps; the cache's clock buffer clock_macro_0 at
-       354.0 ps): nets held constant by case analysis, or clock nets, which
-       the ECO's repairs pass by
-     - 040
-     - 0c766bd
+     - slew over its limit at 12 pins at SS, 4 at TT and 3 at FF, in every
+       mode (worst 514.3 ps at a scan_en tree split buffer's input; two
+       clock gates' test enables at 428.8 and 384.1 ps; seven scan-out port
+       buffers up to 399.1 ps; a port register's data input at 348.7 ps; a
+       driver at 343.6 ps): ten on nets named like a buffer on them, whose
+       wires no ECO round timed
+     - 041
+     - e2cb467
    * - ``fme_top:slack``
-     - setup -14.5 ps func and bist at SS (11 of 29,274 endpoints, all AXI
-       read data inputs into ``u_axi_read.beat_data_q``, through hold
-       buffers, with the input budget counted from a register about 900 ps
-       down the tree); hold -85.0 ps in shift at SS (34 endpoints, -53.0 ps
-       at FF): ``scan_in`` into the first flop of the chains on the register
-       port's tree
-     - 040
-     - 0c766bd
+     - setup -10.8 ps func and bist at SS (2 of 29,274 endpoints):
+       ``u_cache.request_key[13]`` through the request key's buffer tree
+       into ``u_cache.tile_key[52][13]``; hold met in every mode
+     - 041
+     - e2cb467
    * - ``own_flat_timing``
      - own check-flat-timing across both levels' final netlists: setup
-       -158.1 ps (func and bist, slow, 59 endpoints: ``scan_in`` into the
-       engines' scan inputs through two hold cells inside the engine, the
-       first at 396 ps of input slew from the top's wire), hold -84.6 ps
-       (shift, slow, 34 endpoints) and -40.1 ps (shift, fast, 67)
-     - 040
-     - 0c766bd
+       -92.3 ps (func and bist, slow, 39 endpoints: ``scan_in`` into the
+       engines' first scan flops through the engines' own hold cells, the
+       first at 279 ps of input slew from the top's wire), hold -0.3 ps
+       (shift, slow, 1 endpoint)
+     - 041
+     - e2cb467
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 2,544 pins
-       over 60 ps, worst 354.0 ps at the top's cache clock buffer at slow
-       and 125.6 ps at the engines' macro clock buffers; signoff's sink
+     - own check-clock-slew, every clock pin at every corner: 2,535 pins
+       over 60 ps, worst 293.8 ps at the top's engine clock delay buffer at
+       slow and 125.6 ps at the engines' macro clock buffers; signoff's sink
        check at TT passes
-     - 039, 040
-     - 0c766bd
+     - 041
+     - e2cb467
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 60.8 to 150.4 ps against 25 ps (func, bist, slow
-       and fast)
-     - 039, 040
-     - 0c766bd
+       spine edge spread 48.6 to 150.3 ps against 25 ps (func, shift and
+       bist, slow and fast)
+     - 041
+     - e2cb467

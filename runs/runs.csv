@@ -32,3 +32,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 038-fme_top-rebuild-and-signoff,533015a,signoff,-176.9,-27090,-588.7,0,0,13314
 039-fme_engine-eco-rounds,0c766bd,signoff,0.6,0.0,10.0,0,0,10521
 040-fme_top-rebuild-and-signoff,0c766bd,signoff,-14.5,-39.5,-85.0,0,0,13089
+041-release-1.0,e2cb467,signoff,-10.8,-11.1,5.9,0,0,13130

@@ -18,11 +18,11 @@ fme_top,core_area_um2,119791
 fme_top,die_area_um2,121320
 fme_top,excepted_endpoints,6952
 fme_top,exceptions,29
-fme_top,hold_slack_ns,-0.084996
+fme_top,hold_slack_ns,0.005891
 fme_top,max_delays_ns,44.888
 fme_top,period_ns,0.888
-fme_top,power_mw,433.711
-fme_top,setup_slack_ns,-0.014453
+fme_top,power_mw,433.665
+fme_top,setup_slack_ns,-0.010817
 fme_top,synth_cells,80230
 fme_top,timed_endpoints,102112
 fme_top,wire_length_um,1.00195e+06

@@ -10,21 +10,32 @@ One unit keeps up with one 4K60 luma stream. It is built in ASAP7 for a
 with an AXI4 read master, a 16 KB reference tile cache, a register port and an
 IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 
-The unit is **not signed off**. The engine is: `signoff` ends in SIGNOFF
-PASS for `fme_engine` (run 039, 29 checks, setup met by 0.6 ps and hold by
-10.0 ps in every mode and corner). The top (run 040) fails on setup
-(-14.5 ps at SS, 11 input-port endpoints), on hold in shift (-85.0 ps, 34
-endpoints from `scan_in` into the register port's chains) and on the slew
-at 10 pins of nets that case analysis holds constant, each listed in
-`signoff/pending`; every other check of the top passes, its routing, DRC,
-LVS, IR drop, clocks, crossings and gate-level runs among them. Only
-SIGNOFF PASS from `signoff`, the machine's sign-off command, counts as
-signed off; the project needs that tool and does not repeat its checks.
+This is version 1.0, at commit e2cb467 (release notes in
+`doc/release.rst`). Its figures come from the release run, run 041: a clean
+checkout with an empty `build/` that built both levels and ran
+`SIGNOFF_RELEASE=1 make signoff`.
+
+The unit is **not signed off**. The engine is: `signoff run --release`
+ends in SIGNOFF PASS for `fme_engine` (run 041, 29 checks, setup met by
+0.6 ps and hold by 10.0 ps in every mode and corner, every stage equal to
+run 039's). The top fails the release bars on setup (-10.8 ps at SS, 2
+endpoints in the request key's fanout to the cache's tags) and on the slew
+at 12 pins (worst 514.3 ps; ten of them on nets named like a scan-tree or
+scan-out buffer on them, which the ECO's rounds therefore timed without
+their wires). Every other check of the top passes: hold in every mode
+(shift included), routing, DRC, LVS, IR drop, clocks, crossings, levels
+and the gate-level runs. After the release, commit 6e3efc9 closes the slew
+misses in a trial on the release's routed database (run 042: signoff's
+electrical check passes, setup -26.6 ps on the same path); `main` keeps it,
+and `signoff/pending` lists the top's setup miss alone of signoff's items. Only SIGNOFF PASS from
+`signoff`, the machine's sign-off command, counts as signed off; the project
+needs that tool and does not repeat its checks.
 
 ![Engine final layout, run 039](doc/images/fme_engine_final.png)
 
 The engine's final layout (run 039: layout stages at 61584d3, global route
-to GDS at 0c766bd): the eight window banks (orange) as two rows of two
+to GDS at 0c766bd; the release run 041 rebuilt it from synthesis to the
+same figures and views): the eight window banks (orange) as two rows of two
 mirrored pairs at the west edge, each bank's read-data pins facing the gap
 between the rows where the rotation and its tap registers lie, the source
 memory at the south end, and logic (grey), flops (blue) and buffers (green)
@@ -32,14 +43,14 @@ filling the rest. The pins (black) lie on the east edge, which faces the
 top's spine. Cells are kept out of the mouth of each pair's channel during
 global placement, where the router's last violations lay in run 035.
 
-![Top final layout, run 040](doc/images/fme_top_final.png)
+![Top final layout, run 041](doc/images/fme_top_final.png)
 
-The top's final layout (run 040, at 0c766bd): the four engines (lavender)
+The top's final layout (release run 041, at e2cb467): the four engines (lavender)
 two on each side of the 80 um spine, the four cache banks (orange) in its
 middle, the port registers (red) along the engines' spine edges, and the
 pins (black) over the whole width of both spine ends, as the pin plan
-places them. It routed without a violation in 10 passes (33 minutes) and
-after each of its two ECO rounds. The pin field before the plan and with
+places them. It routed without a violation (33 minutes) and after each of
+its three ECO rounds. The pin field before the plan and with
 it:
 
 | South spine end, route guides against tracks (white free, red full) | |
@@ -58,43 +69,43 @@ vectorless load, or the macros' typical-only views.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | runs 039 and 040 (signoff bench), 0c766bd |
-| Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | runs 039 and 040, 0c766bd |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 039, 0c766bd |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 040, 0c766bd |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | runs 039 and 040 |
-| Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 039, 0c766bd |
-| Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 040, 0c766bd |
+| Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
+| Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 041, e2cb467 |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 041, e2cb467 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
+| Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
+| Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 039, 0c766bd |
-| Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 039, 0c766bd |
-| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 040, 0c766bd |
-| Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 037, 61584d3 |
-| Top global route | no overflow | 0, setup -9.7 ps on global-route wires | run 040, 0c766bd |
-| Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 039, 0c766bd |
-| Top detailed route | no violation | 0 after 10 passes (33 minutes) and after each of its two ECO rounds; routing and LVS pass | run 040, 0c766bd |
-| Engine setup, every mode and corner | no negative slack | met, +0.6 ps worst (SS) | run 039, 0c766bd |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 039, 0c766bd |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks | run 039, 0c766bd (views in 626ee03) |
-| Top setup, every mode and corner | no negative slack | -14.5 ps at SS in func and bist (11 endpoints, input ports of the AXI read data): open | run 040, 0c766bd |
-| Top hold, every mode and corner | no negative slack | -85.0 ps in shift at SS (34 endpoints, `scan_in` into the register port's chains): open; met in func and bist | run 040, 0c766bd |
-| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | runs 039 and 040 |
-| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | runs 039 and 040 |
-| Slew, capacitance and fanout (signoff's electrical check) | within the limits | engine passes; top 10 pins over at SS (worst 663.9 ps against 320), on nets held constant by case analysis and one macro clock buffer: open | runs 039 and 040 |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 041, e2cb467 |
+| Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
+| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
+| Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 041, e2cb467 |
+| Top global route | no overflow | 0, setup -12.3 ps on global-route wires | run 041, e2cb467 |
+| Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 041, e2cb467 |
+| Top detailed route | no violation | 0 after the detailed route (33 minutes) and after each of its three ECO rounds; routing and LVS pass | run 041, e2cb467 |
+| Engine setup, every mode and corner | no negative slack | met, +0.6 ps worst (SS) | run 041, e2cb467 |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 041, e2cb467 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine with the release bars, 29 checks | run 041, e2cb467 (as run 039; views equal byte for byte) |
+| Top setup, every mode and corner | no negative slack | -10.8 ps at SS in func and bist (2 endpoints, `u_cache.request_key` into `u_cache.tile_key`): open; -26.6 ps (4 endpoints) with 6e3efc9 | run 041, e2cb467; run 042, 6e3efc9 |
+| Top hold, every mode and corner | no negative slack | met, +5.9 ps worst, shift included | run 041, e2cb467 |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | run 041, e2cb467 |
+| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | run 041, e2cb467 |
+| Slew, capacitance and fanout (signoff's electrical check) | within the limits | engine passes; top 12 pins over at SS (worst 514.3 ps against 320), 10 of them on nets that the ECO's rounds timed without their wires: open in release 1.0; passes with 6e3efc9 (trial on the release's route) | run 041, e2cb467; run 042, 6e3efc9 |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 039, 0c766bd |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.47% on VDD, 1.32% on VSS | run 040, 0c766bd |
-| Power on the workload (signoff) | (reported) | engine 94.8 mW, most of it the macros' Liberty figures | run 039, 0c766bd |
-| DRC, the kit's deck | no violation | engine passes | run 039, 0c766bd |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.15%, unit 17.99% | runs 039 and 040 databases, own check this session |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.71% on VSS (func, from the bumps to each cell) | runs 039 and 040 databases, own check this session |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 040 database, own check this session |
-| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | runs 039 and 040 netlists, own check this session |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | same netlists |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | same netlists |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -158.1 ps (func and bist, slow, 59 endpoints: `scan_in` into the engines' scan inputs through hold cells at 396 ps of input slew), hold -84.6 ps (shift, slow): open | same netlists, with signoff's parasitics of runs 039 and 040 |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 354.0 ps at the top's cache clock buffer (slow), 125.6 ps at the engines' macro clock buffers; 2,544 pins over: open | same |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 60.8 to 150.4 ps: open | same |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 041, e2cb467 |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.47% on VDD, 1.32% on VSS | run 041, e2cb467 |
+| Power on the workload (signoff) | (reported) | engine 94.8 mW, unit 433.7 mW, most of it the macros' Liberty figures | run 041, e2cb467 |
+| DRC, the kit's deck | no violation | both levels pass | run 041, e2cb467 |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.14%, unit 17.99% | run 041 |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 041 |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 041 |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 041 netlists |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 041 netlists |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 041 netlists |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -92.3 ps (func and bist, slow, 39 endpoints, `scan_in` into the engines' scan inputs), hold -0.3 ps (shift, slow, 1 endpoint): open | run 041, with signoff's parasitics |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 293.8 ps at the top's engine clock delay buffer `u_engine0_clock_delay_0` (slow), 125.6 ps at the engines' macro clock buffers; 2,535 pins over: open | run 041 |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 48.6 to 150.3 ps: open | run 041 |
 
 ## What is closed and what is open
 
@@ -106,35 +117,37 @@ BIST through the TAP with and without a stuck bit. Coverage is 100% of lines
 and branches at both levels, with every exclusion reasoned in
 `signoff/fme_*.coverage.toml`.
 
-Closed in layout: the engine, which `signoff` passes in every mode and
-corner (run 039); the top's routing, DRC, LVS, IR drop, clocks, crossings,
-gate-level runs and hold in func and bist (run 040).
+Closed in layout: the engine, which `signoff` passes with the release bars
+in every mode and corner (runs 039 and 041); the top's hold in every mode,
+its routing, DRC, LVS, IR drop, clocks, crossings, levels and gate-level
+runs (run 041).
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Top setup: -14.5 ps at SS in func and bist, 11 endpoints (run 040), from
-  the AXI read data ports through four hold buffers. The input budget counts
-  from a register about 900 ps down the top's tree, whose 5% derate gets no
-  common-path credit against the capture flop, and the tree's engine
-  alignment took turns and added about 210 ps of insertion to both the top
-  and the engines. The flow now stops that loop (commit 5c4d4f1: the top's
-  registers at 633.6 ps against 838.5 after the tree); the top has not been
-  routed with it yet.
-- Top hold in shift: -85.0 ps at SS, 34 endpoints, from `scan_in` into the
-  first flop of the chains on the register port's tree. The flow repairs
-  hold under the functional constraints, where that tree is another clock.
-- Top slew: 10 pins at SS on nets that case analysis holds constant (a
-  scan_en tree buffer that the ECO's split hung 252 um from its driver, the
-  scan clock mux gate, seven scan-out port buffers, a clock gate's test
-  enable) and the cache's clock buffer on a long clock net. The ECO's
-  repairs pass these nets by; a trial repair with the scan ports free left
-  them and cost 43 ps of setup (run 040).
-- The top was laid out against the engine views of run 039's first build;
-  its second ECO round and sign-off read the final ones (same LEF, new
-  Liberty, insertion delay 0.1 ps apart). The next `make top` rebuilds it from the
-  floorplan.
-- Own checks: see the table; flat timing, clock slew at every pin and
-  corner and port skew across the spine edge are listed in
+- Top setup: -10.8 ps at SS in func and bist, 2 endpoints (run 041), from
+  `u_cache.request_key[13]` through the request key's buffer tree (two
+  BUFx2 at 188 and 203 ps of slew) into `u_cache.tile_key[52][13]`, whose
+  clock arrives 84 ps ahead of the launch's. The third ECO round's repairs
+  did not reach it. Run 040's misses on the AXI read data inputs are gone:
+  the tree's engine alignment now stops when its side changes, and the
+  top's port registers sit about 200 ps earlier in the tree (633.6 ps at
+  SS after the tree, against 838.5).
+- Top slew, open in release 1.0: 12 pins at SS (run 041), worst 514.3 ps
+  at a scan_en tree split buffer's input; two clock gates' test enables,
+  seven scan-out port buffers, a port register's data input and one
+  driver. Ten of them lie on nets that carry the name of a buffer on them
+  (the scan tree split's and the scan-out port buffers): in the SPEF that
+  each ECO round extracts, a node of such a net reads as a pin of that
+  buffer (STA-1652), so no round timed their wires, and only the final
+  stage, which renames them, showed them. Commit 6e3efc9 renames them in
+  each round and splits the scan trees in the first round only; on the
+  release's routed database (run 042, a trial) signoff's electrical check
+  then passes in every mode and corner, and setup reads -26.6 ps on the
+  same path (4 endpoints). `main` keeps the commit and has no electrical
+  row in `signoff/pending`; the release does not contain it.
+- Own checks: see the table; flat timing (`scan_in` into the engines' scan
+  inputs through the engines' hold cells), clock slew at every pin and
+  corner, and port skew across the spine edge are listed in
   `signoff/pending`.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
