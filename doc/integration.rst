@@ -69,12 +69,14 @@ and M9 supply mesh. The repository does not settle the orientations in which
 the unit may be placed on a chip, a keep-out round it, or whether chip wires
 may cross it.
 
-At commit b98080a, ``handoff/`` holds the abstract and timing models of the
-engine (``handoff/fme_engine.lef``, ``handoff/fme_engine_slow.lib``,
-``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib`` and
-``handoff/insertion_*.txt``), which the top is built from, and the scan chain
-lists of both levels. The abstract, timing models, netlist and GDS of the unit
-itself are not yet handed off.
+``handoff/`` holds the views of both levels from the release run 041
+(commit e2cb467): GDS, final netlists with and without supply pins, LEF,
+Liberty at three corners with the arcs of every mode, SPEF and the SDC of
+each mode, listed in ``handoff/README.md`` with their run, commit, sha256
+and the sign-off checks that read them. The gzipped GDS and SPEF are not
+committed; ``make handoff-views`` writes them again. Beside them stand the
+engine's views that the top's flow reads and the scan chain lists of both
+levels and the unit.
 
 Pins and timing budgets
 -----------------------
