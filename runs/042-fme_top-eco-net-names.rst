@@ -1,5 +1,5 @@
 042: top ECO with nets renamed in each round (trial on run 041's route)
-======================================================================
+=======================================================================
 
 Run 041's top ended with 12 slew misses, ten of them on nets named like a
 buffer on them: the nets into the scan tree split's buffers, whose driver's
