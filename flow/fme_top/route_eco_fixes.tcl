@@ -59,6 +59,33 @@ proc eco_slew_misses {limit_ps} {
     return $misses
 }
 
+# The input pins of the hardened engines whose slew exceeds a limit, as
+# eco_slew_misses gives them. The engine was signed off with a BUFx4 driving
+# each input (its SDC's set_driving_cell), and its timing model does not
+# show what a slower edge does inside: run 041's flat timing missed setup by
+# 92.3 ps from scan_in ports into the engines' first scan flops, whose wire
+# from the die's edge reached the engine at 279 ps. On run 042's final, the
+# 52 engine inputs above 100 ps were all scan inputs at the end of such
+# wires.
+set eco_block_pin_slew_ps 100.0
+proc eco_block_pin_slews {limit_ps} {
+    set misses {}
+    foreach master $::hard_blocks {
+        foreach cell [get_cells -quiet -filter "ref_name==$master" *] {
+            foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+                set slew [get_property $pin slew_max]
+                if {![string is double -strict $slew] || $slew <= $limit_ps || $slew > 1e6} {
+                    continue
+                }
+                set iterm [sta::sta_to_db_pin $pin]
+                lappend misses [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+            }
+        }
+    }
+    puts "FLOW-ECO [llength $misses] engine input pins above $limit_ps ps of slew"
+    return $misses
+}
+
 # A mode's session: time the round's input database, routed and extracted,
 # under the mode's constraints, before any change of the round. It writes
 # the slew misses (eco_slew_MODE.txt) and, in shift, the delay cells that
@@ -67,7 +94,7 @@ proc eco_slew_misses {limit_ps} {
 # one at a time in this session; its database is not written.
 proc eco_mode_session {mode} {
     global out eco_in eco_mode_sdc eco_slew_margin eco_hold_cell eco_hold_cells_max hold_margin_ps \
-        eco_shift_data_margin_ps
+        eco_shift_data_margin_ps eco_block_pin_slew_ps
     read_db $out/$eco_in.odb
     read_timing {slow fast}
     set_dont_use $::dont_use_cells
@@ -81,12 +108,19 @@ proc eco_mode_session {mode} {
     report_worst_slack -max -digits 1
     # The limit of the kit's Liberty, 320 ps
     set misses [eco_slew_misses [expr {320.0 * (1.0 - $eco_slew_margin)}]]
+    if {$mode eq "func"} {
+        set misses [concat $misses [eco_block_pin_slews $eco_block_pin_slew_ps]]
+    }
     set handle [open $out/eco_slew_$mode.txt w]
     foreach miss $misses {
         puts $handle $miss
     }
     close $handle
     puts "FLOW-ECO $mode session: [llength $misses] pins within [expr {100 * $eco_slew_margin}]% of the slew limit"
+    if {$mode eq "func"} {
+        eco_setup_sizing
+        return
+    }
     if {$mode ne "shift"} {
         return
     }
@@ -133,11 +167,226 @@ proc eco_mode_session {mode} {
     puts "FLOW-ECO shift session: [llength $ends] endpoints under [format %.1f $hold_margin_ps] ps"
 }
 
+# Size the cells of the paths that miss setup, on the extracted wires.
+# The round's repair_timing reads each resized cell's nets by wire-load
+# models (EST-0027): in run 042's last round it took the request key's
+# inverter and buffer from the SL to the L flavour, judged the path met
+# (+0.4 ps), and the final report read -26.6 ps (4.8 ps before the round).
+# A cell swapped for one of the same function keeps its pins, and with them
+# its nets' extracted wires, so each size is judged here on the wires that
+# the router drew: on run 042's final the request key's second buffer as
+# BUFx6f took that path from -26.6 to +22.4 ps in this way.
+#
+# Each endpoint under the margin, worst first, has the combinational cells
+# of its worst path tried at every drive and flavour of their function
+# (dont_use left out), one cell at a time from the start of the path. A
+# size is kept when it raises the endpoint's slack by 0.5 ps or more, the
+# worst setup slack of the design does not fall, the worst slack through
+# each driver of the cell's inputs (whose load grows) falls below neither
+# its value before nor the endpoint's new slack, and the worst hold slack
+# stays at the flow's hold margin or above its value before. The sizes are
+# written to eco_setup_size.txt (instance, master before, master after) for
+# the round to apply.
+set eco_setup_margin_ps 20.0
+set eco_setup_endpoints_max 100
+set eco_setup_passes 2
+
+# The masters of each function, by the kit's name: family, drive and
+# flavour (BUFx6f_ASAP7_75t_SL: BUF, 6f, SL), without the dont_use ones
+proc eco_size_families {} {
+    set families [dict create]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $name -> family]} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                    break
+                }
+            }
+            if {!$barred} {
+                dict lappend families $family $name
+            }
+        }
+    }
+    return $families
+}
+
+# The cells of a setup path's data part that may be sized: cells of the
+# kit that are neither dont_touch nor flops, latches or clock gates, in
+# path order, by name. Paths, pins and cells are looked up again by name
+# after each change: a path found before a cell was swapped no longer
+# holds (OpenSTA stops on it).
+proc eco_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst isDoNotTouch] || [regexp {^(S?DF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend cells [get_full_name $cell]
+    }
+    return $cells
+}
+
+# One object by its full name
+proc eco_find {kind name} {
+    set found [get_$kind -quiet $name]
+    if {[llength $found] != 1} {
+        fail "setup sizing: no single $kind named $name"
+    }
+    return $found
+}
+
+# The names of the cells that drive an input of a cell
+proc eco_input_drivers {cell} {
+    set drivers {}
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {[llength $net] != 1} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    return $drivers
+}
+
+proc eco_setup_sizing {} {
+    global out eco_setup_margin_ps eco_setup_endpoints_max eco_setup_passes hold_margin_ps
+    set families [eco_size_families]
+    set sized [dict create]
+    set trials 0
+    for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
+        set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count $eco_setup_endpoints_max \
+            -endpoint_path_count 1 -slack_max $eco_setup_margin_ps] {get_full_name [get_property $path endpoint]}]
+        puts "FLOW-ECO setup sizing pass $pass: [llength $endpoints] endpoints under $eco_setup_margin_ps ps"
+        if {![llength $endpoints]} {
+            break
+        }
+        foreach endpoint_name $endpoints {
+            set endpoint [eco_find pins $endpoint_name]
+            set start [get_property $endpoint slack_max]
+            if {$start >= $eco_setup_margin_ps} {
+                continue
+            }
+            set cells [eco_path_cells [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 \
+                -endpoint_path_count 1]]
+            foreach cell_name $cells {
+                set now [get_property [eco_find pins $endpoint_name] slack_max]
+                if {$now >= $eco_setup_margin_ps} {
+                    break
+                }
+                set cell [eco_find cells $cell_name]
+                set inst [sta::sta_to_db_inst $cell]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> family]
+                        || ![dict exists $families $family]} {
+                    continue
+                }
+                set original [lindex [get_lib_cells -quiet */$master] 0]
+                set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+                set hold_floor [expr {min($hold, $hold_margin_ps)}]
+                set drivers {}
+                foreach driver [eco_input_drivers $cell] {
+                    lappend drivers $driver [get_property [eco_find pins $driver] slack_max]
+                }
+                set best $master
+                set best_slack $now
+                foreach candidate [dict get $families $family] {
+                    if {$candidate eq $master} {
+                        continue
+                    }
+                    set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+                    if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
+                        continue
+                    }
+                    replace_cell [eco_find cells $cell_name] $candidate
+                    incr trials
+                    set slack [get_property [eco_find pins $endpoint_name] slack_max]
+                    set ok [expr {$slack >= $best_slack + 0.5
+                        && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($wns, $slack) - 0.01
+                        && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor - 0.01}]
+                    if {$ok} {
+                        foreach {driver before} $drivers {
+                            if {[get_property [eco_find pins $driver] slack_max] < min($before, $slack) - 0.01} {
+                                set ok 0
+                                break
+                            }
+                        }
+                    }
+                    if {$ok} {
+                        set best $candidate
+                        set best_slack $slack
+                    }
+                }
+                replace_cell [eco_find cells $cell_name] $best
+                if {$best ne $master} {
+                    set name [$inst getName]
+                    if {![dict exists $sized $name]} {
+                        dict set sized $name [list $master $best]
+                    } else {
+                        dict set sized $name [list [lindex [dict get $sized $name] 0] $best]
+                    }
+                    puts [format "FLOW-ECO setup size %s %s -> %s: %s %.1f -> %.1f ps" $cell_name $master $best \
+                        $endpoint_name $now $best_slack]
+                }
+            }
+            puts [format "FLOW-ECO setup endpoint %s: %.1f -> %.1f ps" $endpoint_name $start \
+                [get_property [eco_find pins $endpoint_name] slack_max]]
+        }
+    }
+    set handle [open $out/eco_setup_size.txt w]
+    set changed 0
+    dict for {name masters} $sized {
+        lassign $masters before after
+        if {$before ne $after} {
+            puts $handle [list $name $before $after]
+            incr changed
+        }
+    }
+    close $handle
+    puts [format "FLOW-ECO setup sizing: %d cells resized after %d trials; worst setup %.1f ps, worst hold %.1f ps" \
+        $changed $trials [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Apply the session's sizes to the round's database
+proc eco_apply_sizes {lines} {
+    set block [ord::get_db_block]
+    foreach line $lines {
+        lassign $line name before after
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "setup sizing: no instance $name"
+        }
+        if {[[$inst getMaster] getName] ne $before} {
+            fail "setup sizing: $name is [[$inst getMaster] getName], the session sized it from $before"
+        }
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            fail "setup sizing: no single cell $name"
+        }
+        replace_cell $cell $after
+    }
+    puts "FLOW-ECO setup sizing: [llength $lines] cells resized as the func session found"
+}
+
 # Run a mode's session on the round's input, after removing the files that
 # it writes
 proc eco_run_session {mode} {
     global root out eco_in
-    file delete $out/eco_slew_$mode.txt $out/eco_shift_hold.txt
+    file delete $out/eco_slew_$mode.txt $out/[dict get {func eco_setup_size.txt shift eco_shift_hold.txt} $mode]
     set log $out/eco_${mode}_[file tail $eco_in].log
     if {[catch {exec env ECO_MODE_SESSION=$mode ECO_IN=$eco_in openroad -exit -no_init \
             $root/flow/fme_top/route_eco_fixes.tcl > $log 2>@1} message]} {
@@ -209,7 +458,14 @@ proc eco_repeat_long_wires {misses} {
             continue
         }
         lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-        lassign [$inst getLocation] lx ly
+        # A pin of an engine lies far from the engine's origin
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            lassign [$inst getLocation] lx ly
+        }
         set distance [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
         if {$distance < $eco_repeater_min_um} {
             puts "FLOW-ECO slew $label: [format %.0f $distance] um from its driver, left to repair_design"
@@ -336,6 +592,7 @@ proc eco_before_repairs {} {
     eco_run_session shift
     set misses [concat [eco_read_lines eco_slew_func.txt 3] [eco_read_lines eco_slew_shift.txt 3]]
     set targets [eco_read_lines eco_shift_hold.txt 5]
+    eco_apply_sizes [eco_read_lines eco_setup_size.txt 3]
     eco_repeat_long_wires $misses
     eco_shift_hold $targets
 }
