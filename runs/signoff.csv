@@ -13,16 +13,16 @@ fme_engine,synth_cells,70101
 fme_engine,timed_endpoints,65068
 fme_engine,wire_length_um,503988
 fme_top,bench_block_cycles,137.2
-fme_top,cell_area_um2,13088.8
+fme_top,cell_area_um2,13165.3
 fme_top,core_area_um2,119791
 fme_top,die_area_um2,121320
 fme_top,excepted_endpoints,6952
 fme_top,exceptions,29
-fme_top,hold_slack_ns,0.005891
+fme_top,hold_slack_ns,0.005028
 fme_top,max_delays_ns,44.888
 fme_top,period_ns,0.888
-fme_top,power_mw,433.665
-fme_top,setup_slack_ns,-0.010817
+fme_top,power_mw,433.714
+fme_top,setup_slack_ns,0.006829
 fme_top,synth_cells,80230
 fme_top,timed_endpoints,102112
-fme_top,wire_length_um,1.00195e+06
+fme_top,wire_length_um,1.00291e+06
