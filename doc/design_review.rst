@@ -232,8 +232,9 @@ still open. Figures are at the slow corner unless a corner is named.
        039): closed. Top at global route -9.7 ps, routed -69.4 ps, final
        -14.5 ps after two ECO rounds (run 040; -176.9 ps in run 038). With
        the tree's alignment fixed and three ECO rounds, routed -81.6 ps and
-       final -10.8 ps (run 041): open, 2 endpoints in the request key's
-       fanout into the cache's tags.
+       final -10.8 ps (run 041). With the ECO's cells of paths under 20 ps
+       sized on the extracted wires, +6.8 ps in signoff, SIGNOFF PASS
+       (run 043, 83fee48): closed.
    * - I2
      - The eight window banks stood in one column, and their 512 read-data
        wires ran along 137 um of one channel. The last router violations,
@@ -308,5 +309,7 @@ still open. Figures are at the slow corner unless a corner is named.
        electrical check passes (run 039). Top: one tie cell a load, and the
        296 slew misses are 10 (run 040). Repeaters from each mode's
        extracted slews in each ECO round fixed those ten; 12 others stand
-       (run 041): open, ten of them on nets named like a buffer on them,
-       whose SPEF nodes each round read as that buffer's pins (STA-1652).
+       (run 041), ten of them on nets named like a buffer on them, whose
+       SPEF nodes each round read as that buffer's pins (STA-1652). Each
+       round renames those nets (6e3efc9): the top's electrical check
+       passes (run 042 trial; run 043 in full): closed.

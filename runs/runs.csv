@@ -33,3 +33,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 039-fme_engine-eco-rounds,0c766bd,signoff,0.6,0.0,10.0,0,0,10521
 040-fme_top-rebuild-and-signoff,0c766bd,signoff,-14.5,-39.5,-85.0,0,0,13089
 041-release-1.0,e2cb467,signoff,-10.8,-11.1,5.9,0,0,13130
+043-fme_top-eco-setup-sizing,83fee48,signoff,6.8,0.0,5.0,0,0,13165
+044-fme_top-eco-flavour-first-trial,uncommitted,final,4.8,0.0,10.0,n/a,n/a,n/a

@@ -10,26 +10,25 @@ One unit keeps up with one 4K60 luma stream. It is built in ASAP7 for a
 with an AXI4 read master, a 16 KB reference tile cache, a register port and an
 IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 
-This is version 1.0, at commit e2cb467 (release notes in
-`doc/release.rst`). Its figures come from the release run, run 041: a clean
-checkout with an empty `build/` that built both levels and ran
-`SIGNOFF_RELEASE=1 make signoff`.
+Release 1.0 is commit e2cb467 (release notes in `doc/release.rst`, figures
+from its release run, run 041: a clean checkout with an empty `build/` that
+built both levels and ran `SIGNOFF_RELEASE=1 make signoff`). `main` has
+moved on from it: the top's ECO stage now sizes the cells of its slowest
+paths on the extracted wires (commit 83fee48), and with it the top passes
+signoff (run 043).
 
-The unit is **not signed off**. The engine is: `signoff run --release`
-ends in SIGNOFF PASS for `fme_engine` (run 041, 29 checks, setup met by
-0.6 ps and hold by 10.0 ps in every mode and corner, every stage equal to
-run 039's). The top fails the release bars on setup (-10.8 ps at SS, 2
-endpoints in the request key's fanout to the cache's tags) and on the slew
-at 12 pins (worst 514.3 ps; ten of them on nets named like a scan-tree or
-scan-out buffer on them, which the ECO's rounds therefore timed without
-their wires). Every other check of the top passes: hold in every mode
-(shift included), routing, DRC, LVS, IR drop, clocks, crossings, levels
-and the gate-level runs. After the release, commit 6e3efc9 closes the slew
-misses in a trial on the release's routed database (run 042: signoff's
-electrical check passes, setup -26.6 ps on the same path); `main` keeps it,
-and `signoff/pending` lists the top's setup miss alone of signoff's items. Only SIGNOFF PASS from
-`signoff`, the machine's sign-off command, counts as signed off; the project
-needs that tool and does not repeat its checks.
+Both levels are signed off by `signoff`, the machine's sign-off command:
+`fme_engine` ends in SIGNOFF PASS with the release bars (run 041, 29
+checks, setup met by 0.6 ps and hold by 10.0 ps in every mode and corner),
+and `fme_top` in SIGNOFF PASS (run 043 at 83fee48, 30 checks, setup met by
+6.8 ps and hold by 5.0 ps in every mode and corner; routing, DRC, LVS, IR
+drop, clocks, crossings, levels and the gate-level runs pass). The top's
+run 043 did not apply the release bars. The unit is **not closed** on the
+project's own checks: flat timing across both levels, clock slew at every
+clock pin and the port registers' skew across the spine edge fail (see the
+table), and the descent loop misses the plan's cycle count; each stands in
+`signoff/pending`. Only SIGNOFF PASS from `signoff` counts as signed off;
+the project needs that tool and does not repeat its checks.
 
 ![Engine final layout, run 039](doc/images/fme_engine_final.png)
 
@@ -43,14 +42,14 @@ filling the rest. The pins (black) lie on the east edge, which faces the
 top's spine. Cells are kept out of the mouth of each pair's channel during
 global placement, where the router's last violations lay in run 035.
 
-![Top final layout, run 041](doc/images/fme_top_final.png)
+![Top final layout, run 043](doc/images/fme_top_final.png)
 
-The top's final layout (release run 041, at e2cb467): the four engines (lavender)
+The top's final layout (run 043, at 83fee48): the four engines (lavender)
 two on each side of the 80 um spine, the four cache banks (orange) in its
 middle, the port registers (red) along the engines' spine edges, and the
 pins (black) over the whole width of both spine ends, as the pin plan
-places them. It routed without a violation (33 minutes) and after each of
-its three ECO rounds. The pin field before the plan and with
+places them. It routed without a violation (33 minutes, run 041) and after
+each of its three ECO rounds (run 043). The pin field before the plan and with
 it:
 
 | South spine end, route guides against tracks (white free, red full) | |
@@ -72,7 +71,7 @@ vectorless load, or the macros' typical-only views.
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
 | Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 041, e2cb467 |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 041, e2cb467 |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 043, 83fee48 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
@@ -83,29 +82,30 @@ vectorless load, or the macros' typical-only views.
 | Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 041, e2cb467 |
 | Top global route | no overflow | 0, setup -12.3 ps on global-route wires | run 041, e2cb467 |
 | Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 041, e2cb467 |
-| Top detailed route | no violation | 0 after the detailed route (33 minutes) and after each of its three ECO rounds; routing and LVS pass | run 041, e2cb467 |
+| Top detailed route | no violation | 0 after the detailed route (33 minutes, run 041) and after each of its three ECO rounds; routing and LVS pass | run 043, 83fee48 |
 | Engine setup, every mode and corner | no negative slack | met, +0.6 ps worst (SS) | run 041, e2cb467 |
 | Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 041, e2cb467 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine with the release bars, 29 checks | run 041, e2cb467 (as run 039; views equal byte for byte) |
-| Top setup, every mode and corner | no negative slack | -10.8 ps at SS in func and bist (2 endpoints, `u_cache.request_key` into `u_cache.tile_key`): open; -26.6 ps (4 endpoints) with 6e3efc9 | run 041, e2cb467; run 042, 6e3efc9 |
-| Top hold, every mode and corner | no negative slack | met, +5.9 ps worst, shift included | run 041, e2cb467 |
-| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | run 041, e2cb467 |
-| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | run 041, e2cb467 |
-| Slew, capacitance and fanout (signoff's electrical check) | within the limits | engine passes; top 12 pins over at SS (worst 514.3 ps against 320), 10 of them on nets that the ECO's rounds timed without their wires: open in release 1.0; passes with 6e3efc9 (trial on the release's route) | run 041, e2cb467; run 042, 6e3efc9 |
+| Top setup, every mode and corner | no negative slack | met, +6.8 ps worst (SS, func and bist); -10.8 ps in release 1.0 (run 041) | run 043, 83fee48 |
+| Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, FF) | run 043, 83fee48 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (without the release bars) | run 043, 83fee48 |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 041, e2cb467; top run 043, 83fee48 |
+| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 041, e2cb467; top run 043, 83fee48 |
+| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (engine run 041; top run 043, 12 pins over in release 1.0) | run 043, 83fee48 |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
 | Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 041, e2cb467 |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.47% on VDD, 1.32% on VSS | run 041, e2cb467 |
-| Power on the workload (signoff) | (reported) | engine 94.8 mW, unit 433.7 mW, most of it the macros' Liberty figures | run 041, e2cb467 |
-| DRC, the kit's deck | no violation | both levels pass | run 041, e2cb467 |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.14%, unit 17.99% | run 041 |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.47% on VDD, 1.33% on VSS | run 043, 83fee48 |
+| Power on the workload (signoff) | (reported) | engine 94.8 mW (run 041), unit 433.7 mW, 400.1 mW of it the macros' Liberty figures | run 043, 83fee48 |
+| DRC, the kit's deck | no violation | both levels pass | engine run 041, e2cb467; top run 043, 83fee48 |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.27%, unit 18.02% | run 043 (engine of run 041) |
 | Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 041 |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 041 |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 043 |
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 041 netlists |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 041 netlists |
 | Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 041 netlists |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -92.3 ps (func and bist, slow, 39 endpoints, `scan_in` into the engines' scan inputs), hold -0.3 ps (shift, slow, 1 endpoint): open | run 041, with signoff's parasitics |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 293.8 ps at the top's engine clock delay buffer `u_engine0_clock_delay_0` (slow), 125.6 ps at the engines' macro clock buffers; 2,535 pins over: open | run 041 |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 48.6 to 150.3 ps: open | run 041 |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -27.8 ps (func and bist, slow, 3 endpoints, `scan_in` ports into the engines' first scan flops; -92.3 ps and 39 endpoints in run 041), hold met (+1.4 ps): open | run 043, with signoff's parasitics |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 294.5 ps at the top's engine clock delay buffer `u_engine0_clock_delay_0` (slow), 125.6 ps at the engines' tree and macro clock buffers; 2,538 pins over: open | run 043 |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 48.4 to 138.3 ps: open | run 043 |
 
 ## What is closed and what is open
 
@@ -117,34 +117,25 @@ BIST through the TAP with and without a stuck bit. Coverage is 100% of lines
 and branches at both levels, with every exclusion reasoned in
 `signoff/fme_*.coverage.toml`.
 
-Closed in layout: the engine, which `signoff` passes with the release bars
-in every mode and corner (runs 039 and 041); the top's hold in every mode,
-its routing, DRC, LVS, IR drop, clocks, crossings, levels and gate-level
-runs (run 041).
+Closed in layout: both levels, which `signoff` passes in every mode and
+corner: the engine with the release bars (runs 039 and 041), the top
+without them (run 043, at 83fee48). The top's last setup miss of release
+1.0 (-10.8 ps, `u_cache.request_key[13]` through the request key's buffer
+tree into `u_cache.tile_key[52][13]`) and its 12 slew misses are closed:
+each ECO round renames the nets that share a name with an instance, whose
+wires the rounds had not timed (6e3efc9, run 042), and sizes the cells of
+the paths under 20 ps of setup on the extracted wires, which a cell of the
+same function keeps (83fee48, run 043). A weakness of that sizing: a new
+drive moves a cell's pins and the round routes its nets again, and one such
+net came back at three times its capacitance (-141.6 ps at the start of run
+043's second round, recovered by its last two rounds). Trying the kit's
+flavours first, which keep the wires, routed far fewer nets in a trial
+(run 044: 2,225, 229 and 11 nets in the three rounds against 2,952, 762 and
+152) and ended at +4.8 ps in the final report against run 043's +6.8 ps;
+it is not committed and was not signed off.
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Top setup: -10.8 ps at SS in func and bist, 2 endpoints (run 041), from
-  `u_cache.request_key[13]` through the request key's buffer tree (two
-  BUFx2 at 188 and 203 ps of slew) into `u_cache.tile_key[52][13]`, whose
-  clock arrives 84 ps ahead of the launch's. The third ECO round's repairs
-  did not reach it. Run 040's misses on the AXI read data inputs are gone:
-  the tree's engine alignment now stops when its side changes, and the
-  top's port registers sit about 200 ps earlier in the tree (633.6 ps at
-  SS after the tree, against 838.5).
-- Top slew, open in release 1.0: 12 pins at SS (run 041), worst 514.3 ps
-  at a scan_en tree split buffer's input; two clock gates' test enables,
-  seven scan-out port buffers, a port register's data input and one
-  driver. Ten of them lie on nets that carry the name of a buffer on them
-  (the scan tree split's and the scan-out port buffers): in the SPEF that
-  each ECO round extracts, a node of such a net reads as a pin of that
-  buffer (STA-1652), so no round timed their wires, and only the final
-  stage, which renames them, showed them. Commit 6e3efc9 renames them in
-  each round and splits the scan trees in the first round only; on the
-  release's routed database (run 042, a trial) signoff's electrical check
-  then passes in every mode and corner, and setup reads -26.6 ps on the
-  same path (4 endpoints). `main` keeps the commit and has no electrical
-  row in `signoff/pending`; the release does not contain it.
 - Own checks: see the table; flat timing (`scan_in` into the engines' scan
   inputs through the engines' hold cells), clock slew at every pin and
   corner, and port skew across the spine edge are listed in
