@@ -69,8 +69,9 @@ and M9 supply mesh. The repository does not settle the orientations in which
 the unit may be placed on a chip, a keep-out round it, or whether chip wires
 may cross it.
 
-``handoff/`` holds the views of both levels from the release run 041
-(commit e2cb467): GDS, final netlists with and without supply pins, LEF,
+``handoff/`` holds the engine's views from the release run 041 (commit
+e2cb467) and the top's from run 043 (commit 83fee48), the first top to
+pass signoff: GDS, final netlists with and without supply pins, LEF,
 Liberty at three corners with the arcs of every mode, SPEF and the SDC of
 each mode, listed in ``handoff/README.md`` with their run, commit, sha256
 and the sign-off checks that read them. The gzipped GDS and SPEF are not
@@ -389,7 +390,7 @@ Power and current
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
      - 433.7 mW
-     - run 041, e2cb467
+     - run 043, 83fee48 (433.7 mW in run 041)
    * - Engine power on the workload, each
      - 94.8 mW, most of it the macros' Liberty figures
      - run 041, e2cb467
@@ -424,13 +425,13 @@ and power grid".
      - run 041, e2cb467
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
-     - 1.47% on VDD, 1.32% on VSS, passes
-     - run 041, e2cb467
+     - 1.47% on VDD, 1.33% on VSS, passes
+     - run 043, 83fee48
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.03% on VDD and 1.68% on VSS at 1.25 times the load (``func``,
+     - 2.06% on VDD and 1.68% on VSS at 1.25 times the load (``func``,
        from the bumps to each cell), passes
-     - run 041, e2cb467
+     - run 043, 83fee48 (the engine of run 041)
 
 Sign-off corners and derates
 ----------------------------
@@ -527,9 +528,11 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from the release run 041 at commit e2cb467 (version 1.0),
-which built both levels from a clean checkout. The engine is signed off
-(SIGNOFF PASS with the release bars) and has no open item.
+The figures come from run 043 at commit 83fee48 (the top) and the release
+run 041 at commit e2cb467 (version 1.0, the engine, which built both levels
+from a clean checkout). Both levels are signed off: the engine with the
+release bars (run 041), the top without them (run 043); signoff fails
+none of the items below.
 
 .. list-table::
    :header-rows: 1
@@ -544,39 +547,23 @@ which built both levels from a clean checkout. The engine is signed off
        141.5 a block, inside 144
      - engine assertions, no run
      - 50c4866
-   * - ``fme_top:electrical``
-     - slew over its limit at 12 pins at SS, 4 at TT and 3 at FF, in every
-       mode (worst 514.3 ps at a scan_en tree split buffer's input; two
-       clock gates' test enables at 428.8 and 384.1 ps; seven scan-out port
-       buffers up to 399.1 ps; a port register's data input at 348.7 ps; a
-       driver at 343.6 ps): ten on nets named like a buffer on them, whose
-       wires no ECO round timed
-     - 041
-     - e2cb467
-   * - ``fme_top:slack``
-     - setup -10.8 ps func and bist at SS (2 of 29,274 endpoints):
-       ``u_cache.request_key[13]`` through the request key's buffer tree
-       into ``u_cache.tile_key[52][13]``; hold met in every mode
-     - 041
-     - e2cb467
    * - ``own_flat_timing``
      - own check-flat-timing across both levels' final netlists: setup
-       -92.3 ps (func and bist, slow, 39 endpoints: ``scan_in`` into the
-       engines' first scan flops through the engines' own hold cells, the
-       first at 279 ps of input slew from the top's wire), hold -0.3 ps
-       (shift, slow, 1 endpoint)
-     - 041
-     - e2cb467
+       -27.8 ps (func and bist, slow, 3 endpoints: ``scan_in`` ports into
+       the engines' first scan flops through the engines' own hold cells;
+       -92.3 ps and 39 endpoints in run 041), hold met in every mode
+     - 043
+     - 83fee48
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 2,535 pins
-       over 60 ps, worst 293.8 ps at the top's engine clock delay buffer at
-       slow and 125.6 ps at the engines' macro clock buffers; signoff's sink
-       check at TT passes
-     - 041
-     - e2cb467
+     - own check-clock-slew, every clock pin at every corner: 2,538 pins
+       over 60 ps, worst 294.5 ps at the top's engine clock delay buffer at
+       slow and 125.6 ps at the engines' tree and macro clock buffers;
+       signoff's sink check at TT passes
+     - 043
+     - 83fee48
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 48.6 to 150.3 ps against 25 ps (func, shift and
+       spine edge spread 48.4 to 138.3 ps against 25 ps (func, shift and
        bist, slow and fast)
-     - 041
-     - e2cb467
+     - 043
+     - 83fee48

@@ -126,5 +126,5 @@ were sized in round 1.
 Own checks on this final
 ------------------------
 
-Run through `make` one by one on this final (the engine of run 041), after
-signoff: see the README's table and `signoff/pending` for the figures.
+Run through ``make`` one by one on this final (the engine of run 041), after
+signoff: see the README's table and ``signoff/pending`` for the figures.

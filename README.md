@@ -98,7 +98,7 @@ vectorless load, or the macros' typical-only views.
 | Power on the workload (signoff) | (reported) | engine 94.8 mW (run 041), unit 433.7 mW, 400.1 mW of it the macros' Liberty figures | run 043, 83fee48 |
 | DRC, the kit's deck | no violation | both levels pass | engine run 041, e2cb467; top run 043, 83fee48 |
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.27%, unit 18.02% | run 043 (engine of run 041) |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 041 |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 043 (engine of run 041) |
 | Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 043 |
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 041 netlists |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 041 netlists |
