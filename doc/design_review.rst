@@ -268,7 +268,9 @@ still open. Figures are at the slow corner unless a corner is named.
        turns 16 times and added about 210 ps to both trees (run 040); it
        now stops when its side changes (run 041: the top's registers at
        633.6 ps after the tree against 838.5). Open: the own checks' clock
-       slew and port skew (run 041).
+       slew (2,538 pins over 60 ps: the engines' trunk buffers at 17 loads,
+       the top's engine clock branch at 294.5 ps) and port skew (48.4 to
+       138.3 ps) (run 043).
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold

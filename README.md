@@ -100,9 +100,9 @@ vectorless load, or the macros' typical-only views.
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.27%, unit 18.02% | run 043 (engine of run 041) |
 | Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 043 (engine of run 041) |
 | Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 043 |
-| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 041 netlists |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 041 netlists |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 041 netlists |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 043 netlists (engine of run 041) |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 043 netlists (engine of run 041) |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 043 netlists (engine of run 041) |
 | Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -27.8 ps (func and bist, slow, 3 endpoints, `scan_in` ports into the engines' first scan flops; -92.3 ps and 39 endpoints in run 041), hold met (+1.4 ps): open | run 043, with signoff's parasitics |
 | Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 294.5 ps at the top's engine clock delay buffer `u_engine0_clock_delay_0` (slow), 125.6 ps at the engines' tree and macro clock buffers; 2,538 pins over: open | run 043 |
 | Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 48.4 to 138.3 ps: open | run 043 |
@@ -196,7 +196,7 @@ the placed engine and on the synthesized top, and the floorplan and scan
 check, and the BIST sequence document's check. From a clean clone with an
 empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
 7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6, 5c4d4f1 and
-6e3efc9, with the BIST document check: 9 passed, 0 failed).
+6e3efc9 and a46456e, with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 
