@@ -531,7 +531,7 @@ or in the open list of the README, with its figure, run and commit.
 The figures come from run 043 at commit 83fee48 (the top) and the release
 run 041 at commit e2cb467 (version 1.0, the engine, which built both levels
 from a clean checkout). Both levels are signed off: the engine with the
-release bars (run 041), the top without them (run 043); signoff fails
+release bars (run 041), the top with them too (run 043); signoff fails
 none of the items below.
 
 .. list-table::

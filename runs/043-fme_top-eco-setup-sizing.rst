@@ -119,6 +119,13 @@ record`` (63 minutes, beside other runs). Figures from its report:
    * - routing, DRC, LVS, gatesim, clocks, crossings, levels, mutants
      - pass (gatesim 24 of 24)
 
+A second run on the same database with the release bars, ``signoff run
+signoff/fme_top.toml --release -j 6 --out build/signoff/fme_top_release``
+(beside the own checks, 70 minutes), ended in ``SIGNOFF PASS fme_top: 31
+passed; not applicable: frozen, antenna, faults``; its record check held
+the figures to those that the first run wrote to ``runs/signoff.csv``
+(16 of 16 items).
+
 The request key path into ``u_cache.tile_key[52][13]``, -26.6 ps in run
 042, is no longer among the worst; its cells ``_096528_`` and ``_096529_``
 were sized in round 1.

@@ -22,8 +22,12 @@ Both levels are signed off by `signoff`, the machine's sign-off command:
 checks, setup met by 0.6 ps and hold by 10.0 ps in every mode and corner),
 and `fme_top` in SIGNOFF PASS (run 043 at 83fee48, 30 checks, setup met by
 6.8 ps and hold by 5.0 ps in every mode and corner; routing, DRC, LVS, IR
-drop, clocks, crossings, levels and the gate-level runs pass). The top's
-run 043 did not apply the release bars. The unit is **not closed** on the
+drop, clocks, crossings, levels and the gate-level runs pass). Run 043
+reran the top's ECO, final and GDS stages on the release build's routed
+database, whose earlier stages' content stamps equal this commit's; it was
+not a rebuild from an empty `build/`. A second signoff run of the same
+database with the release bars (`signoff run --release`, in a folder of
+its own) also ends in SIGNOFF PASS, 31 checks. The unit is **not closed** on the
 project's own checks: flat timing across both levels, clock slew at every
 clock pin and the port registers' skew across the spine edge fail (see the
 table), and the descent loop misses the plan's cycle count; each stands in
@@ -88,7 +92,7 @@ vectorless load, or the macros' typical-only views.
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine with the release bars, 29 checks | run 041, e2cb467 (as run 039; views equal byte for byte) |
 | Top setup, every mode and corner | no negative slack | met, +6.8 ps worst (SS, func and bist); -10.8 ps in release 1.0 (run 041) | run 043, 83fee48 |
 | Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, FF) | run 043, 83fee48 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (without the release bars) | run 043, 83fee48 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 043, 83fee48 |
 | Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 041, e2cb467; top run 043, 83fee48 |
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 041, e2cb467; top run 043, 83fee48 |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (engine run 041; top run 043, 12 pins over in release 1.0) | run 043, 83fee48 |
@@ -119,7 +123,7 @@ and branches at both levels, with every exclusion reasoned in
 
 Closed in layout: both levels, which `signoff` passes in every mode and
 corner: the engine with the release bars (runs 039 and 041), the top
-without them (run 043, at 83fee48). The top's last setup miss of release
+with them too (run 043, at 83fee48). The top's last setup miss of release
 1.0 (-10.8 ps, `u_cache.request_key[13]` through the request key's buffer
 tree into `u_cache.tile_key[52][13]`) and its 12 slew misses are closed:
 each ECO round renames the nets that share a name with an instance, whose
