@@ -1,5 +1,5 @@
 044: top ECO sizing by flavour first (trial, not adopted)
-========================================================
+=========================================================
 
 Run 043's first round gave 324 cells a new master, 285 of them a new drive
 or flavour that the session judged on the extracted wires; every one of
