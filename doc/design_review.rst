@@ -273,7 +273,13 @@ still open. Figures are at the slow corner unless a corner is named.
        138.3 ps) (run 043). A trial with repeaters on every clock wire over
        40 um took the engine's routed clock slew to 46.0 ps, but neither
        rebuilt engine passed signoff and no top was rebuilt on it (run 045,
-       not adopted).
+       not adopted). Attempt 2 (run 046, not on main): the engine rebuilt
+       with its port registers on a tree of their own, wide tree nodes
+       split and clock drivers sized passes signoff, with 2 clock pins over
+       60 ps at slow (63.7 ps) and its port registers within 17.0 ps; the
+       top was not rebuilt on it. The spine's result gate keeps port skew
+       above 25 ps at slow: its clock pin captures ``res_valid`` ahead of
+       its own registers by the gate's delay.
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold

@@ -560,14 +560,20 @@ none of the items below.
        slow and 125.6 ps at the engines' tree and macro clock buffers;
        signoff's sink check at TT passes. Attempt 1, repeaters on every
        clock wire over 40 um (run 045, not adopted): the engine routed at
-       46.0 ps, but neither rebuilt engine passed signoff
-     - 043, 045
+       46.0 ps, but neither rebuilt engine passed signoff. Attempt 2
+       (run 046, not on main): the rebuilt engine passes signoff with 2
+       pins over 60 ps at slow (63.7 ps); no top was rebuilt on it
+     - 043, 045, 046
      - 83fee48
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
        spine edge spread 48.4 to 138.3 ps against 25 ps (func, shift and
        bist, slow and fast). Most of the top's port registers sit behind
        the spine's four clock gates; attempt 1 (run 045, not adopted) was
-       not measured, as no top was rebuilt on it
-     - 043, 045
+       not measured, as no top was rebuilt on it. Attempt 2 (run 046,
+       not on main): the engine's port registers within 17.0 ps on a tree
+       of their own; the spine's result gate, whose clock pin captures
+       ``res_valid`` ahead of its own registers by the gate's delay, keeps
+       the spread above 25 ps at slow
+     - 043, 045, 046
      - 83fee48

@@ -36,3 +36,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 043-fme_top-eco-setup-sizing,83fee48,signoff,6.8,0.0,5.0,0,0,13165
 044-fme_top-eco-flavour-first-trial,uncommitted,final,4.8,0.0,10.0,n/a,n/a,n/a
 045-clock-wire-repeaters-trial,uncommitted,signoff,1.9,0.0,-12.0,n/a,0,10560
+046-clock-trees-second-attempt,uncommitted,signoff,1.3,0.0,10.0,n/a,0,10494

@@ -149,7 +149,16 @@ Open, each in `signoff/pending` or in the specification with its figure:
   engine routed at 46.0 ps of clock slew against 125.6, but its first
   rebuild failed signoff's clocks, electrical and shift hold checks and the
   second one's ECO diverged, so it is not adopted and no top was rebuilt
-  on it.
+  on it. A second attempt (run 046, on the local branch `clock-trees-2`)
+  gave the engine's port registers a balanced tree of their own, split
+  every wide tree node in four and sized the clock drivers: the rebuilt
+  engine passed `signoff` (setup +1.3 ps, hold +10.0 ps) with 2 clock pins
+  over 60 ps at slow (63.7 ps worst, against 143 pins and 125.6 ps) and its
+  port registers within 17.0 ps (against 33.6 ps). The top was not rebuilt
+  on it in the session, so main keeps runs 041 and 043. Port skew has a
+  limit in the spine as designed: the result gate's clock pin captures the
+  engine's `res_valid` and comes ahead of its own registers by at least the
+  gate's delay (about 25 ps at slow).
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
