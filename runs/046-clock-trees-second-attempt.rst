@@ -82,6 +82,12 @@ register; port registers as above):
      - 3, 80.8 ps (a leaf split buffer 105 um from its driver)
      - 22.5 ps
      - 403.6 to 418.6 ps
+   * - and far leaf split buffers reached through repeaters (branch
+       ``clock-trees-3``, c092732)
+     - 1, 60.9 ps (``clkbuf_3_5_0_clk_regs/A``, on a 49 um first-level
+       branch of the register tree)
+     - 32.5 ps
+     - 403.6 to 418.6 ps
 
 The builder's own options were tried first and changed nothing or too
 much: ``configure_cts_characterization -max_slew 45e-12`` and
@@ -207,8 +213,11 @@ Not done
   here, and main keeps run 041's engine and run 043's top.
 - The root-net slew left by the ECO's clock buffer for the advanced flop
   (63.7 ps) and the 43-flop leaf (58.8 ps) were not repaired, nor the two
-  far loads of the top's tree; each needs its wire repeated the way the
-  macro clock buffers' are.
+  far loads of the top's tree. Branch ``clock-trees-3`` (c092732) reaches
+  far leaf split buffers through repeaters, keeps the default
+  ``repair_clock_nets`` at both levels and puts the ECO's buffer midway
+  to its driver; only its tree stage was tried (the last row of the
+  trials' table), and it was neither routed nor signed off.
 - The project's own checks were not run on the new engine: they read both
   levels' final netlists.
 - The duplicate-code finder reports two repeats on the branch: a centre
