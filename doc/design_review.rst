@@ -276,8 +276,8 @@ still open. Figures are at the slow corner unless a corner is named.
        not adopted). Attempt 2 (run 046, not on main): the engine rebuilt
        with its port registers on a tree of their own, wide tree nodes
        split and clock drivers sized passes signoff, with 2 clock pins over
-       60 ps at slow (63.7 ps) and its port registers within 17.0 ps; the
-       top was not rebuilt on it. The spine's result gate keeps port skew
+       60 ps at slow (63.7 ps) and its port registers within 17.0 ps (31.8
+       in run 041); the top was not rebuilt on it. The spine's result gate keeps port skew
        above 25 ps at slow: its clock pin captures ``res_valid`` ahead of
        its own registers by the gate's delay.
    * - I5

@@ -572,8 +572,8 @@ none of the items below.
        the spine's four clock gates; attempt 1 (run 045, not adopted) was
        not measured, as no top was rebuilt on it. Attempt 2 (run 046,
        not on main): the engine's port registers within 17.0 ps on a tree
-       of their own; the spine's result gate, whose clock pin captures
-       ``res_valid`` ahead of its own registers by the gate's delay, keeps
-       the spread above 25 ps at slow
+       of their own (31.8 ps in run 041); the spine's result gate, whose
+       clock pin captures ``res_valid`` ahead of its own registers by the
+       gate's delay, keeps the spread above 25 ps at slow
      - 043, 045, 046
      - 83fee48

@@ -154,7 +154,8 @@ the top):
   ECO; and a 43-flop leaf at up to 58.8 ps), against 143 pins and 125.6 ps
   in run 041. At fast: none over 60 ps (56.5 ps worst).
 - Port registers at slow: 404.9 to 421.9 ps (deviation 4.6 ps), against
-  378.4 to 412.0 ps in run 041's tree.
+  382.1 to 413.9 ps (8.5 ps) on run 041's final engine, measured the same
+  way.
 
 Top trials (run 043's placed top, run 041's engine views)
 ---------------------------------------------------------

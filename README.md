@@ -154,7 +154,7 @@ Open, each in `signoff/pending` or in the specification with its figure:
   every wide tree node in four and sized the clock drivers: the rebuilt
   engine passed `signoff` (setup +1.3 ps, hold +10.0 ps) with 2 clock pins
   over 60 ps at slow (63.7 ps worst, against 143 pins and 125.6 ps) and its
-  port registers within 17.0 ps (against 33.6 ps). The top was not rebuilt
+  port registers within 17.0 ps (31.8 ps in run 041). The top was not rebuilt
   on it in the session, so main keeps runs 041 and 043. Port skew has a
   limit in the spine as designed: the result gate's clock pin captures the
   engine's `res_valid` and comes ahead of its own registers by at least the
