@@ -80,7 +80,7 @@ ECO_DROUTE_END_ITER_fme_top := 12
 
 # Stages from the clock tree to GDS (name, views and GDS that it reads)
 define layout_rules
-$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/scan_clock_leg.tcl flow/report.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2) $(4) FORCE
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/port_clocks.tcl flow/scan_clock_leg.tcl flow/report.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2) $(4) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $root/flow/checks.tcl
 source $root/flow/macro_clocks.tcl
+source $root/flow/port_clocks.tcl
 
 load_stage $out/3_place.odb {slow fast} $sdc_func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -24,6 +25,12 @@ if {$trim_register_tree} {
     trim_register_tree
     read_constraints $sdc_func
 }
+# Hang the port registers that the block's clock script detached on a tree
+# of their own, at the mean of the other flops
+if {[info exists port_clock_pins]} {
+    attach_port_registers $port_clock_pins 16 BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    read_constraints $sdc_func
+}
 # Give far sinks of a leaf a buffer of their own, and clock the listed
 # launch flops ahead of their leaf (both in flow/macro_clocks.tcl)
 estimate_parasitics -placement
@@ -32,6 +39,10 @@ if {[llength $clock_advances]} {
     estimate_parasitics -placement
     advance_flop_clocks $clock_advances
 }
+# Size up the drivers of clock nets whose loads see more than 50 ps of slew,
+# to keep the kit's 60 ps bar on routed wires (flow/macro_clocks.tcl)
+size_clock_drivers 50
+detailed_placement
 read_constraints $sdc_func
 timed repair_design {
     estimate_parasitics -placement

@@ -40,7 +40,18 @@ for round in $(seq 1 "$rounds"); do
     suffix=$([ "$round" -eq 1 ] && echo "" || echo "_$round")
     output=$([ "$round" -eq "$rounds" ] && echo 5_eco || echo "5_eco_$round")
     step "extract$suffix" STAGE="$input" $OPENROAD flow/extract.tcl
-    step "eco$suffix" ECO_IN="$input" ECO_PRE="5_eco${suffix}_pre" $OPENROAD flow/route_eco.tcl
+    # A repair that stops on a net whose global route the round's incremental
+    # router holds only in part (RSZ-0074), or dies inside the repair, runs
+    # again in a new session by sizing alone: run again in the same session,
+    # it stopped on signal 11 (run 045)
+    if ! (step "eco$suffix" ECO_IN="$input" ECO_PRE="5_eco${suffix}_pre" $OPENROAD flow/route_eco.tcl); then
+        if ! grep -q -e 'RSZ-0074' -e 'Signal 11 received' "$OUT/eco$suffix.log"; then
+            echo "eco_rounds: eco$suffix failed, see $OUT/eco$suffix.log"
+            exit 1
+        fi
+        mv "$OUT/eco$suffix.log" "$OUT/eco${suffix}_stopped.log"
+        step "eco$suffix" ECO_SIZING_ONLY=1 ECO_IN="$input" ECO_PRE="5_eco${suffix}_pre" $OPENROAD flow/route_eco.tcl
+    fi
     rm -f "$OUT/eco_no_access.txt"
     step "eco_route$suffix" ECO_PRE="5_eco${suffix}_pre" ECO_OUT="$output" ECO_LOG="eco_route$suffix.log" \
         OPENROAD="$OPENROAD" bash flow/eco_route.sh

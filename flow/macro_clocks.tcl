@@ -109,6 +109,240 @@ proc ungated_clock {net} {
     return 0
 }
 
+# Centre of a pin or port box, in dbu
+proc box_centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Location of a net's driver, an instance pin or a port
+proc clock_driver_location {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [box_centre $driver]
+    }
+    foreach bterm [$net getBTerms] {
+        return [box_centre $bterm]
+    }
+    return {}
+}
+
+# Drive loads of a clock net through a chain of repeaters spaced at most
+# max_um along the way from the driver to the loads' centre, horizontal leg
+# first, and return the repeaters
+proc repeat_clock_wire {net loads max_um master prefix} {
+    set location [clock_driver_location $net]
+    if {![llength $location] || ![llength $loads]} {
+        return {}
+    }
+    lassign $location start_x start_y
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign [box_centre $load] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set end_x [expr {$sum_x / [llength $loads]}]
+    set end_y [expr {$sum_y / [llength $loads]}]
+    set leg_x [expr {$end_x - $start_x}]
+    set leg_y [expr {$end_y - $start_y}]
+    set length [expr {abs($leg_x) + abs($leg_y)}]
+    set count [expr {int(ceil(double($length) / [ord::microns_to_dbu $max_um])) - 1}]
+    if {$count < 1} {
+        return {}
+    }
+
+    set db_block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set repeaters {}
+    set input $net
+    for {set step 1} {$step <= $count} {incr step} {
+        # Walk the L-shaped path to the next point
+        set along [expr {double($length) * $step / ($count + 1)}]
+        if {$along <= abs($leg_x)} {
+            set x [expr {$start_x + ($leg_x < 0 ? -$along : $along)}]
+            set y $start_y
+        } else {
+            set rest [expr {$along - abs($leg_x)}]
+            set x $end_x
+            set y [expr {$start_y + ($leg_y < 0 ? -$rest : $rest)}]
+        }
+        set repeater [odb::dbInst_create $db_block $buffer_master ${prefix}_$step]
+        set output [odb::dbNet_create $db_block ${prefix}_net_$step]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $input
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        lappend repeaters $repeater
+        set input $output
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $input
+    }
+    return $repeaters
+}
+
+# Take a chain of repeaters out again and drive its loads from the net ahead
+# of the chain
+proc remove_clock_repeaters {repeaters} {
+    if {![llength $repeaters]} {
+        return
+    }
+    set head [[[lindex $repeaters 0] findITerm A] getNet]
+    set tail [[[lindex $repeaters end] findITerm Y] getNet]
+    set loads [lmap iterm [$tail getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    foreach load $loads {
+        $load disconnect
+        $load connect $head
+    }
+    foreach repeater $repeaters {
+        set output [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+    }
+}
+
+# Split every node of the tree that drives more than max_loads clock buffers
+# into four: a buffer of the node's master for each quarter of its loads, by
+# x and then by y, at the quarter's centre. The builder leaves levels of its
+# H-tree unbuffered, so that a node drives 16 buffers over up to 38 um, and
+# their inputs reached 60 to 85 ps of slew (a tree trial on run 041's
+# placement). Every such node is split, whatever its slew, so that each of
+# its paths gains the same level: split only where the slew was over 50 ps
+# (run 045), one branch of the register tree came 60 ps after its neighbour.
+proc split_wide_clock_nodes {max_loads} {
+    set db_block [ord::get_db_block]
+    set splits {}
+    foreach net [$db_block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            lappend loads [list $iterm {*}[box_centre $iterm]]
+        }
+        if {[llength $loads] <= $max_loads} {
+            continue
+        }
+        lappend splits [list $net [$driver getInst] $loads]
+    }
+    foreach split $splits {
+        lassign $split net driver loads
+        set master [$driver getMaster]
+        set by_x [lsort -integer -index 1 $loads]
+        set half [expr {[llength $by_x] / 2}]
+        set groups {}
+        foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+            set by_y [lsort -integer -index 2 $part]
+            set quarter [expr {[llength $by_y] / 2}]
+            lappend groups [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+        }
+        set index 0
+        foreach group $groups {
+            if {![llength $group]} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 1]
+                incr sum_y [lindex $load 2]
+            }
+            set name [$driver getName]_split_$index
+            set buffer [odb::dbInst_create $db_block $master $name]
+            set output [odb::dbNet_create $db_block ${name}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        puts [format "FLOW-CLOCK %s: %d buffers split in %d groups" [$net getName] [llength $loads] $index]
+    }
+    puts "FLOW-CLOCK [llength $splits] clock nets split"
+}
+
+# Give the weak inverters that drive clock nets the drive strength of the
+# named one, keeping their flavour. Synthesis left an INVx1 ahead of the
+# inverted test clock's tree, at 64.7 ps of slew into its root (run 043).
+# Size up the buffer that drives a clock net while a load of the net sees
+# more slew than max_slew_ps on estimated wires, a step at a time along the
+# first flavour's ladder, for up to three passes. The tree's root buffers
+# (BUFx12) drove eight gated-tree buffers at up to 63 ps, and the register
+# tree's first level five buffers 49 um away at 63 ps (a tree trial on run
+# 041's placement). A step makes the driver a few ps faster; a new level
+# would make its branch a buffer later.
+proc size_clock_drivers {max_slew_ps} {
+    set ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set sized 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set steps {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUFx(\d+)} [[[$driver getInst] getMaster] getName] -> drive]} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin ne ""} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            if {$worst <= $max_slew_ps} {
+                continue
+            }
+            # The next master up whose drive is larger
+            foreach master $ladder {
+                regexp {^BUFx(\d+)} $master -> step_drive
+                if {$step_drive > $drive} {
+                    lappend steps [list [$driver getInst] $master]
+                    break
+                }
+            }
+        }
+        if {![llength $steps]} {
+            break
+        }
+        foreach step $steps {
+            lassign $step inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr sized
+        }
+    }
+    estimate_parasitics -placement
+    puts "FLOW-CLOCK $sized clock buffer steps up to keep clock slew under $max_slew_ps ps"
+}
+
 # Clock arrival at a pin, in ps, after a timing update
 proc clock_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -121,8 +355,11 @@ proc clock_arrival {iterm} {
 # clocked later than the earliest of those flops less the lead. The read path
 # then keeps its cycle, and the flops that drive the macro's inputs are not
 # clocked before it, so their hold needs only the few buffers that the pin
-# channel was sized for.
-proc attach_macro_clocks {pins buffer_master lead} {
+# channel was sized for. A buffer far from the driver of its net is reached
+# through repeaters, which are laid again at each move: hung 86 to 106 um
+# from their drivers, the macro clock buffers' inputs had up to 130 ps of
+# slew (run 041 and a tree trial, at the slow corner).
+proc attach_macro_clocks {pins buffer_master lead wire_max_um repeater_master} {
     set db_block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
     set macros {}
@@ -130,6 +367,7 @@ proc attach_macro_clocks {pins buffer_master lead} {
         dict lappend macros [$iterm getInst] $iterm
     }
     set hookups {}
+    set chains {}
     set index 0
     dict for {macro clock_pins} $macros {
         set name [$macro getName]
@@ -182,7 +420,10 @@ proc attach_macro_clocks {pins buffer_master lead} {
         }
         $buffer setLocation $x $pin_y
         $buffer setPlacementStatus PLACED
-        lappend hookups [list $macro $buffer [lindex $clock_pins 0] $flops]
+        set repeaters [repeat_clock_wire $source_net [list [$buffer findITerm A]] $wire_max_um \
+            $repeater_master clock_macro_${index}_repeater_0]
+        lappend hookups [list $macro $buffer [lindex $clock_pins 0] $flops $index]
+        dict set chains $buffer $repeaters
         incr index
     }
     global_connect
@@ -194,7 +435,7 @@ proc attach_macro_clocks {pins buffer_master lead} {
     for {set round 0} {$round < 6} {incr round} {
         set moved 0
         foreach hookup $hookups {
-            lassign $hookup macro buffer clock_pin flops
+            lassign $hookup macro buffer clock_pin flops index
             if {$buffer in $settled} {
                 continue
             }
@@ -204,7 +445,11 @@ proc attach_macro_clocks {pins buffer_master lead} {
             }
             set target [expr {$target - $lead}]
             set arrival [clock_arrival $clock_pin]
+            set repeaters [dict get $chains $buffer]
             set source_net [[$buffer findITerm A] getNet]
+            if {[llength $repeaters]} {
+                set source_net [[[lindex $repeaters 0] findITerm A] getNet]
+            }
             set driver [$source_net getFirstOutput]
             puts [format "FLOW-CLOCK %s from %s at %.1f ps, target %.1f ps" \
                 [$macro getName] [$source_net getName] $arrival $target]
@@ -217,8 +462,11 @@ proc attach_macro_clocks {pins buffer_master lead} {
                 lappend settled $buffer
                 continue
             }
+            remove_clock_repeaters $repeaters
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $parent_net
+            dict set chains $buffer [repeat_clock_wire $parent_net [list [$buffer findITerm A]] $wire_max_um \
+                $repeater_master clock_macro_${index}_repeater_[expr {$round + 1}]]
             incr moved
         }
         if {!$moved} {

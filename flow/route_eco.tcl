@@ -221,6 +221,14 @@ timed repair_timing {
     # Twice the flow's hold margin, for the same difference in port budgets
     # as the hold repair below
     trade_hold_buffers [expr {2 * $hold_margin_ps}] 30
+    # Repair setup by sizing alone when the round runs again after a repair
+    # that stopped on a partial global route (flow/eco_rounds.sh): in run 045
+    # the repair stopped on RSZ-0074, and a repair run again in the same
+    # session stopped on signal 11 inside the buffer removal
+    if {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)} {
+        puts "FLOW-ECO setup repair by sizing alone"
+        lappend eco_setup_options -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    }
     repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$eco_setup_options
     # The flow's hold margin. Run 037 repaired at 15 ps here, for port
     # budgets that were thought to differ from sign-off's sessions of one

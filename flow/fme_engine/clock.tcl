@@ -1,7 +1,13 @@
 # Engine clock tree
 
-# Detach the macro clocks
+# Repeat the macro clock buffers' input wires every 40 um
+set clock_wire_max_um 40
+set clock_repeater BUFx12_ASAP7_75t_L
+
+# Detach the macro clocks, and the port registers' clocks for a tree of
+# their own (flow/port_clocks.tcl)
 set macro_clock_pins [detach_macro_clocks]
+set port_clock_pins [detach_port_registers [own_port_registers {clk rst_n scan_mode scan_en scan_in scan_out}]]
 
 # Build the tree from the first-flavour buffers on M5 and above. Balancing
 # levels across the clock gates cut the spread of flop arrivals from 146 to
@@ -12,8 +18,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
 # Repair the clock nets to the kit's 60 ps bar at the slow corner, so that
 # the typical corner keeps a margin under it
 set_max_transition -clock_path 60 [all_clocks]
-repair_clock_nets
+repair_clock_nets -max_wire_length 45
+
+# Give every node of the tree that drives more than 8 buffers four buffers
+# of its own, one for each quarter of its loads (flow/macro_clocks.tcl)
+split_wide_clock_nodes 8
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the
 # read path needs and the macro's input hold allows
-attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10
+attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10 $clock_wire_max_um $clock_repeater

@@ -1,6 +1,10 @@
 # Unit top clock tree
 source $root/flow/block_clocks.tcl
 
+# Repeat the macro clock buffers' input wires every 40 um
+set clock_wire_max_um 40
+set clock_repeater BUFx12_ASAP7_75t_L
+
 # Detach the cache banks' and the engines' clocks
 set macro_clock_pins {}
 set engine_clock_pins {}
@@ -39,7 +43,7 @@ foreach round {1 2} {
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the
 # read path needs and the macro's input hold allows
-attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10
+attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10 $clock_wire_max_um $clock_repeater
 
 # Clock the engines early by their insertion delay
 attach_block_clocks $engine_clock_pins BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L \
