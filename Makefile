@@ -123,7 +123,7 @@ ENGINE_GDS := $(BUILD)/fme_engine/final.gds
 $(eval $(call block_rules,fme_engine,,$(ENGINE_RTL)))
 $(eval $(call block_rules,fme_top,$(ENGINE_VIEWS),$(TOP_RTL)))
 $(eval $(call layout_rules,fme_engine,,))
-$(eval $(call layout_rules,fme_top,$(ENGINE_VIEWS),handoff/fme_engine.lef $(ENGINE_GDS),flow/block_clocks.tcl))
+$(eval $(call layout_rules,fme_top,$(ENGINE_VIEWS),handoff/fme_engine.lef $(ENGINE_GDS),flow/block_clocks.tcl flow/port_registers.tcl))
 
 $(BUILD)/fme_engine/views.hash: $(BUILD)/fme_engine/final.odb $(ABSTRACT_SCRIPTS) constraints/fme_engine_func.sdc FORCE
 	$(stamp)

@@ -1,4 +1,5 @@
 # Hardened block clock hookup
+source $root/flow/port_registers.tcl
 
 # Mean clock arrival over a list of flops, in ps
 proc mean_flop_arrival {flops} {
@@ -10,7 +11,10 @@ proc mean_flop_arrival {flops} {
 }
 
 # List the flops on the level's side of a hardened block's ports: those that
-# capture its outputs and those that drive its inputs
+# capture its outputs and those that drive its inputs. An input is traced
+# back through buffers and inverters, because the kit's scan flops have only
+# an inverted output; a direct driver found 71 to 79 of the 372 registers of
+# an engine's ports (run 043).
 proc port_flops {block} {
     set flops {}
     foreach iterm [$block getITerms] {
@@ -20,11 +24,8 @@ proc port_flops {block} {
         }
         if {[$iterm isOutputSignal]} {
             lappend flops {*}[reached_flops $iterm 4]
-            continue
-        }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
-            lappend flops [$driver getInst]
+        } else {
+            lappend flops {*}[pin_registers $iterm]
         }
     }
     return [lsort -unique $flops]
@@ -52,27 +53,36 @@ proc move_loads {loads net} {
 }
 
 # Clock the hardened blocks through a trunk of their own: a buffer at the
-# clock port, one at the centre of the blocks' clock pins, and one beside each
-# pin, so that every block sees the same wire. Then delay either the level's
-# own tree or the trunk, a buffer at a time, until the blocks' registers
-# (their clock pin plus the insertion delay from their views at the slow
-# corner) are clocked with the level's registers at the blocks' ports.
-proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_file} {
+# root of the level's tree, one at the centre of the blocks' clock pins, and
+# one beside each pin, with repeaters on the long wires between them, so
+# that every block sees the same wire. Then delay either the level's own
+# tree or the trunk, a buffer at a time, until the blocks' registers (their
+# clock pin plus the insertion delay from their views at the slow corner)
+# are clocked with the level's registers at the blocks' ports.
+proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_file wire_max_um repeater_master} {
     set db_block [ord::get_db_block]
     set handle [open $insertion_file]
     set insertion [lindex [split [string trim [read $handle]] \n] end]
     close $handle
 
-    # Find the root net and the level's own tree below it
-    set port [$db_block findBTerm clk]
-    set root_net [$port getNet]
-    set tree_loads [lmap iterm [$root_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set iterm
-    }]
-    set port_box [$port getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set port_y [$port_box yMax]
+    # Find the root net and the level's own tree below it. The root net is
+    # where the buffered wire from the clock port first branches, so that
+    # the trunk shares that wire. Started at the port, the trunk's first
+    # wire ran 218 um beside the core tree's (run 043).
+    set root_net [[$db_block findBTerm clk] getNet]
+    while {1} {
+        set tree_loads [lmap iterm [$root_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $tree_loads] != 1
+                || ![string match BUF* [[[[lindex $tree_loads 0] getInst] getMaster] getName]]} {
+            break
+        }
+        set root_net [[[[lindex $tree_loads 0] getInst] findITerm Y] getNet]
+    }
+    lassign [clock_driver_location $root_net] root_x root_y
+    puts "FLOW-CLOCK blocks' trunk starts on [$root_net getName]"
 
     # Build the trunk
     set center_x 0
@@ -82,9 +92,10 @@ proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_
         incr center_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
         incr center_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
     }
-    set trunk [clock_buffer $buffer_master clock_block_root $root_net $port_x $port_y]
+    set trunk [clock_buffer $buffer_master clock_block_root $root_net $root_x $root_y]
     set center [clock_buffer $buffer_master clock_block_center [[$trunk findITerm Y] getNet] $center_x $center_y]
     set blocks {}
+    set leaves {}
     set index 0
     foreach iterm $pins {
         set block [$iterm getInst]
@@ -100,7 +111,16 @@ proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_
         set leaf [clock_buffer $buffer_master clock_block_$index [[$center findITerm Y] getNet] $x $pin_y]
         $iterm connect [[$leaf findITerm Y] getNet]
         lappend blocks [list $block $iterm [port_flops $block]]
+        lappend leaves $leaf
         incr index
+    }
+
+    # Repeat the trunk's wires to the centre and to each leaf
+    repeat_clock_wire [[$trunk findITerm Y] getNet] [list [$center findITerm A]] $wire_max_um \
+        $repeater_master clock_block_root_repeater
+    foreach leaf $leaves {
+        repeat_clock_wire [[$center findITerm Y] getNet] [list [$leaf findITerm A]] $wire_max_um \
+            $repeater_master [$leaf getName]_repeater
     }
     global_connect
     detailed_placement
@@ -131,7 +151,7 @@ proc attach_block_clocks {pins buffer_master delay_master trim_master insertion_
             move_loads $tree_loads [[$delay findITerm Y] getNet]
             set tree_loads [list [$delay findITerm A]]
         } else {
-            set delay [clock_buffer $delay_master clock_block_delay_$step [[$trunk findITerm Y] getNet] $center_x $center_y]
+            set delay [clock_buffer $delay_master clock_block_delay_$step [[lindex $trunk_loads 0] getNet] $center_x $center_y]
             move_loads $trunk_loads [[$delay findITerm Y] getNet]
             set trunk_loads [list [$delay findITerm A]]
         }
@@ -178,4 +198,73 @@ proc block_clock_differences {blocks insertion} {
         lappend differences [expr {$inner - $outer}]
     }
     return $differences
+}
+
+# Give the weak inverters that drive clock nets the drive strength of the
+# named one, keeping their flavour. Synthesis left an INVx1 ahead of the
+# inverted test clock's tree, at 64.7 ps of slew into its root (run 043) and
+# 83.2 ps in a tree trial.
+proc size_clock_inverters {drive} {
+    set db [ord::get_db]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^INVx[12]_(.*)$} $name -> flavour]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set master [$db findMaster ${drive}_$flavour]
+        if {$master eq "NULL"} {
+            fail "size_clock_inverters: no master ${drive}_$flavour"
+        }
+        $inst swapMaster $master
+        puts "FLOW-CLOCK [$inst getName] $name -> [$master getName]"
+    }
+}
+
+# Repeat the wire from the clock port to the roots of the tree, every max_um,
+# while it is common to all of them: from the port's net down a chain of
+# single buffers, each net whose loads lie within max_um of their centre.
+# The top's port wire ran 112 um to its roots at 231 ps of slew (run 043).
+# repair_clock_nets with a length limit of 45 um also buffered one of two
+# symmetric branches of the engine's register tree, which put one branch 32
+# ps behind the other (run 046), and 48 leaves of the top's tree in a trial.
+proc repeat_clock_port_wire {max_um master} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    set limit [ord::microns_to_dbu $max_um]
+    set count 0
+    for {set level 0} {$level < 8} {incr level} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {![llength $loads]} {
+            break
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [box_centre $load] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        set spread 0
+        foreach load $loads {
+            lassign [box_centre $load] x y
+            set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+        }
+        if {$spread > $limit} {
+            break
+        }
+        incr count [llength [repeat_clock_wire $net $loads $max_um $master clock_port_wire_$level]]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    puts "FLOW-CLOCK $count repeaters on the clock port's wire"
 }

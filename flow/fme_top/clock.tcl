@@ -1,7 +1,8 @@
 # Unit top clock tree
 source $root/flow/block_clocks.tcl
 
-# Repeat the macro clock buffers' input wires every 40 um
+# Repeat the clock port's wire, the macro clock buffers' and the engine
+# trunk's wires every 40 um
 set clock_wire_max_um 40
 set clock_repeater BUFx12_ASAP7_75t_L
 
@@ -25,6 +26,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
 # the typical corner keeps a margin under it
 set_max_transition -clock_path 60 [all_clocks]
 repair_clock_nets
+repeat_clock_port_wire $clock_wire_max_um $clock_repeater
+
+# Give every node of the tree that drives more than 8 buffers four buffers
+# of its own, one for each quarter of its loads (flow/macro_clocks.tcl)
+split_wide_clock_nodes 8
 
 # Hang the scan clock muxes' core legs on the core tree where the muxed
 # registers meet the core registers in shift. Each mux has a leg of its own:
@@ -45,6 +51,16 @@ foreach round {1 2} {
 # read path needs and the macro's input hold allows
 attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10 $clock_wire_max_um $clock_repeater
 
-# Clock the engines early by their insertion delay
+# Split the long leaves of the core tree before the engines are balanced to
+# it. Split after the balance, the leaves put 36 to 45 ps in front of some of
+# the engines' port registers (run 043).
+estimate_parasitics -placement
+split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0]
+
+# Size up the weak clock inverters (flow/block_clocks.tcl)
+size_clock_inverters INVx4
+
+# Clock the engines early by their insertion delay, through a trunk with
+# repeaters every 40 um
 attach_block_clocks $engine_clock_pins BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L \
-    [dict get $hard_block_views fme_engine insertion slow]
+    [dict get $hard_block_views fme_engine insertion slow] $clock_wire_max_um $clock_repeater
