@@ -100,7 +100,15 @@ $(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tc
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
-$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/final.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
+# The last setup misses after the rounds, by flavour swaps that keep every
+# wire (flow/eco_flavour.tcl), on the wires extracted from the rounds' output
+$(BUILD)/$(1)/flavour.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_flavour.tcl constraints/$(1)_func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/5_flavour.odb: $(BUILD)/$(1)/flavour.hash
+	$$(call run_stage,$(1),extract_eco,STAGE=5_eco $(OPENROAD) flow/extract.tcl)
+	$$(call run_stage,$(1),flavour,$(OPENROAD) flow/eco_flavour.tcl)
+
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_flavour.odb $(FLOW_COMMON) flow/final.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.hash
 	$$(call run_stage,$(1),final,$(OPENROAD) flow/final.tcl)

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $root/flow/checks.tcl
 
 # Write the layout first, because extraction drops the router's patches
-read_db $out/5_eco.odb
+read_db $out/5_flavour.odb
 
 # Rename each net that shares its name with an instance. The scan trees'
 # buffers and their nets were given one name, and a Verilog reader refuses
