@@ -277,9 +277,15 @@ still open. Figures are at the slow corner unless a corner is named.
        with its port registers on a tree of their own, wide tree nodes
        split and clock drivers sized passes signoff, with 2 clock pins over
        60 ps at slow (63.7 ps) and its port registers within 17.0 ps (31.8
-       in run 041); the top was not rebuilt on it. The spine's result gate keeps port skew
-       above 25 ps at slow: its clock pin captures ``res_valid`` ahead of
-       its own registers by the gate's delay.
+       in run 041). Runs 046 and 047 put it on main with a top rebuilt on
+       it: the own clock-slew failures 2,538 to 57 (101.1 ps worst), port
+       skew 55.5 to 101.6 ps, while flat timing fell (hold -2.6 ps at the
+       engines' result outputs, setup -46.7 ps on 30 ``scan_in`` paths).
+       Attempt 3 (run 048, not on main): an engine with no clock pin over
+       60 ps missed signoff by 0.1 ps at one input; its top was built to
+       its tree only. The spine's result gate keeps port skew above 25 ps
+       at slow: its clock pin captures ``res_valid`` ahead of its own
+       registers by the gate's delay.
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold

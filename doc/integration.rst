@@ -69,9 +69,9 @@ and M9 supply mesh. The repository does not settle the orientations in which
 the unit may be placed on a chip, a keep-out round it, or whether chip wires
 may cross it.
 
-``handoff/`` holds the engine's views from the release run 041 (commit
-e2cb467) and the top's from run 043 (commit 83fee48), the first top to
-pass signoff: GDS, final netlists with and without supply pins, LEF,
+``handoff/`` holds the engine's views from run 046 (its flow at commit
+fedeabe) and the top's from run 047 (commit 9dd0761), both signed off on
+main's build: GDS, final netlists with and without supply pins, LEF,
 Liberty at three corners with the arcs of every mode, SPEF and the SDC of
 each mode, listed in ``handoff/README.md`` with their run, commit, sha256
 and the sign-off checks that read them. The gzipped GDS and SPEF are not
@@ -389,17 +389,17 @@ Power and current
      - Value
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
-     - 433.7 mW
-     - run 043, 83fee48 (433.7 mW in run 041)
+     - 429.9 mW
+     - run 047, 9dd0761 (433.7 mW in run 043)
    * - Engine power on the workload, each
-     - 94.8 mW, most of it the macros' Liberty figures
-     - run 041, e2cb467
+     - 93.8 mW, most of it the macros' Liberty figures
+     - run 046's engine, signoff at 9dd0761
    * - Current in each rail
-     - not measured, about 0.62 A derived below
-     - run 041, e2cb467
+     - not measured, about 0.61 A derived below
+     - run 047, 9dd0761
 
 The repository records power, not current. At the 0.70 V of the typical
-corner, the 433.7 mW of run 041 corresponds to about 0.62 A in each rail.
+corner, the 429.9 mW of run 047 corresponds to about 0.61 A in each rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -422,16 +422,16 @@ and power grid".
    * - Engine, from its M6 supply pins
      - 0.6% (3.8 mV at 0.63 V)
      - passes
-     - run 041, e2cb467
+     - run 046's engine, signoff at 9dd0761
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
-     - 1.47% on VDD, 1.33% on VSS, passes
-     - run 043, 83fee48
+     - 1.46% on VDD, 1.31% on VSS, passes
+     - run 047, 9dd0761
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.06% on VDD and 1.68% on VSS at 1.25 times the load (``func``,
+     - 2.06% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
        from the bumps to each cell), passes
-     - run 043, 83fee48 (the engine of run 041)
+     - run 047, 9dd0761 (the engine of run 046)
 
 Sign-off corners and derates
 ----------------------------
@@ -528,11 +528,11 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from run 043 at commit 83fee48 (the top) and the release
-run 041 at commit e2cb467 (version 1.0, the engine, which built both levels
-from a clean checkout). Both levels are signed off: the engine with the
-release bars (run 041), the top with them too (run 043); signoff fails
-none of the items below.
+The figures come from run 047 at commit 9dd0761 (the top, and the own
+checks across both levels) and run 046 (the engine, its flow at fedeabe).
+Both levels are signed off on main's build: the engine also with the
+release bars, the top without them in this run (run 043, the top before,
+passed them); signoff fails none of the items below.
 
 .. list-table::
    :header-rows: 1
@@ -549,31 +549,30 @@ none of the items below.
      - 50c4866
    * - ``own_flat_timing``
      - own check-flat-timing across both levels' final netlists: setup
-       -27.8 ps (func and bist, slow, 3 endpoints: ``scan_in`` ports into
+       -46.7 ps (func and bist, slow, 30 endpoints: ``scan_in`` ports into
        the engines' first scan flops through the engines' own hold cells;
-       -92.3 ps and 39 endpoints in run 041), hold met in every mode
-     - 043
-     - 83fee48
+       -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode,
+       24 endpoints: the engines' result outputs into the spine's result
+       registers, which the top's signoff reads at +13.3 ps)
+     - 047
+     - 9dd0761
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 2,538 pins
-       over 60 ps, worst 294.5 ps at the top's engine clock delay buffer at
-       slow and 125.6 ps at the engines' tree and macro clock buffers;
-       signoff's sink check at TT passes. Attempt 1, repeaters on every
-       clock wire over 40 um (run 045, not adopted): the engine routed at
-       46.0 ps, but neither rebuilt engine passed signoff. Attempt 2
-       (run 046, not on main): the rebuilt engine passes signoff with 2
-       pins over 60 ps at slow (63.7 ps); no top was rebuilt on it
-     - 043, 045, 046
-     - 83fee48
+     - own check-clock-slew, every clock pin at every corner: 57 failures
+       (14 pins at slow and 5 at fast in each mode), 101.1 ps worst at a
+       leaf split buffer of the top's tree, 63.7 ps inside each engine;
+       2,538 failures and 294.5 ps in run 043; signoff's sink check at TT
+       passes. Attempt 1 (run 045) not adopted; attempt 2 (runs 046, 047)
+       on main; attempt 3 (run 048, not on main): an engine with no pin
+       over 60 ps missed signoff by 0.1 ps, and its top was built only to
+       its tree
+     - 045, 046, 047, 048
+     - 9dd0761
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 48.4 to 138.3 ps against 25 ps (func, shift and
-       bist, slow and fast). Most of the top's port registers sit behind
-       the spine's four clock gates; attempt 1 (run 045, not adopted) was
-       not measured, as no top was rebuilt on it. Attempt 2 (run 046,
-       not on main): the engine's port registers within 17.0 ps on a tree
-       of their own (31.8 ps in run 041); the spine's result gate, whose
-       clock pin captures ``res_valid`` ahead of its own registers by the
-       gate's delay, keeps the spread above 25 ps at slow
-     - 043, 045, 046
-     - 83fee48
+       spine edge spread 55.5 to 101.6 ps against 25 ps (48.4 to 138.3 ps
+       in run 043), from the spine's result gate's clock pin to its plain
+       valid registers. The result gate, whose clock pin captures
+       ``res_valid`` ahead of its own registers by the gate's delay, keeps
+       the spread above 25 ps at slow with the spine as designed
+     - 045, 046, 047
+     - 9dd0761

@@ -37,3 +37,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 044-fme_top-eco-flavour-first-trial,uncommitted,final,4.8,0.0,10.0,n/a,n/a,n/a
 045-clock-wire-repeaters-trial,uncommitted,signoff,1.9,0.0,-12.0,n/a,0,10560
 046-clock-trees-second-attempt,uncommitted,signoff,1.3,0.0,10.0,n/a,0,10494
+047-top-on-second-attempt-engine,9dd0761,signoff,5.1,0.0,6.2,0,0,13040
+048-clock-trees-third-attempt,uncommitted,signoff,-0.1,-0.1,10.0,n/a,0,10509

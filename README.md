@@ -13,47 +13,55 @@ IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 Release 1.0 is commit e2cb467 (release notes in `doc/release.rst`, figures
 from its release run, run 041: a clean checkout with an empty `build/` that
 built both levels and ran `SIGNOFF_RELEASE=1 make signoff`). `main` has
-moved on from it: the top's ECO stage now sizes the cells of its slowest
-paths on the extracted wires (commit 83fee48), and with it the top passes
-signoff (run 043).
+moved on from it: the top's ECO stage sizes the cells of its slowest paths
+on the extracted wires (commit 83fee48, run 043); both levels' clock trees
+were built again for the project's own clock-slew check (the engine's port
+registers on a balanced tree of their own, wide tree nodes split, clock
+drivers sized, repeaters to far clock loads: commits fedeabe and 04e29c2,
+runs 046 and 047); and a flavour ECO stage after the ECO rounds fixes the
+last setup misses and slew pins without routing again (commit 9dd0761,
+run 047).
 
-Both levels are signed off by `signoff`, the machine's sign-off command:
-`fme_engine` ends in SIGNOFF PASS with the release bars (run 041, 29
-checks, setup met by 0.6 ps and hold by 10.0 ps in every mode and corner),
-and `fme_top` in SIGNOFF PASS (run 043 at 83fee48, 30 checks, setup met by
-6.8 ps and hold by 5.0 ps in every mode and corner; routing, DRC, LVS, IR
-drop, clocks, crossings, levels and the gate-level runs pass). Run 043
-reran the top's ECO, final and GDS stages on the release build's routed
-database, whose earlier stages' content stamps equal this commit's; it was
-not a rebuild from an empty `build/`. A second signoff run of the same
-database with the release bars (`signoff run --release`, in a folder of
-its own) also ends in SIGNOFF PASS, 31 checks. The unit is **not closed** on the
-project's own checks: flat timing across both levels, clock slew at every
-clock pin and the port registers' skew across the spine edge fail (see the
-table), and the descent loop misses the plan's cycle count; each stands in
+Both levels are signed off by `signoff`, the machine's sign-off command, on
+main's build: `fme_engine` ends in SIGNOFF PASS (run 046's engine, 29
+checks, setup met by 1.3 ps and hold by 10.0 ps in every mode and corner),
+and `fme_top` in SIGNOFF PASS (run 047 at 9dd0761, 30 checks, setup met by
+5.1 ps and hold by 6.2 ps in every mode and corner; routing, DRC, LVS, IR
+drop, clocks, crossings, levels and the gate-level runs pass). These runs
+were not a rebuild from an empty `build/`: the engine's stages up to
+placement are the release build's, whose content stamps equal this
+commit's, its later stages run 046's, and the top's stages run 047's.
+A second run of the engine with the release bars (`signoff run --release`,
+in a folder of its own) also ends in SIGNOFF PASS, 30 checks; the top's
+run 047 was not repeated with them in this session (run 043, the top
+before, passed them).
+The unit is **not closed** on the project's own checks: flat timing
+across both levels, clock slew at every clock pin and the port registers'
+skew across the spine edge fail (see the table), and the descent loop misses the plan's cycle count; each stands in
 `signoff/pending`. Only SIGNOFF PASS from `signoff` counts as signed off;
 the project needs that tool and does not repeat its checks.
 
-![Engine final layout, run 039](doc/images/fme_engine_final.png)
+![Engine final layout, run 046](doc/images/fme_engine_final.png)
 
-The engine's final layout (run 039: layout stages at 61584d3, global route
-to GDS at 0c766bd; the release run 041 rebuilt it from synthesis to the
-same figures and views): the eight window banks (orange) as two rows of two
-mirrored pairs at the west edge, each bank's read-data pins facing the gap
-between the rows where the rotation and its tap registers lie, the source
-memory at the south end, and logic (grey), flops (blue) and buffers (green)
-filling the rest. The pins (black) lie on the east edge, which faces the
-top's spine. Cells are kept out of the mouth of each pair's channel during
-global placement, where the router's last violations lay in run 035.
+The engine's final layout (run 046: synthesis to placement from the release
+run 041 at e2cb467, the tree to GDS at b5e616e, which main holds as
+fedeabe): the eight window
+banks (orange) as two rows of two mirrored pairs at the west edge, each
+bank's read-data pins facing the gap between the rows where the rotation
+and its tap registers lie, the source memory at the south end, and logic
+(grey), flops (blue) and buffers (green) filling the rest. The pins (black)
+lie on the east edge, which faces the top's spine. Cells are kept out of
+the mouth of each pair's channel during global placement, where the
+router's last violations lay in run 035.
 
-![Top final layout, run 043](doc/images/fme_top_final.png)
+![Top final layout, run 047](doc/images/fme_top_final.png)
 
-The top's final layout (run 043, at 83fee48): the four engines (lavender)
+The top's final layout (run 047, at 9dd0761): the four engines (lavender)
 two on each side of the 80 um spine, the four cache banks (orange) in its
 middle, the port registers (red) along the engines' spine edges, and the
 pins (black) over the whole width of both spine ends, as the pin plan
-places them. It routed without a violation (33 minutes, run 041) and after
-each of its three ECO rounds (run 043). The pin field before the plan and with
+places them. It routed without a violation (43 minutes) and after each of
+its three ECO rounds (run 047). The pin field before the plan and with
 it:
 
 | South spine end, route guides against tracks (white free, red full) | |
@@ -74,8 +82,8 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 041, e2cb467 |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 043, 83fee48 |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 046's engine, signoff at 9dd0761 |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 047, 9dd0761 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
@@ -83,33 +91,33 @@ vectorless load, or the macros' typical-only views.
 | Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 041, e2cb467 |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
 | Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
-| Engine global route | no overflow | 0, setup -6.0 ps on global-route wires | run 041, e2cb467 |
-| Top global route | no overflow | 0, setup -12.3 ps on global-route wires | run 041, e2cb467 |
-| Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 041, e2cb467 |
-| Top detailed route | no violation | 0 after the detailed route (33 minutes, run 041) and after each of its three ECO rounds; routing and LVS pass | run 043, 83fee48 |
-| Engine setup, every mode and corner | no negative slack | met, +0.6 ps worst (SS) | run 041, e2cb467 |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 041, e2cb467 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine with the release bars, 29 checks | run 041, e2cb467 (as run 039; views equal byte for byte) |
-| Top setup, every mode and corner | no negative slack | met, +6.8 ps worst (SS, func and bist); -10.8 ps in release 1.0 (run 041) | run 043, 83fee48 |
-| Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, FF) | run 043, 83fee48 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 043, 83fee48 |
-| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 041, e2cb467; top run 043, 83fee48 |
-| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 041, e2cb467; top run 043, 83fee48 |
-| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (engine run 041; top run 043, 12 pins over in release 1.0) | run 043, 83fee48 |
+| Engine global route | no overflow | 0, setup -6.2 ps on global-route wires | run 046, b5e616e (fedeabe) |
+| Top global route | no overflow | 0, setup -0.3 ps on global-route wires | run 047, 04e29c2 |
+| Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 046, b5e616e (fedeabe) |
+| Top detailed route | no violation | 0 after the detailed route (43 minutes) and after each of its three ECO rounds; routing and LVS pass | run 047, 9dd0761 |
+| Engine setup, every mode and corner | no negative slack | met, +1.3 ps worst (SS) | run 046's engine, signoff at 9dd0761 |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 046's engine, signoff at 9dd0761 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 046's engine, signoff at 9dd0761 (release 1.0: run 041, e2cb467, with the release bars) |
+| Top setup, every mode and corner | no negative slack | met, +5.1 ps worst (SS, func and bist); -0.5 ps before the flavour stage; -10.8 ps in release 1.0 (run 041) | run 047, 9dd0761 |
+| Top hold, every mode and corner | no negative slack | met, +6.2 ps worst (shift, FF) | run 047, 9dd0761 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (run 043 at 83fee48 also with the release bars, 31 checks) | run 047, 9dd0761 |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 046, top run 047, 9dd0761 |
+| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 046, top run 047, 9dd0761 |
+| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 323.1 ps before the flavour stage; 12 pins over in release 1.0) | engine run 046, top run 047, 9dd0761 |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 041, e2cb467 |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.47% on VDD, 1.33% on VSS | run 043, 83fee48 |
-| Power on the workload (signoff) | (reported) | engine 94.8 mW (run 041), unit 433.7 mW, 400.1 mW of it the macros' Liberty figures | run 043, 83fee48 |
-| DRC, the kit's deck | no violation | both levels pass | engine run 041, e2cb467; top run 043, 83fee48 |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.45%, top 13.27%, unit 18.02% | run 043 (engine of run 041) |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.68% on VSS (func, from the bumps to each cell) | run 043 (engine of run 041) |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 043 |
-| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 043 netlists (engine of run 041) |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 043 netlists (engine of run 041) |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 043 netlists (engine of run 041) |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -27.8 ps (func and bist, slow, 3 endpoints, `scan_in` ports into the engines' first scan flops; -92.3 ps and 39 endpoints in run 041), hold met (+1.4 ps): open | run 043, with signoff's parasitics |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 294.5 ps at the top's engine clock delay buffer `u_engine0_clock_delay_0` (slow), 125.6 ps at the engines' tree and macro clock buffers; 2,538 pins over: open | run 043 |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 48.4 to 138.3 ps: open | run 043 |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 046's engine, signoff at 9dd0761 |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.31% on VSS | run 047, 9dd0761 |
+| Power on the workload (signoff) | (reported) | engine 93.8 mW (run 046), unit 429.9 mW, 396.2 mW of it the macros' Liberty figures | run 047, 9dd0761 |
+| DRC, the kit's deck | no violation | both levels pass | engine run 046, top run 047, 9dd0761 |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.36%, top 13.24%, unit 17.96% | run 047, 9dd0761 (engine of run 046) |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.71% on VSS (func, from the bumps to each cell) | run 047, 9dd0761 (engine of run 046) |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 047, 9dd0761 |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 047 netlists, 9dd0761 (engine of run 046) |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 047 netlists, 9dd0761 (engine of run 046) |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 047 netlists, 9dd0761 (engine of run 046) |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -46.7 ps (func and bist, slow, 30 endpoints, `scan_in` ports into the engines' first scan flops through the engines' hold cells; -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode, 24 endpoints, the engines' result outputs into the spine's result registers; met in run 043): open | run 047, 9dd0761, with signoff's parasitics |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 57 failures: 14 pins at slow and 5 at fast in each mode, 101.1 ps worst at the top's leaf split buffer `clock_leaf_split_1826257` (slow), 63.7 ps inside each engine; 2,538 failures and 294.5 ps in run 043: open | run 047, 9dd0761 |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 55.5 to 101.6 ps (48.4 to 138.3 ps in run 043): open | run 047, 9dd0761 |
 
 ## What is closed and what is open
 
@@ -122,43 +130,48 @@ and branches at both levels, with every exclusion reasoned in
 `signoff/fme_*.coverage.toml`.
 
 Closed in layout: both levels, which `signoff` passes in every mode and
-corner: the engine with the release bars (runs 039 and 041), the top
-with them too (run 043, at 83fee48). The top's last setup miss of release
-1.0 (-10.8 ps, `u_cache.request_key[13]` through the request key's buffer
-tree into `u_cache.tile_key[52][13]`) and its 12 slew misses are closed:
-each ECO round renames the nets that share a name with an instance, whose
-wires the rounds had not timed (6e3efc9, run 042), and sizes the cells of
-the paths under 20 ps of setup on the extracted wires, which a cell of the
-same function keeps (83fee48, run 043). A weakness of that sizing: a new
-drive moves a cell's pins and the round routes its nets again, and one such
-net came back at three times its capacitance (-141.6 ps at the start of run
-043's second round, recovered by its last two rounds). Trying the kit's
-flavours first, which keep the wires, routed far fewer nets in a trial
-(run 044: 2,225, 229 and 11 nets in the three rounds against 2,952, 762 and
-152) and ended at +4.8 ps in the final report against run 043's +6.8 ps;
-it is not committed and was not signed off.
+corner on main's build: the engine of run 046 (also with the release bars)
+and the top of run 047, at 9dd0761. Release 1.0's top setup miss (-10.8
+ps) and its 12 slew misses were closed in run 043: each ECO round renames
+the nets that share a name with an instance, whose wires the rounds had not
+timed (6e3efc9, run 042), and sizes the cells of the paths under 20 ps of
+setup on the extracted wires (83fee48). Run 047's top left its three ECO
+rounds at -0.5 ps on two endpoints and with one pin at 323.1 ps of slew
+against 320; the flavour stage (9dd0761) swapped six cells for other
+flavours of their own drive, which the kit draws alike, so that every wire
+stays, and took them to +5.1 ps and 233.5 ps without routing again. A
+weakness of the rounds' sizing stands: a new drive moves a cell's pins and
+the round routes its nets again, and each round's start was worse than the
+last one's end (run 047: -58.5, -54.8 and -44.7 ps at the rounds' starts).
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Own checks: see the table; flat timing (`scan_in` into the engines' scan
-  inputs through the engines' hold cells), clock slew at every pin and
-  corner, and port skew across the spine edge are listed in
-  `signoff/pending`. A first attempt on clock slew and port skew, with
-  repeaters on every clock wire over 40 um and the top's engine balance
-  taken over every port register, was tried outside main (run 045): the
-  engine routed at 46.0 ps of clock slew against 125.6, but its first
-  rebuild failed signoff's clocks, electrical and shift hold checks and the
-  second one's ECO diverged, so it is not adopted and no top was rebuilt
-  on it. A second attempt (run 046, on the local branch `clock-trees-2`)
-  gave the engine's port registers a balanced tree of their own, split
-  every wide tree node in four and sized the clock drivers: the rebuilt
-  engine passed `signoff` (setup +1.3 ps, hold +10.0 ps) with 2 clock pins
-  over 60 ps at slow (63.7 ps worst, against 143 pins and 125.6 ps) and its
-  port registers within 17.0 ps (31.8 ps in run 041). The top was not rebuilt
-  on it in the session, so main keeps runs 041 and 043. Port skew has a
-  limit in the spine as designed: the result gate's clock pin captures the
-  engine's `res_valid` and comes ahead of its own registers by at least the
-  gate's delay (about 25 ps at slow).
+- Own checks: see the table; flat timing across the hierarchy, clock slew
+  at every pin and corner, and port skew across the spine edge are listed
+  in `signoff/pending` with their attempts. Main's trees (runs 046 and
+  047) took the clock-slew failures from 2,538 to 57 (14 pins at slow,
+  101.1 ps worst at a leaf split buffer 116 um from its BUFx24) and the
+  port skew from 48.4-138.3 to 55.5-101.6 ps, but flat timing fell: hold
+  now misses by 2.6 ps at the fast corner on 24 endpoints, the engines'
+  result outputs into the spine's result registers, which the top's
+  signoff, timing the engine by its model, finds met (+13.3 ps at TT);
+  and setup by 46.7 ps on 30 `scan_in` paths into the engines' first scan
+  flops (27.8 ps and 3 endpoints in run 043).
+  Attempt 1 (run 045: repeaters on every clock wire over 40 um) was not
+  adopted, as neither rebuilt engine passed signoff. Attempt 2 (runs 046
+  and 047, now on main): the engine's port registers on a balanced tree of
+  their own, every wide tree node split in four, clock drivers sized,
+  repeaters to far macro clock buffers, and the top's trunk repeated.
+  Attempt 3 (run 048, on the local branch `clock-trees-3`): nodes whose
+  buffer loads lie over 40 um away split in two, far leaf split buffers
+  reached through repeaters, the default clock net repair; the rebuilt
+  engine has no clock pin over 60 ps (56.9 ps worst at slow on its own
+  extracted wires) but misses signoff's setup by 0.1 ps at one input, and
+  the top was built only to its tree (no clock pin over 60 ps on the
+  estimate, 54.7 ps), not routed. Port skew has a limit in the spine as
+  designed: the result gate's clock pin captures the engine's `res_valid`
+  and comes ahead of its own registers by at least the gate's delay (about
+  25 ps at slow).
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
