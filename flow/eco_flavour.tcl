@@ -20,10 +20,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Endpoints under this setup slack, and load pins over this share of the
-# slew limit, are worked on. The engine's margins are none, so that an
+# slew limit, are worked on. The engine's margins are small, so that an
 # engine that meets its limits is written unchanged and its views stay those
-# that the top was built against.
-set flavour_margin_ps [dict get {fme_engine 0.0 fme_top 2.0} $block]
+# that the top was built against: run 046's engine read +1.3 ps here and is
+# left as it is. Run 048's engine read +0.2 ps here and -0.1 ps in
+# sign-off, whose sessions load one corner each; half a picosecond covers
+# that difference.
+set flavour_margin_ps [dict get {fme_engine 0.5 fme_top 2.0} $block]
 set flavour_slew_share [dict get {fme_engine 1.0 fme_top 0.95} $block]
 set flavour_endpoints_max 100
 
@@ -36,6 +39,13 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# A block's own timing of the blocks inside it (the top's engines), as its
+# ECO rounds time them
+set block_model_hold $root/flow/$block/engine_model_hold.tcl
+if {[file exists $block_model_hold]} {
+    source $block_model_hold
+    derate_engine_models
+}
 
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
