@@ -29,24 +29,65 @@ source [file join [file dirname [info script]] common.tcl]
 set flavour_margin_ps [dict get {fme_engine 0.5 fme_top 2.0} $block]
 set flavour_slew_share [dict get {fme_engine 1.0 fme_top 0.95} $block]
 set flavour_endpoints_max 100
+# The corners of the session. The engine's setup is judged at the slow
+# corner alone, as sign-off's sessions judge it: with two corners loaded,
+# the port budgets' reference register is the one nearest the mean at both
+# (at_mean_arrival), which put run 048's cand_valid to
+# u_ctrl.next_header[39] at +1.2 ps, where a session of the slow corner and
+# sign-off read -0.1 ps. Its hold at the fast corner is then checked in a
+# session of that corner alone, against the rounds' output (below). The
+# top's swaps are judged at both corners.
+set flavour_corners [dict get {fme_engine slow fme_top {slow fast}} $block]
 
-read_db $out/5_eco.odb
-read_timing {slow fast}
-set_dont_use $::dont_use_cells
-set_parasitics
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_eco.spef
-}
-set ::clock_tree_built 1
-read_constraints $sdc_func
-# A block's own timing of the blocks inside it (the top's engines), as its
-# ECO rounds time them
-set block_model_hold $root/flow/$block/engine_model_hold.tcl
-if {[file exists $block_model_hold]} {
-    source $block_model_hold
-    derate_engine_models
+# Load a stage at the given corners, with the wires extracted from the
+# rounds' output, which a flavour swap keeps
+proc flavour_load {stage corners} {
+    global out sdc_func root block
+    read_db $out/$stage.odb
+    read_timing $corners
+    set_dont_use $::dont_use_cells
+    set_parasitics
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $out/5_eco.spef
+        }
+    } else {
+        read_spef $out/5_eco.spef
+    }
+    set ::clock_tree_built 1
+    read_constraints $sdc_func
+    # A block's own timing of the blocks inside it (the top's engines), as
+    # its ECO rounds time them
+    set block_model_hold $root/flow/$block/engine_model_hold.tcl
+    if {[file exists $block_model_hold]} {
+        source $block_model_hold
+        derate_engine_models
+    }
 }
 
+# A session of one corner that only reports the worst hold of a stage
+if {[info exists ::env(FLAVOUR_HOLD_STAGE)]} {
+    flavour_load $::env(FLAVOUR_HOLD_STAGE) $::env(FLAVOUR_HOLD_CORNER)
+    puts [format "FLOW-FLAVOUR-HOLD %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    exit 0
+}
+proc flavour_hold {stage corner} {
+    global root out
+    set log $out/flavour_hold_${stage}_$corner.log
+    if {[catch {exec env FLAVOUR_HOLD_STAGE=$stage FLAVOUR_HOLD_CORNER=$corner openroad -exit -no_init \
+            $root/flow/eco_flavour.tcl > $log 2>@1} message]} {
+        fail "flavour ECO: hold session of $stage at $corner: $message (see $log)"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {FLOW-FLAVOUR-HOLD ([-0-9.]+)} $text -> hold]} {
+        fail "flavour ECO: no hold in $log"
+    }
+    return $hold
+}
+
+flavour_load 5_eco $flavour_corners
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLOW-FLAVOUR before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -266,3 +307,17 @@ puts [format "FLOW-FLAVOUR %d cells swapped after %d trials; setup %.1f ps, hold
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 write_db $out/5_flavour.odb
+
+# The corners that the session left out: their hold may not fall below the
+# flow's margin, or below its value before where it was lower
+foreach corner {slow fast} {
+    if {$corner in $flavour_corners || $swapped == 0} {
+        continue
+    }
+    set before [flavour_hold 5_eco $corner]
+    set after [flavour_hold 5_flavour $corner]
+    puts [format "FLOW-FLAVOUR hold at %s alone: %.1f -> %.1f ps" $corner $before $after]
+    if {$after < min($before, $hold_margin_ps) - 0.01} {
+        fail [format "flavour ECO: hold at %s fell from %.1f to %.1f ps" $corner $before $after]
+    }
+}
