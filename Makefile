@@ -163,7 +163,7 @@ include tests/gate/gate.mk
 include flow/handoff.mk
 IR_BUMPS := $(BUILD)/fme_top/bumps.txt
 SIGNOFF_CHECKS := check-slvt check-floorplan-final check-ir \
-	timing-self-tests check-flat-timing check-clock-slew check-port-skew \
+	timing-self-tests check-flat-timing check-clock-slew check-port-skew check-scan-in-fanout \
 	scan-handoff gate-selftest gate-scan gate-reset gate-bist
 
 # Rebuild every level to GDS, run signoff on each and then the own checks

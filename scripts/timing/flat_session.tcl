@@ -299,8 +299,35 @@ proc write_skew {} {
     close $handle
 }
 
+# Write the endpoints that each scan input port reaches, flat, with the
+# value that the mode's case analysis gives the scan enable of the flop at
+# each: check-scan-in-fanout holds the scan inputs' multicycle path in the
+# modes that hold scan_en at 0 to it
+proc write_scanin {} {
+    global out mode corner
+    set handle [open $out/scan_in_fanout.txt w]
+    foreach port [get_ports -quiet scan_in*] {
+        set port_name [get_full_name $port]
+        set count 0
+        foreach end [get_fanout -from $port -flat -endpoints_only] {
+            set name [get_full_name $end]
+            if {[get_property $end is_port]} {
+                puts $handle "END $mode $corner $port_name $name port -"
+            } else {
+                set enable [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/SE]
+                set value [expr {[llength $enable] == 1 ? [sta::pin_sim_logic_value $enable] : "-"}]
+                puts $handle "END $mode $corner $port_name $name [get_property $end lib_pin_name] $value"
+            }
+            incr count
+        }
+        puts $handle "PORT $mode $corner $port_name $count"
+    }
+    close $handle
+    puts "flat timing: fanout of [llength [get_ports -quiet scan_in*]] scan inputs written ([elapsed] s)"
+}
+
 # Measure every step unless told otherwise
-set steps {slack slew skew}
+set steps {slack slew skew scanin}
 if {[info exists ::env(TIMING_STEPS)]} { set steps $::env(TIMING_STEPS) }
 foreach step $steps {
     if {[catch {write_$step} message]} {

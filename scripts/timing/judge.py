@@ -11,6 +11,8 @@ LIMIT = re.compile(r"LIMIT (\S+) (\S+) (sdc|default)$")
 PIN = re.compile(r"PIN (\S+) (\S+) (\S+) (\S+) (\S+)$")
 REGISTER = re.compile(r"REGISTER (\S+) (\S+) (\S+) (block|top) (\S+) (\S+) (\S+)$")
 NOTE = re.compile(r"NOTE (\S+) (.+)$")
+FANOUT_END = re.compile(r"END (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$")
+FANOUT_PORT = re.compile(r"PORT (\S+) (\S+) (\S+) (\d+)$")
 
 
 class CheckError(Exception):
@@ -199,9 +201,44 @@ def port_skew(args):
     return lines, failures, sorted(set(notes)), len(failures)
 
 
+def scan_in_fanout(args):
+    """Every endpoint that a scan input reaches is the scan input of a flop
+    whose scan enable the mode holds at 0, so that no flop takes its value:
+    the proof of the scan inputs' multicycle path in func and bist."""
+    rows, failures = [], []
+    for mode in args.modes:
+        for corner in args.corners:
+            folder = session_folder(args.runs, mode, corner)
+            ports, ends = {}, 0
+            records = read_records(folder / "scan_in_fanout.txt", {"end": FANOUT_END, "port": FANOUT_PORT})
+            for kind, fields, where in records:
+                if (fields[0], fields[1]) != (mode, corner):
+                    raise CheckError(f"{where}: record of {fields[0]} {fields[1]} in the folder of {mode} {corner}")
+                if kind == "port":
+                    ports[fields[2]] = int(fields[3])
+                    continue
+                _, _, port, pin, lib_pin, enable = fields
+                ends += 1
+                if lib_pin != "SI":
+                    failures.append(f"{mode} {corner}: {port} reaches {pin}, not a scan input")
+                elif enable != "0":
+                    failures.append(f"{mode} {corner}: {port} reaches {pin}, whose scan enable is {enable}")
+            if not ports:
+                raise CheckError(f"{folder / 'scan_in_fanout.txt'} names no scan input")
+            for port, count in sorted(ports.items()):
+                if count == 0:
+                    failures.append(f"{mode} {corner}: {port} reaches no endpoint")
+            rows.append((mode, corner, len(ports), ends))
+            print(f"scan-in fanout: {mode} {corner}: {len(ports)} scan inputs, {ends} endpoints")
+    lines = [f"{'mode':6} {'corner':6} {'inputs':>6} {'endpoints':>9}"]
+    lines += [f"{mode:6} {corner:6} {inputs:6d} {ends:9d}" for mode, corner, inputs, ends in rows]
+    shown = failures[:args.show] + ([f"and {len(failures) - args.show} more"] if len(failures) > args.show else [])
+    return lines, shown, [], len(failures)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("check", choices=["flat-timing", "clock-slew", "port-skew"])
+    parser.add_argument("check", choices=["flat-timing", "clock-slew", "port-skew", "scan-in-fanout"])
     parser.add_argument("--runs", type=Path, required=True, help="folder of the sessions, one MODE/CORNER each")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
@@ -211,7 +248,8 @@ def main():
     parser.add_argument("--show", type=int, default=20, help="failing pins listed per group")
     args = parser.parse_args()
 
-    checks = {"flat-timing": flat_timing, "clock-slew": clock_slew, "port-skew": port_skew}
+    checks = {"flat-timing": flat_timing, "clock-slew": clock_slew, "port-skew": port_skew,
+              "scan-in-fanout": scan_in_fanout}
     try:
         lines, failures, notes, count = checks[args.check](args)
     except CheckError as error:

@@ -88,7 +88,7 @@ $(eval $(call timing_stage_views,fme_engine,$(TIMING_ENGINE_STAGE_ODB)))
 $(eval $(call timing_stage_views,fme_top,$(TIMING_TOP_STAGE_ODB)))
 .PHONY: timing-always
 
-.PHONY: check-flat-timing check-clock-slew check-port-skew timing-checks
+.PHONY: check-flat-timing check-clock-slew check-port-skew check-scan-in-fanout timing-checks
 .PHONY: check-flat-timing-self-test check-clock-slew-self-test check-port-skew-self-test timing-self-tests
 
 # Setup and hold slack across the hierarchy
@@ -109,7 +109,22 @@ check-port-skew: $(TIMING_SESSIONS)
 	$(TIMING_JUDGE) port-skew --runs $(TIMING_RUN) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
 		--limit $(TIMING_PORT_SKEW_PS) --table $(TIMING_RUN)/port_skew.txt
 
-timing-checks: check-flat-timing check-clock-slew check-port-skew
+# The proof of the scan inputs' multicycle path: in func and bist every
+# endpoint of a scan input is a scan input of a flop whose scan enable is 0.
+# Shift mode, which leaves scan_en free, must fail the same test.
+check-scan-in-fanout: $(TIMING_SESSIONS)
+	@echo "timing: scan input fanout of $(TIMING_INPUTS) inputs"
+	$(TIMING_JUDGE) scan-in-fanout --runs $(TIMING_RUN) --modes func bist --corners $(TIMING_CORNERS) \
+		--table $(TIMING_RUN)/scan_in_fanout.txt
+	@echo "timing: scan input fanout in shift, which leaves scan_en free, must fail"
+	@if $(TIMING_JUDGE) scan-in-fanout --runs $(TIMING_RUN) --modes shift --corners $(TIMING_CORNERS) \
+		--table $(TIMING_RUN)/scan_in_fanout_shift.txt > $(TIMING_RUN)/scan_in_fanout_shift.log 2>&1; then \
+		cat $(TIMING_RUN)/scan_in_fanout_shift.log; echo "timing: FAIL, the fanout test passed shift mode"; exit 1; fi
+	@grep -q 'whose scan enable is X' $(TIMING_RUN)/scan_in_fanout_shift.log || \
+		{ cat $(TIMING_RUN)/scan_in_fanout_shift.log; echo "timing: FAIL, shift mode failed for another reason"; exit 1; }
+	@echo "timing: scan input fanout failed shift mode as it must"
+
+timing-checks: check-flat-timing check-clock-slew check-port-skew check-scan-in-fanout
 
 # Self-tests on the spine design: a good case that must pass, and bad cases
 # that must fail

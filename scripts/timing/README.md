@@ -5,7 +5,7 @@ Liberty view, so the top's slack leaves out the paths inside the engines, and
 its clock figures count only the top's own registers. These checks time the
 unit flat instead: the top's final netlist is linked with the engine's final
 netlist in all four places (`u_engine0` to `u_engine3`), each level's
-extracted parasitics are read, and the top's constraints are applied. Three
+extracted parasitics are read, and the top's constraints are applied. Four
 checks are made on that view.
 
 | Target | Measures | Fails when |
@@ -13,6 +13,7 @@ checks are made on that view.
 | `check-flat-timing` | worst and total setup and hold slack, per mode and corner | any slack is negative |
 | `check-clock-slew` | slew at every pin of the clock network, at both levels | a slew is over the clock path limit |
 | `check-port-skew` | clock arrival at the registers on both sides of each engine's ports | the spread of one engine is over 25 ps |
+| `check-scan-in-fanout` | every endpoint that a scan input port reaches, in `func` and `bist`, with the case value of the scan enable of the flop there | an endpoint is not a scan input, or its flop's scan enable is not 0; also when the same test passes `shift`, which leaves `scan_en` free |
 
 Each target exits non-zero on a failure, and also when a session or one of its
 record files is missing, a record line cannot be read, or a result is empty.
@@ -38,6 +39,7 @@ The results are written under `build/timing/final/`:
 | `flat_timing.txt` | WNS, TNS and failing endpoints per mode, corner and check |
 | `clock_slew.txt` | worst clock pin slew per level and kind of cell, with the limit used |
 | `port_skew.txt` | earliest and latest arrival on each side, and the spread, per engine |
+| `scan_in_fanout.txt`, `scan_in_fanout_shift.log` | scan inputs and endpoints per mode and corner; the failing judgement of `shift` |
 | `MODE/CORNER/session.log` | the session's log |
 | `MODE/CORNER/setup.rpt`, `hold.rpt` | the five worst paths of each path group |
 | `MODE/CORNER/parasitics.txt` | OpenSTA's count of drivers without parasitics |
