@@ -60,7 +60,8 @@ proc flavour_load {stage corners} {
     # its ECO rounds time them
     set block_model_hold $root/flow/$block/engine_model_hold.tcl
     if {[file exists $block_model_hold]} {
-        source $block_model_hold
+        # At the global level, where the file's settings belong
+        uplevel #0 [list source $block_model_hold]
         derate_engine_models
     }
 }
