@@ -95,14 +95,14 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_r
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
 # The last setup misses after the rounds, by flavour swaps that keep every
 # wire (flow/eco_flavour.tcl), on the wires extracted from the rounds' output
-$(BUILD)/$(1)/flavour.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_flavour.tcl $(wildcard flow/$(1)/engine_model_hold.tcl) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/flavour.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_flavour.tcl constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_flavour.odb: $(BUILD)/$(1)/flavour.hash
 	$$(call run_stage,$(1),extract_eco,STAGE=5_eco $(OPENROAD) flow/extract.tcl)
