@@ -285,7 +285,13 @@ still open. Figures are at the slow corner unless a corner is named.
        60 ps missed signoff by 0.1 ps at one input; its top was built to
        its tree only. The spine's result gate keeps port skew above 25 ps
        at slow: its clock pin captures ``res_valid`` ahead of its own
-       registers by the gate's delay.
+       registers by the gate's delay. Run 049 traced flat timing's misses
+       to the engine's timing model (each output's latest path kept; setup
+       arcs without derates) and met flat hold with a correction in the
+       top's ECO, not adopted (setup -11.4 ps after the rounds). Run 050
+       signed off attempt 3's engine (SIGNOFF PASS, 29 checks) and started
+       its top again with that correction, further ECO rounds and a proved
+       multicycle path for the scan inputs in func and bist; not finished.
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold

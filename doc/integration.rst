@@ -553,19 +553,27 @@ passed them); signoff fails none of the items below.
        the engines' first scan flops through the engines' own hold cells;
        -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode,
        24 endpoints: the engines' result outputs into the spine's result
-       registers, which the top's signoff reads at +13.3 ps)
-     - 047
-     - 9dd0761
+       registers, which the top's signoff reads at +10.1 ps at FF). Both
+       come from the engine's timing model (run 049): it keeps each
+       output's latest path (the earliest comes up to 5% sooner), and its
+       setup arcs carry no derate and an ideal input edge. A hold correction
+       in the top's ECO met flat hold but left setup at -11.4 ps and is not
+       on main; branch ``clock-trees-3`` carries it with further ECO
+       rounds and a multicycle path for the scan inputs in func and bist,
+       proved by ``check-scan-in-fanout`` (run 050, top not finished)
+     - 047, 049, 050
+     - 9dd0761, 5b7e0da
    * - ``own_clock_slew``
      - own check-clock-slew, every clock pin at every corner: 57 failures
        (14 pins at slow and 5 at fast in each mode), 101.1 ps worst at a
        leaf split buffer of the top's tree, 63.7 ps inside each engine;
        2,538 failures and 294.5 ps in run 043; signoff's sink check at TT
        passes. Attempt 1 (run 045) not adopted; attempt 2 (runs 046, 047)
-       on main; attempt 3 (run 048, not on main): an engine with no pin
-       over 60 ps missed signoff by 0.1 ps, and its top was built only to
-       its tree
-     - 045, 046, 047, 048
+       on main; attempt 3 (runs 048 and 050, branch ``clock-trees-3``): an
+       engine with no pin over 60 ps, which passes signoff since the
+       flavour stage judges its setup at the slow corner alone (run 050);
+       its top was rebuilt and had not finished its ECO rounds
+     - 045, 046, 047, 048, 050
      - 9dd0761
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's

@@ -39,3 +39,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 046-clock-trees-second-attempt,uncommitted,signoff,1.3,0.0,10.0,n/a,0,10494
 047-top-on-second-attempt-engine,9dd0761,signoff,5.1,0.0,6.2,0,0,13040
 048-clock-trees-third-attempt,uncommitted,signoff,-0.1,-0.1,10.0,n/a,0,10509
+049-engine-model-hold,58e1f2b,final,-11.4,-41.3,7.3,n/a,n/a,n/a
+050-clock-trees-third-attempt-continued,uncommitted,signoff,1.6,0.0,10.0,n/a,0,10509

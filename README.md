@@ -20,14 +20,21 @@ registers on a balanced tree of their own, wide tree nodes split, clock
 drivers sized, repeaters to far clock loads: commits fedeabe and 04e29c2,
 runs 046 and 047); and a flavour ECO stage after the ECO rounds fixes the
 last setup misses and slew pins without routing again (commit 9dd0761,
-run 047).
+run 047), judging the engine's setup at the slow corner alone as signoff
+does (5a99052; run 050). A new own
+check, `check-scan-in-fanout`, shows on the flat unit that in func and
+bist every scan input ends at a scan input whose enable is 0 (d64d55b,
+run 049).
 
 Both levels are signed off by `signoff`, the machine's sign-off command, on
 main's build: `fme_engine` ends in SIGNOFF PASS (run 046's engine, 29
 checks, setup met by 1.3 ps and hold by 10.0 ps in every mode and corner),
-and `fme_top` in SIGNOFF PASS (run 047 at 9dd0761, 30 checks, setup met by
-5.1 ps and hold by 6.2 ps in every mode and corner; routing, DRC, LVS, IR
-drop, clocks, crossings, levels and the gate-level runs pass). These runs
+and `fme_top` in SIGNOFF PASS (run 047, 30 checks, setup met by 5.1 ps and
+hold by 6.2 ps in every mode and corner; routing, DRC, LVS, IR drop,
+clocks, crossings, levels and the gate-level runs pass). Both were signed
+off first at 9dd0761 and again at 5b7e0da (`signoff run --record`, same
+figures), where the flow rebuilds run 047's top from its routed database
+byte for byte in its DEF and Verilog (run 049). These runs
 were not a rebuild from an empty `build/`: the engine's stages up to
 placement are the release build's, whose content stamps equal this
 commit's, its later stages run 046's, and the top's stages run 047's.
@@ -97,10 +104,10 @@ vectorless load, or the macros' typical-only views.
 | Top detailed route | no violation | 0 after the detailed route (43 minutes) and after each of its three ECO rounds; routing and LVS pass | run 047, 9dd0761 |
 | Engine setup, every mode and corner | no negative slack | met, +1.3 ps worst (SS) | run 046's engine, signoff at 9dd0761 |
 | Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 046's engine, signoff at 9dd0761 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 046's engine, signoff at 9dd0761 (release 1.0: run 041, e2cb467, with the release bars) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 046's engine, signoff at 9dd0761 and again at 5b7e0da (release 1.0: run 041, e2cb467, with the release bars) |
 | Top setup, every mode and corner | no negative slack | met, +5.1 ps worst (SS, func and bist); -0.5 ps before the flavour stage; -10.8 ps in release 1.0 (run 041) | run 047, 9dd0761 |
 | Top hold, every mode and corner | no negative slack | met, +6.2 ps worst (shift, FF) | run 047, 9dd0761 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (run 043 at 83fee48 also with the release bars, 31 checks) | run 047, 9dd0761 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (run 043 at 83fee48 also with the release bars, 31 checks) | run 047, 9dd0761 and again at 5b7e0da |
 | Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 046, top run 047, 9dd0761 |
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 046, top run 047, 9dd0761 |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 323.1 ps before the flavour stage; 12 pins over in release 1.0) | engine run 046, top run 047, 9dd0761 |
@@ -115,9 +122,10 @@ vectorless load, or the macros' typical-only views.
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 047 netlists, 9dd0761 (engine of run 046) |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 047 netlists, 9dd0761 (engine of run 046) |
 | Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 047 netlists, 9dd0761 (engine of run 046) |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -46.7 ps (func and bist, slow, 30 endpoints, `scan_in` ports into the engines' first scan flops through the engines' hold cells; -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode, 24 endpoints, the engines' result outputs into the spine's result registers; met in run 043): open | run 047, 9dd0761, with signoff's parasitics |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 57 failures: 14 pins at slow and 5 at fast in each mode, 101.1 ps worst at the top's leaf split buffer `clock_leaf_split_1826257` (slow), 63.7 ps inside each engine; 2,538 failures and 294.5 ps in run 043: open | run 047, 9dd0761 |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 55.5 to 101.6 ps (48.4 to 138.3 ps in run 043): open | run 047, 9dd0761 |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -46.7 ps (func and bist, slow, 30 endpoints, `scan_in` ports into the engines' first scan flops through the engines' hold cells; -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode, 24 endpoints, the engines' result outputs into the spine's result registers; met in run 043): open. Both come from the engine's timing model (run 049) | run 047, 9dd0761; again at 5b7e0da, the same figures |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 57 failures: 14 pins at slow and 5 at fast in each mode, 101.1 ps worst at the top's leaf split buffer `clock_leaf_split_1826257` (slow), 63.7 ps inside each engine; 2,538 failures and 294.5 ps in run 043: open | run 047, 9dd0761; again at 5b7e0da, the same figures |
+| Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 047 netlists, checked at 5b7e0da |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 55.5 to 101.6 ps (48.4 to 138.3 ps in run 043): open | run 047, 9dd0761; again at 5b7e0da, the same figures |
 
 ## What is closed and what is open
 
@@ -154,21 +162,33 @@ Open, each in `signoff/pending` or in the specification with its figure:
   port skew from 48.4-138.3 to 55.5-101.6 ps, but flat timing fell: hold
   now misses by 2.6 ps at the fast corner on 24 endpoints, the engines'
   result outputs into the spine's result registers, which the top's
-  signoff, timing the engine by its model, finds met (+13.3 ps at TT);
+  signoff, timing the engine by its model, finds met (+10.1 ps at FF);
   and setup by 46.7 ps on 30 `scan_in` paths into the engines' first scan
-  flops (27.8 ps and 3 endpoints in run 043).
+  flops (27.8 ps and 3 endpoints in run 043). Run 049 found both in the
+  engine's timing model: the model writer keeps each output's latest path
+  (the earliest comes up to 5% sooner), and its setup arcs are scalars
+  without the derates and with an ideal input edge. A correction in the
+  top's ECO (the engines' arcs 7% early for hold) met flat hold (+7.3 ps
+  at fast) but left the ECO rounds at -11.4 ps of setup, so main keeps run
+  047's top. The scan inputs' setup paths carry nothing in func and bist:
+  `check-scan-in-fanout` shows every endpoint to be a scan input whose
+  enable is 0 there, which proves a multicycle path for them.
   Attempt 1 (run 045: repeaters on every clock wire over 40 um) was not
   adopted, as neither rebuilt engine passed signoff. Attempt 2 (runs 046
   and 047, now on main): the engine's port registers on a balanced tree of
   their own, every wide tree node split in four, clock drivers sized,
   repeaters to far macro clock buffers, and the top's trunk repeated.
-  Attempt 3 (run 048, on the local branch `clock-trees-3`): nodes whose
-  buffer loads lie over 40 um away split in two, far leaf split buffers
-  reached through repeaters, the default clock net repair; the rebuilt
-  engine has no clock pin over 60 ps (56.9 ps worst at slow on its own
-  extracted wires) but misses signoff's setup by 0.1 ps at one input, and
-  the top was built only to its tree (no clock pin over 60 ps on the
-  estimate, 54.7 ps), not routed. Port skew has a limit in the spine as
+  Attempt 3 (runs 048 and 050, on the local branch `clock-trees-3`):
+  nodes whose buffer loads lie over 40 um away split in two, far leaf
+  split buffers reached through repeaters, the default clock net repair;
+  the rebuilt engine has no clock pin over 60 ps (56.9 ps worst at slow on
+  its own extracted wires) and, with the flavour stage judging its setup
+  at the slow corner alone, passes signoff (SIGNOFF PASS, 29 checks, +1.6
+  ps; run 050). Its top was rebuilt from the floorplan with the hold
+  correction, up to three further ECO rounds while setup stays below zero,
+  and the scan inputs' multicycle path; it was routed (0 violations) and
+  was in its ECO rounds when this work landed, so no own-check figure of
+  the attempt stands yet. Port skew has a limit in the spine as
   designed: the result gate's clock pin captures the engine's `res_valid`
   and comes ahead of its own registers by at least the gate's delay (about
   25 ps at slow).
@@ -246,7 +266,7 @@ checks, and the drop check last, since it reads both levels' signoff power. `SIG
 level by the release bars (`signoff run --release`), which allow no open
 item. Its own checks are also targets of their own:
 `check-slvt`, `check-floorplan-final` and `check-ir` (`scripts/physical/`),
-`check-flat-timing`, `check-clock-slew` and `check-port-skew`
-(`scripts/timing/`), and `gate-scan`, `gate-reset` and `gate-bist`
+`check-flat-timing`, `check-clock-slew`, `check-port-skew` and
+`check-scan-in-fanout` (`scripts/timing/`), and `gate-scan`, `gate-reset` and `gate-bist`
 (`tests/gate/`). Each has a self-test that shows it failing on a bad input
 (`check-*-self-test`, `timing-self-tests`, `gate-selftest`).

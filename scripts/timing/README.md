@@ -155,6 +155,13 @@ Every check must also fail on a copy of the good records with one session log
 removed, and on a copy with a record line that no pattern reads. A bad case
 counts only when the failure shows the expected reason.
 
+`check-scan-in-fanout` carries its bad case in its own target, on the
+unit's sessions: the same test on `shift`, which leaves `scan_en` free, must
+fail with a scan enable of X (run 049: 133 scan inputs, each ending at a
+scan input whose enable is 0 in `func`, and at enable X in `shift`). The
+spine design has no scan inputs. Its judge fails as the others do on a
+missing session log or an unreadable record line.
+
 ## Limitations
 
 - The engine's own SDC is not read, so a clock path slew limit that only the
