@@ -166,11 +166,14 @@ With run 047's top restored and the flow at 5b7e0da:
   the recorded ones, so ``runs/signoff.csv`` did not change.
 - ``signoff run signoff/fme_top.toml --record`` (8 cores): SIGNOFF PASS
   fme_top, 30 checks; setup +5.1 ps, hold +6.2 ps, power 429.9 mW; DRC took
-  52 minutes; ``runs/signoff.csv`` did not change.
+  52 minutes; ``runs/signoff.csv`` did not change. A second run with the
+  release bars (``--release``, own ``--out``): SIGNOFF PASS fme_top, 31
+  checks.
 - Own checks (``make -k``, after the sign-off runs): ``check-slvt`` (engine
   19.36%, top 13.24%, unit 17.96%), ``check-floorplan-final`` (4.00 um),
   ``timing-self-tests``, ``scan-handoff`` (133 chains unchanged),
-  ``gate-selftest``, ``gate-scan``, ``gate-reset`` and ``gate-bist`` pass;
+  ``gate-selftest``, ``gate-scan``, ``gate-reset``, ``gate-bist`` and
+  ``check-ir`` (2.06% on VDD, 1.71% on VSS at 1.25 times, func) pass;
   ``check-scan-in-fanout`` passes (133 scan inputs, 133 endpoints in func
   and bist at both corners; shift fails with enable X, as it must);
   ``check-flat-timing`` (-46.7 / -2.6 ps), ``check-clock-slew`` (57

@@ -39,9 +39,8 @@ were not a rebuild from an empty `build/`: the engine's stages up to
 placement are the release build's, whose content stamps equal this
 commit's, its later stages run 046's, and the top's stages run 047's.
 A second run of the engine with the release bars (`signoff run --release`,
-in a folder of its own) also ends in SIGNOFF PASS, 30 checks; the top's
-run 047 was not repeated with them in this session (run 043, the top
-before, passed them).
+in a folder of its own) also ends in SIGNOFF PASS, 30 checks, and so does
+the top's run 047 at 5b7e0da, 31 checks (run 049).
 The unit is **not closed** on the project's own checks: flat timing
 across both levels, clock slew at every clock pin and the port registers'
 skew across the spine edge fail (see the table), and the descent loop misses the plan's cycle count; each stands in
@@ -107,7 +106,7 @@ vectorless load, or the macros' typical-only views.
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 046's engine, signoff at 9dd0761 and again at 5b7e0da (release 1.0: run 041, e2cb467, with the release bars) |
 | Top setup, every mode and corner | no negative slack | met, +5.1 ps worst (SS, func and bist); -0.5 ps before the flavour stage; -10.8 ps in release 1.0 (run 041) | run 047, 9dd0761 |
 | Top hold, every mode and corner | no negative slack | met, +6.2 ps worst (shift, FF) | run 047, 9dd0761 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks (run 043 at 83fee48 also with the release bars, 31 checks) | run 047, 9dd0761 and again at 5b7e0da |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 047, 9dd0761 and again at 5b7e0da (release bars at 5b7e0da) |
 | Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 046, top run 047, 9dd0761 |
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 046, top run 047, 9dd0761 |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 323.1 ps before the flavour stage; 12 pins over in release 1.0) | engine run 046, top run 047, 9dd0761 |
@@ -248,7 +247,7 @@ the placed engine and on the synthesized top, and the floorplan and scan
 check, and the BIST sequence document's check. From a clean clone with an
 empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
 7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6, 5c4d4f1 and
-6e3efc9, a46456e and 7193c3e, with the BIST document check: 9 passed, 0 failed).
+6e3efc9, a46456e, 7193c3e, 5b7e0da and 7e49c5c, with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 
