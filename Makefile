@@ -77,6 +77,10 @@ DROUTE_END_ITER_fme_top := 10
 # (run 036).
 ECO_DROUTE_END_ITER_fme_engine := 12
 ECO_DROUTE_END_ITER_fme_top := 12
+# Further rounds after them while setup stays below zero: the top's three
+# rounds ended at -11.4 ps in run 049, where run 047's ended at -0.5 ps
+ECO_MORE_ROUNDS_fme_engine := 0
+ECO_MORE_ROUNDS_fme_top := 3
 
 # Stages from the clock tree to GDS (name, views and GDS that it reads)
 define layout_rules
@@ -95,17 +99,24 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_r
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
+# Further rounds while setup stays below zero (flow/eco_more.sh), up to
+# ECO_MORE_ROUNDS of them
+$(BUILD)/$(1)/more.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_probe.tcl flow/eco_more.sh flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
+	$$(stamp)
+$(BUILD)/$(1)/5_eco_more.odb: $(BUILD)/$(1)/more.hash
+	$$(call run_stage,$(1),eco_more,ECO_MORE_ROUNDS=$(ECO_MORE_ROUNDS_$(1)) DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_more.sh)
+
 # The last setup misses after the rounds, by flavour swaps that keep every
 # wire (flow/eco_flavour.tcl), on the wires extracted from the rounds' output
-$(BUILD)/$(1)/flavour.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_flavour.tcl constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/flavour.hash: $(BUILD)/$(1)/5_eco_more.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_flavour.tcl $(wildcard flow/$(1)/engine_model_hold.tcl) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_flavour.odb: $(BUILD)/$(1)/flavour.hash
-	$$(call run_stage,$(1),extract_eco,STAGE=5_eco $(OPENROAD) flow/extract.tcl)
+	$$(call run_stage,$(1),extract_eco,STAGE=5_eco_more $(OPENROAD) flow/extract.tcl)
 	$$(call run_stage,$(1),flavour,$(OPENROAD) flow/eco_flavour.tcl)
 
 $(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/5_flavour.odb $(FLOW_COMMON) flow/final.tcl flow/report.tcl constraints/$(1)_func.sdc FORCE

@@ -34,7 +34,7 @@ if {[info exists port_clock_pins]} {
 # Give far sinks of a leaf a buffer of their own, and clock the listed
 # launch flops ahead of their leaf (both in flow/macro_clocks.tcl)
 estimate_parasitics -placement
-split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0]
+split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0] $clock_wire_max_um $clock_repeater
 if {[llength $clock_advances]} {
     estimate_parasitics -placement
     advance_flop_clocks $clock_advances

@@ -15,8 +15,8 @@
 # driver of the cell's inputs falls below neither its value before nor the
 # endpoint's new slack, and the worst hold slack stays at the flow's hold
 # margin or above its value before. Then the drivers of pins near the slew
-# limit, below. Reads 5_eco with the SPEF that
-# flow/extract.tcl wrote for it, and writes 5_flavour.
+# limit, below. Reads 5_eco_more (the rounds' output, flow/eco_more.sh)
+# with the SPEF that flow/extract.tcl wrote for it, and writes 5_flavour.
 source [file join [file dirname [info script]] common.tcl]
 
 # Endpoints under this setup slack, and load pins over this share of the
@@ -49,10 +49,10 @@ proc flavour_load {stage corners} {
     set_parasitics
     if {[llength $corners] > 1} {
         foreach corner $corners {
-            read_spef -corner $corner $out/5_eco.spef
+            read_spef -corner $corner $out/5_eco_more.spef
         }
     } else {
-        read_spef $out/5_eco.spef
+        read_spef $out/5_eco_more.spef
     }
     set ::clock_tree_built 1
     read_constraints $sdc_func
@@ -88,7 +88,7 @@ proc flavour_hold {stage corner} {
     return $hold
 }
 
-flavour_load 5_eco $flavour_corners
+flavour_load 5_eco_more $flavour_corners
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "FLOW-FLAVOUR before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -315,7 +315,7 @@ foreach corner {slow fast} {
     if {$corner in $flavour_corners || $swapped == 0} {
         continue
     }
-    set before [flavour_hold 5_eco $corner]
+    set before [flavour_hold 5_eco_more $corner]
     set after [flavour_hold 5_flavour $corner]
     puts [format "FLOW-FLAVOUR hold at %s alone: %.1f -> %.1f ps" $corner $before $after]
     if {$after < min($before, $hold_margin_ps) - 0.01} {

@@ -216,7 +216,14 @@ proc remove_clock_repeaters {repeaters} {
 # placement). Every such node is split, whatever its slew, so that each of
 # its paths gains the same level: split only where the slew was over 50 ps
 # (run 045), one branch of the register tree came 60 ps after its neighbour.
-proc split_wide_clock_nodes {max_loads} {
+# A node whose farthest buffer load lies more than max_span_um from its
+# driver is split in two along its wider side, one buffer at each half's
+# centre: the register tree's first level drove four buffers 49 um away at
+# 60.9 ps from a BUFx24, the top of the driver ladder (a tree trial of
+# c092732). The span of a level is the same at each of its nodes, so the
+# level gains a buffer in every branch.
+proc split_wide_clock_nodes {max_loads max_span_um} {
+    set max_span [ord::microns_to_dbu $max_span_um]
     set db_block [ord::get_db_block]
     set splits {}
     foreach net [$db_block getNets] {
@@ -238,21 +245,41 @@ proc split_wide_clock_nodes {max_loads} {
             }
             lappend loads [list $iterm {*}[box_centre $iterm]]
         }
-        if {[llength $loads] <= $max_loads} {
+        if {[llength $loads] > $max_loads} {
+            lappend splits [list $net [$driver getInst] $loads 4]
             continue
         }
-        lappend splits [list $net [$driver getInst] $loads]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        lassign [box_centre $driver] driver_x driver_y
+        set span 0
+        foreach load $loads {
+            set span [expr {max($span, abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y))}]
+        }
+        if {$span > $max_span} {
+            lappend splits [list $net [$driver getInst] $loads 2]
+        }
     }
     foreach split $splits {
-        lassign $split net driver loads
+        lassign $split net driver loads parts
         set master [$driver getMaster]
         set by_x [lsort -integer -index 1 $loads]
         set half [expr {[llength $by_x] / 2}]
         set groups {}
-        foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
-            set by_y [lsort -integer -index 2 $part]
-            set quarter [expr {[llength $by_y] / 2}]
-            lappend groups [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+        if {$parts == 2} {
+            # Halves along the wider side
+            set by_y [lsort -integer -index 2 $loads]
+            set width [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+            set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+            set sorted [expr {$width >= $height ? $by_x : $by_y}]
+            lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        } else {
+            foreach part [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
+                set by_y [lsort -integer -index 2 $part]
+                set quarter [expr {[llength $by_y] / 2}]
+                lappend groups [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+            }
         }
         set index 0
         foreach group $groups {
@@ -341,6 +368,52 @@ proc size_clock_drivers {max_slew_ps} {
     }
     estimate_parasitics -placement
     puts "FLOW-CLOCK $sized clock buffer steps up to keep clock slew under $max_slew_ps ps"
+}
+
+# Repeat the wire from the clock port to the roots of the tree, every max_um,
+# while it is common to all of them: from the port's net down a chain of
+# single buffers, each net whose loads lie within max_um of their centre.
+# The top's port wire ran 112 um to its roots at 231 ps of slew (run 043),
+# the engine's 184 um at 82 ps (a tree trial).
+# repair_clock_nets with a length limit of 45 um also buffered one of two
+# symmetric branches of the engine's register tree, which put one branch 32
+# ps behind the other (run 046), and 48 leaves of the top's tree in a trial.
+proc repeat_clock_port_wire {max_um master} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    set limit [ord::microns_to_dbu $max_um]
+    set count 0
+    for {set level 0} {$level < 8} {incr level} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {![llength $loads]} {
+            break
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [box_centre $load] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $loads]}]
+        set centre_y [expr {$sum_y / [llength $loads]}]
+        set spread 0
+        foreach load $loads {
+            lassign [box_centre $load] x y
+            set spread [expr {max($spread, abs($x - $centre_x) + abs($y - $centre_y))}]
+        }
+        if {$spread > $limit} {
+            break
+        }
+        incr count [llength [repeat_clock_wire $net $loads $max_um $master clock_port_wire_$level]]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    puts "FLOW-CLOCK $count repeaters on the clock port's wire"
 }
 
 # Clock arrival at a pin, in ps, after a timing update
@@ -547,8 +620,11 @@ proc trim_register_tree {} {
 # its sinks: the engine's u_mbist.byte_mismatch flops sat 55 um from theirs,
 # whose 17 ps wire brought their clock pins to 61.4 ps of slew at TT after
 # routing (run 035). Sinks farther than max_um from the driver are grouped in
-# squares of max_um, and each group gets a buffer at its centre.
-proc split_long_clock_leaves {max_um buffer_master} {
+# squares of max_um, and each group gets a buffer at its centre. A buffer
+# farther than wire_max_um from the driver is reached through repeaters: one
+# hung 105 to 116 um from its driver had 81 to 93 ps of slew (tree trials,
+# run 046).
+proc split_long_clock_leaves {max_um buffer_master wire_max_um repeater_master} {
     set db_block [ord::get_db_block]
     set limit [ord::microns_to_dbu $max_um]
     set groups {}
@@ -596,6 +672,9 @@ proc split_long_clock_leaves {max_um buffer_master} {
             fail "split_long_clock_leaves: no instance made for $key"
         }
         [[$buffer findITerm Y] getNet] setSigType CLOCK
+        set input_net [[$buffer findITerm A] getNet]
+        repeat_clock_wire $input_net [list [$buffer findITerm A]] $wire_max_um $repeater_master \
+            clock_leaf_split_${index}_repeater
         puts [format "FLOW-CLOCK leaf %s: %d sinks over %.0f um get buffer %s at %s" \
             [lindex $key 0] $count $max_um [$buffer getName] $location]
         incr index

@@ -111,11 +111,18 @@ proc buffer_trunk_clock_sinks {buffer_master} {
         set buffer [[ord::get_db_block] findInst [get_full_name $made]]
         [[$buffer findITerm Y] getNet] setSigType CLOCK
         # Hang the buffer one level up the tree, so that the flop keeps its
-        # clock arrival
+        # clock arrival, midway between the flop and the driver of that net:
+        # at the flop, 59.9 um from the engine's root buffer, its input had
+        # 63.7 ps of slew (run 046)
         set input [$buffer findITerm A]
         set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
         $input disconnect
         $input connect [$parent getNet]
+        set upper_driver [[$parent getNet] getFirstOutput]
+        if {$upper_driver ne "NULL"} {
+            lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+            $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+        }
         puts "FLOW-ECO [$inst getName] gets clock buffer [$buffer getName] on [[$parent getNet] getName]"
     }
 }

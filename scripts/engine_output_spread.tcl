@@ -7,8 +7,8 @@
 # derates removed alike) for the earliest,
 # and writes each output's earliest arrival in each mode as a share of the
 # model's latest. The smallest share bounds how much earlier than the model
-# a path out of the engine can come at the top; the top's hold correction
-# of run 049 took its factor from it. An output that a mode holds constant is listed
+# a path out of the engine can come at the top; flow/fme_top/engine_model_hold.tcl
+# takes its factor from it. An output that a mode holds constant is listed
 # as untimed there.
 # Run from the repository root:
 #   BLOCK=fme_engine OUT=build/fme_engine CORNER=fast SPREAD=FILE \

@@ -1,6 +1,7 @@
 # Engine clock tree
 
-# Repeat the macro clock buffers' input wires every 40 um
+# Repeat the clock port's wire and the macro clock buffers' input wires
+# every 40 um
 set clock_wire_max_um 40
 set clock_repeater BUFx12_ASAP7_75t_L
 
@@ -18,11 +19,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
 # Repair the clock nets to the kit's 60 ps bar at the slow corner, so that
 # the typical corner keeps a margin under it
 set_max_transition -clock_path 60 [all_clocks]
-repair_clock_nets -max_wire_length 45
+repair_clock_nets
+repeat_clock_port_wire $clock_wire_max_um $clock_repeater
 
 # Give every node of the tree that drives more than 8 buffers four buffers
-# of its own, one for each quarter of its loads (flow/macro_clocks.tcl)
-split_wide_clock_nodes 8
+# of its own, one for each quarter of its loads, and every node whose
+# buffers lie more than 40 um away two, one for each half
+# (flow/macro_clocks.tcl)
+split_wide_clock_nodes 8 40
 
 # Clock each macro 10 ps ahead of the flops that capture its data, which the
 # read path needs and the macro's input hold allows

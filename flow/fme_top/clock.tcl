@@ -29,8 +29,10 @@ repair_clock_nets
 repeat_clock_port_wire $clock_wire_max_um $clock_repeater
 
 # Give every node of the tree that drives more than 8 buffers four buffers
-# of its own, one for each quarter of its loads (flow/macro_clocks.tcl)
-split_wide_clock_nodes 8
+# of its own, one for each quarter of its loads, and every node whose
+# buffers lie more than 40 um away two, one for each half
+# (flow/macro_clocks.tcl)
+split_wide_clock_nodes 8 40
 
 # Hang the scan clock muxes' core legs on the core tree where the muxed
 # registers meet the core registers in shift. Each mux has a leg of its own:
@@ -55,7 +57,7 @@ attach_macro_clocks $macro_clock_pins BUFx16f_ASAP7_75t_L 10 $clock_wire_max_um 
 # it. Split after the balance, the leaves put 36 to 45 ps in front of some of
 # the engines' port registers (run 043).
 estimate_parasitics -placement
-split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0]
+split_long_clock_leaves $clock_leaf_max_um [lindex $clock_buffers 0] $clock_wire_max_um $clock_repeater
 
 # Size up the weak clock inverters (flow/block_clocks.tcl)
 size_clock_inverters INVx4

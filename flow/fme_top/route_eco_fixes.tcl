@@ -21,6 +21,8 @@
 if {[info exists ::env(ECO_MODE_SESSION)]} {
     source [file join [pwd] flow common.tcl]
 }
+# The engines' arcs timed early by their own spread (derate_engine_models)
+source $root/flow/fme_top/engine_model_hold.tcl
 
 # Pins within this share of the slew limit count as misses, as for the
 # round's repair_design
@@ -104,6 +106,7 @@ proc eco_mode_session {mode} {
     }
     set ::clock_tree_built 1
     read_constraints [dict get $eco_mode_sdc $mode]
+    derate_engine_models
     report_worst_slack -min -digits 1
     report_worst_slack -max -digits 1
     # The limit of the kit's Liberty, 320 ps
@@ -548,6 +551,10 @@ if {[info exists ::env(ECO_MODE_SESSION)]} {
     eco_mode_session $::env(ECO_MODE_SESSION)
     exit 0
 }
+
+# The round's own session, whose constraints flow/route_eco.tcl has read
+derate_engine_models
+report_worst_slack -min -digits 1
 
 # Give every net that shares its name with an instance a name of its own, as
 # the final stage does. insert_buffer names the scan tree split's buffer and

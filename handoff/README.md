@@ -11,33 +11,33 @@ Every file passed the target's own check: present, not empty, readable, and ever
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_engine/fme_engine.gds.gz | layout, GDS | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 815b9c59ae46135eda74110a711b39ff342c4de5b6e89e6ac4c02b3123892969 | signoff fme_engine: drc pass, lvs pass |
-| fme_engine/fme_engine.v.gz | final netlist | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | fa094c55b0ef1a3273b2cca344090e3fe5dccd9efa581983d11a245b054098b6 | not checked |
-| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | c33bf091f26a5c0aa42bd4e56a1ac2406debdebd7794d81e2956abd8db2bf7b2 | not checked |
-| fme_engine/fme_engine.lef | abstract, LEF | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | dc2fa7e29b4a40e5cbf9ee072d2781227a1cd1acb8822bb3c80fe9f36b9e99ac | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
-| fme_engine/fme_engine_slow.lib | timing model, slow corner | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 0223ee0eee54d948878f6c59eaa91abe3825db36f838c95ab295cab4d20f30d8 | signoff fme_engine: rebuilt handoff/fme_engine_slow.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_typical.lib | timing model, typical corner | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 61681240c7562bec8e0954a30183528f572f27c4e246d5a24479fdc5d1aa380a | signoff fme_engine: rebuilt handoff/fme_engine_typical.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_fast.lib | timing model, fast corner | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | e81cf6cfbbe65af1fd17023c2558b9eed282da5399dee52409f7edbc3f425991 | signoff fme_engine: rebuilt handoff/fme_engine_fast.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | a36f109aa64df875ee9139322070d6b622fc5858209f0870f0ce8e1992d2d0ec | not checked |
-| fme_engine/fme_engine_func.sdc | constraints, func mode | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
-| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
-| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 046 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
+| fme_engine/fme_engine.gds.gz | layout, GDS | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 82cf6a6a90cbd09ddfea1bddee6e56fd0e769f3896ff27b20fa12a5a5ee9d9da | signoff fme_engine: drc pass, lvs pass |
+| fme_engine/fme_engine.v.gz | final netlist | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | de49a084d805396178f6d71803d9735a4da926c76af8dd6f0e88e5dea0b2ce14 | not checked |
+| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 4faa2816916263475a888d9a5a4f2c761e47367ca16827caaa3b432ec5a9f346 | not checked |
+| fme_engine/fme_engine.lef | abstract, LEF | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 0fa0ec1722ace55b3bde8e5f3537adb083201581cf7b745452a5f9e9572bfc80 | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
+| fme_engine/fme_engine_slow.lib | timing model, slow corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | b371f6e9495706340f05b22a7f2414fb2d1666a9dd80f3871d526cf26ec26324 | signoff fme_engine: rebuilt handoff/fme_engine_slow.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine_typical.lib | timing model, typical corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 7320b71ffa8fda66d4199fbe1536c87c11f734847b78165332b2ae6849cb2d39 | signoff fme_engine: rebuilt handoff/fme_engine_typical.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine_fast.lib | timing model, fast corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 956dae2219ae1599d93166476bc34519526dc7dc178fbff18eed8316ac76b51b | signoff fme_engine: rebuilt handoff/fme_engine_fast.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 69390f584ee176b86f3c77aa3d6349a4ea0f34c47f5ffda346cbf6039241fc14 | not checked |
+| fme_engine/fme_engine_func.sdc | constraints, func mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
+| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
+| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
 
 ## fme_top
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_top/fme_top.gds.gz | layout, GDS | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 39d1145b40bdf8634870ad34068f90b2f54a746a213d411d5ff38c6471d33384 | signoff fme_top: drc pass, lvs pass |
-| fme_top/fme_top.v.gz | final netlist | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 375da94e13f092224dc5f4e5e2ce483792db96dda02f6e292ac1a6d1437be06f | not checked |
-| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | d7401af9acc740e11c226ad9b3e616484ab43602db361751b5dd1b1e8f808f18 | not checked |
-| fme_top/fme_top.lef | abstract, LEF | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 3cdd5840be86ea6ef083e79b6d121f9c08ed25631fd9cb94c013275b1338ccb5 | not checked |
-| fme_top/fme_top_slow.lib | timing model, slow corner | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | b40d63647be0437d9718a6fcf4dcca1bba42cb5175365063527c6bb10ded20a5 | not checked |
-| fme_top/fme_top_typical.lib | timing model, typical corner | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 836195dd902802d893cdac2c09406f94041d6e5d838b1a058b4b8af7e2778698 | not checked |
-| fme_top/fme_top_fast.lib | timing model, fast corner | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | 00d777828a4de3b64da19a4b3ed61bc52a132b2df3932cc5035d27d7dfa72d12 | not checked |
-| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | df9f9169d54c438eec1c4ca4023e790a8ceee3602ba46403a06c42ee21348561 | not checked |
-| fme_top/fme_top_func.sdc | constraints, func mode | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | e80baf1f39eb964c31b91dba756e23e120d348b757a7a8b6d1746ae360168702 | signoff fme_top: sdc func pass, constrained func pass |
-| fme_top/fme_top_shift.sdc | constraints, shift mode | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
-| fme_top/fme_top_bist.sdc | constraints, bist mode | 047 | 9dd0761ed1cc1053c58183a4345ae8f074f3d280 | ff990b56e3999fcd0a21faafd9bf0a50d6eb3b6c5b907607600718c0d80d01aa | signoff fme_top: sdc bist pass, constrained bist pass |
+| fme_top/fme_top.gds.gz | layout, GDS | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ec0615546726f6d2349fba6c6cb32466d9caa86c435de19c66e40e3f09e864ab | signoff fme_top: drc pass, lvs pass |
+| fme_top/fme_top.v.gz | final netlist | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 5fde99239fa111f8108e5d8ea6ba0dc2b008fdc85c497037aa1bd0d58cab49e0 | not checked |
+| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 5445d3465441ad3cbc488ae93e499101eba1ae4a4f46e51cda4ac0f0cf8dc4cd | not checked |
+| fme_top/fme_top.lef | abstract, LEF | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3cdd5840be86ea6ef083e79b6d121f9c08ed25631fd9cb94c013275b1338ccb5 | not checked |
+| fme_top/fme_top_slow.lib | timing model, slow corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | c529d12940bc9daf370bce3b7fefdbd87c08e153e4079fbb0a361b2fc8034ab2 | not checked |
+| fme_top/fme_top_typical.lib | timing model, typical corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3e1898d4677af9b4cc57bb5a52d1ad26f8dc080527b431fa30256eab6f61c973 | not checked |
+| fme_top/fme_top_fast.lib | timing model, fast corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 1ffbae80683df0d49b15965b406c6db069e3cc830d56dd8d5748d5ff14c87353 | not checked |
+| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 8f9579c4294cb345c307242f37b3e3257da86cf42452dfd9b0222f7f62e8d742 | not checked |
+| fme_top/fme_top_func.sdc | constraints, func mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | e80baf1f39eb964c31b91dba756e23e120d348b757a7a8b6d1746ae360168702 | signoff fme_top: sdc func pass, constrained func pass |
+| fme_top/fme_top_shift.sdc | constraints, shift mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
+| fme_top/fme_top_bist.sdc | constraints, bist mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ff990b56e3999fcd0a21faafd9bf0a50d6eb3b6c5b907607600718c0d80d01aa | signoff fme_top: sdc bist pass, constrained bist pass |
 
 ## Writing the views
 
