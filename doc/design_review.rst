@@ -291,7 +291,17 @@ still open. Figures are at the slow corner unless a corner is named.
        top's ECO, not adopted (setup -11.4 ps after the rounds). Run 050
        signed off attempt 3's engine (SIGNOFF PASS, 29 checks) and started
        its top again with that correction, further ECO rounds and a proved
-       multicycle path for the scan inputs in func and bist; not finished.
+       multicycle path for the scan inputs in func and bist. Run 051
+       finished that top (setup +7.1 ps, hold +5.0 ps) and brought the
+       attempt to main (3075c7b; both levels SIGNOFF PASS): flat timing
+       passes (setup +1.0 ps, hold +5.2 ps), clock slew has 9 failures
+       (84.8 ps worst, two register-tree buffers of the top) and port skew
+       56.4 to 169.5 ps. Run 052, port skew's third attempt (a branch,
+       not signed off): the result gate taken out of the RTL, the gated
+       groups and the plain port registers of each engine brought onto one
+       arrival; about 25 to 57 ps across the edge at the tree stage, 38
+       to 93 ps routed. Clock
+       slew and port skew stay open after three attempts.
    * - I5
      - Shift mode: top hold -697.3 ps from the scan clock muxes' delayed
        core leg; 96 engine scan outputs untimed at the top; engine hold

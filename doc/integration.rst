@@ -69,9 +69,9 @@ and M9 supply mesh. The repository does not settle the orientations in which
 the unit may be placed on a chip, a keep-out round it, or whether chip wires
 may cross it.
 
-``handoff/`` holds the engine's views from run 046 (its flow at commit
-fedeabe) and the top's from run 047 (commit 9dd0761), both signed off on
-main's build: GDS, final netlists with and without supply pins, LEF,
+``handoff/`` holds the engine's views from run 048 with the flavour stage
+of run 050 and the top's from run 051 (both at commit 3075c7b), both
+signed off on main's build: GDS, final netlists with and without supply pins, LEF,
 Liberty at three corners with the arcs of every mode, SPEF and the SDC of
 each mode, listed in ``handoff/README.md`` with their run, commit, sha256
 and the sign-off checks that read them. The gzipped GDS and SPEF are not
@@ -389,17 +389,17 @@ Power and current
      - Value
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
-     - 429.9 mW
-     - run 047, 9dd0761 (433.7 mW in run 043)
+     - 431.4 mW
+     - run 051, 3075c7b (429.9 mW in run 047)
    * - Engine power on the workload, each
-     - 93.8 mW, most of it the macros' Liberty figures
-     - run 046's engine, signoff at 9dd0761
+     - 94.1 mW, most of it the macros' Liberty figures
+     - run 048's engine, signoff at 3075c7b
    * - Current in each rail
-     - not measured, about 0.61 A derived below
-     - run 047, 9dd0761
+     - not measured, about 0.62 A derived below
+     - run 051, 3075c7b
 
 The repository records power, not current. At the 0.70 V of the typical
-corner, the 429.9 mW of run 047 corresponds to about 0.61 A in each rail.
+corner, the 431.4 mW of run 051 corresponds to about 0.62 A in each rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -422,16 +422,17 @@ and power grid".
    * - Engine, from its M6 supply pins
      - 0.6% (3.8 mV at 0.63 V)
      - passes
-     - run 046's engine, signoff at 9dd0761
+     - run 048's engine (after run 050), signoff at 3075c7b
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
-     - 1.46% on VDD, 1.31% on VSS, passes
-     - run 047, 9dd0761
+     - 1.46% on VDD, 1.32% on VSS, passes
+     - run 051, 3075c7b
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.06% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
+     - 2.03% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
        from the bumps to each cell), passes
-     - run 047, 9dd0761 (the engine of run 046)
+     - run 051, on the build that 3075c7b signed off (the engine of run
+       048)
 
 Sign-off corners and derates
 ----------------------------
@@ -528,11 +529,12 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from run 047 at commit 9dd0761 (the top, and the own
-checks across both levels) and run 046 (the engine, its flow at fedeabe).
-Both levels are signed off on main's build: the engine also with the
-release bars, the top without them in this run (run 043, the top before,
-passed them); signoff fails none of the items below.
+The figures come from run 051 at commit 3075c7b (the top of the third
+clock-tree attempt, and the own checks across both levels on the build that
+3075c7b signed off), run 048 with run 050 (the engine) and run 052 (port
+skew's third attempt, a branch, not signed off). Both levels are signed
+off on main's build; signoff fails none of the items below. Flat timing
+across the hierarchy, open until run 047, passes since run 051.
 
 .. list-table::
    :header-rows: 1
@@ -547,40 +549,24 @@ passed them); signoff fails none of the items below.
        141.5 a block, inside 144
      - engine assertions, no run
      - 50c4866
-   * - ``own_flat_timing``
-     - own check-flat-timing across both levels' final netlists: setup
-       -46.7 ps (func and bist, slow, 30 endpoints: ``scan_in`` ports into
-       the engines' first scan flops through the engines' own hold cells;
-       -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode,
-       24 endpoints: the engines' result outputs into the spine's result
-       registers, which the top's signoff reads at +10.1 ps at FF). Both
-       come from the engine's timing model (run 049): it keeps each
-       output's latest path (the earliest comes up to 5% sooner), and its
-       setup arcs carry no derate and an ideal input edge. A hold correction
-       in the top's ECO met flat hold but left setup at -11.4 ps and is not
-       on main; branch ``clock-trees-3`` carries it with further ECO
-       rounds and a multicycle path for the scan inputs in func and bist,
-       proved by ``check-scan-in-fanout`` (run 050, top not finished)
-     - 047, 049, 050
-     - 9dd0761, 5b7e0da
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 57 failures
-       (14 pins at slow and 5 at fast in each mode), 101.1 ps worst at a
-       leaf split buffer of the top's tree, 63.7 ps inside each engine;
-       2,538 failures and 294.5 ps in run 043; signoff's sink check at TT
-       passes. Attempt 1 (run 045) not adopted; attempt 2 (runs 046, 047)
-       on main; attempt 3 (runs 048 and 050, branch ``clock-trees-3``): an
-       engine with no pin over 60 ps, which passes signoff since the
-       flavour stage judges its setup at the slow corner alone (run 050);
-       its top was rebuilt and had not finished its ECO rounds
-     - 045, 046, 047, 048, 050
-     - 9dd0761
+     - own check-clock-slew, every clock pin at every corner: 9 failures
+       (2 pins at slow and 1 at fast in each mode), 84.8 ps worst at a
+       register-tree buffer of the top (``clkbuf_10_592__f_clk_regs``); no
+       engine pin over 60 ps (56.9 ps); 57 failures in run 047 and 2,538
+       in run 043; signoff's sink check at TT passes. Attempt 1 (run 045)
+       not adopted; attempt 2 (runs 046, 047); attempt 3 (runs 048, 050,
+       051) on main since 3075c7b
+     - 045 to 048, 050, 051
+     - 3075c7b
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 55.5 to 101.6 ps against 25 ps (48.4 to 138.3 ps
-       in run 043), from the spine's result gate's clock pin to its plain
-       valid registers. The result gate, whose clock pin captures
-       ``res_valid`` ahead of its own registers by the gate's delay, keeps
-       the spread above 25 ps at slow with the spine as designed
-     - 045, 046, 047
-     - 9dd0761
+       spine edge spread 56.4 to 169.5 ps against 25 ps (run 047: 55.5 to
+       101.6 ps). The result gate, whose clock pin captures ``res_valid``
+       94 ps ahead of its own registers, keeps the spread above 25 ps with
+       the spine as designed. Attempt 3 (run 052, branch ``port-skew-3``,
+       not signed off): the gate taken out of the RTL, each engine's gated
+       groups and plain port registers brought onto one arrival; about 25
+       to 57 ps across the edge at the tree stage, 38 to 93 ps routed
+     - 045, 046, 047, 051, 052
+     - 3075c7b

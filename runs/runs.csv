@@ -41,3 +41,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 048-clock-trees-third-attempt,uncommitted,signoff,-0.1,-0.1,10.0,n/a,0,10509
 049-engine-model-hold,58e1f2b,final,-11.4,-41.3,7.3,n/a,n/a,n/a
 050-clock-trees-third-attempt-continued,uncommitted,signoff,1.6,0.0,10.0,n/a,0,10509
+051-third-attempt-top-signed-off,3075c7b,signoff,7.1,0.0,5.0,0,0,13051
+052-port-skew-third-attempt,uncommitted,route,-73.6,n/a,-4.5,0,0,n/a

@@ -1,28 +1,29 @@
 name,figure,value
 fme_engine,bench_block_cycles,137.2
-fme_engine,cell_area_um2,10494.1
+fme_engine,cell_area_um2,10509.3
 fme_engine,core_area_um2,20710.8
 fme_engine,die_area_um2,21385.2
 fme_engine,excepted_endpoints,0
 fme_engine,exceptions,5
-fme_engine,hold_slack_ns,0.010015
+fme_engine,hold_slack_ns,0.010032
 fme_engine,period_ns,0.888
-fme_engine,power_mw,93.8449
-fme_engine,setup_slack_ns,0.001257
+fme_engine,power_mw,94.0998
+fme_engine,setup_slack_ns,0.001635
 fme_engine,synth_cells,70101
 fme_engine,timed_endpoints,65068
-fme_engine,wire_length_um,504039
+fme_engine,wire_length_um,506388
 fme_top,bench_block_cycles,137.2
-fme_top,cell_area_um2,13040.2
+fme_top,cell_area_um2,13051.1
 fme_top,core_area_um2,119791
 fme_top,die_area_um2,121320
-fme_top,excepted_endpoints,6952
-fme_top,exceptions,29
-fme_top,hold_slack_ns,0.006168
+fme_top,excepted_endpoints,7404
+fme_top,exceptions,33
+fme_top,hold_slack_ns,0.005012
 fme_top,max_delays_ns,44.888
+fme_top,multicycles,3
 fme_top,period_ns,0.888
-fme_top,power_mw,429.921
-fme_top,setup_slack_ns,0.005068
+fme_top,power_mw,431.438
+fme_top,setup_slack_ns,0.007055
 fme_top,synth_cells,80230
 fme_top,timed_endpoints,102112
-fme_top,wire_length_um,1.00006e+06
+fme_top,wire_length_um,1.00255e+06

@@ -92,4 +92,14 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # netlist holds scan flops.
 if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]]} {
     set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks {reg_clk tck}]
+    # The core clock's chains alike, the engines' among them: a scan input
+    # ends only at scan inputs of flops whose scan enable is 0 in this mode,
+    # in the top and behind the engines' scan_in pins (check-scan-in-fanout
+    # shows it on the flat unit in this mode), so no flop takes its value. They get a second core period for setup, and
+    # keep their hold check at the first edge. Timed in one period, they read
+    # -46.7 ps flat in run 047 (through the engines' hold cells at their scan
+    # inputs), and met through the engines' models, whose setup arcs carry
+    # no derate.
+    set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_clocks clk]
+    set_multicycle_path -hold 1 -from [get_ports scan_in*] -to [get_clocks clk]
 }

@@ -14,44 +14,43 @@ Release 1.0 is commit e2cb467 (release notes in `doc/release.rst`, figures
 from its release run, run 041: a clean checkout with an empty `build/` that
 built both levels and ran `SIGNOFF_RELEASE=1 make signoff`). `main` has
 moved on from it: the top's ECO stage sizes the cells of its slowest paths
-on the extracted wires (commit 83fee48, run 043); both levels' clock trees
-were built again for the project's own clock-slew check (the engine's port
-registers on a balanced tree of their own, wide tree nodes split, clock
-drivers sized, repeaters to far clock loads: commits fedeabe and 04e29c2,
-runs 046 and 047); and a flavour ECO stage after the ECO rounds fixes the
-last setup misses and slew pins without routing again (commit 9dd0761,
-run 047), judging the engine's setup at the slow corner alone as signoff
-does (5a99052; run 050). A new own
-check, `check-scan-in-fanout`, shows on the flat unit that in func and
-bist every scan input ends at a scan input whose enable is 0 (d64d55b,
-run 049).
+on the extracted wires (commit 83fee48, run 043); a flavour ECO stage after
+the ECO rounds fixes the last setup misses and slew pins without routing
+again (9dd0761, run 047), judging the engine's setup at the slow corner
+alone as signoff does (5a99052); and both levels' clock trees were built a
+third time for the project's own clock-slew check (tree nodes whose loads
+lie far apart split, far leaf buffers reached through repeaters), with the
+top's ECO timing the engines' model arcs 7% early for hold, further ECO
+rounds while setup stays below zero, and a multicycle path for the scan
+inputs in func and bist, whose proof is the own check
+`check-scan-in-fanout` (3075c7b; runs 048, 050 and 051).
 
 Both levels are signed off by `signoff`, the machine's sign-off command, on
-main's build: `fme_engine` ends in SIGNOFF PASS (run 046's engine, 29
-checks, setup met by 1.3 ps and hold by 10.0 ps in every mode and corner),
-and `fme_top` in SIGNOFF PASS (run 047, 30 checks, setup met by 5.1 ps and
-hold by 6.2 ps in every mode and corner; routing, DRC, LVS, IR drop,
-clocks, crossings, levels and the gate-level runs pass). Both were signed
-off first at 9dd0761 and again at 5b7e0da (`signoff run --record`, same
-figures), where the flow rebuilds run 047's top from its routed database
-byte for byte in its DEF and Verilog (run 049). These runs
-were not a rebuild from an empty `build/`: the engine's stages up to
-placement are the release build's, whose content stamps equal this
-commit's, its later stages run 046's, and the top's stages run 047's.
-A second run of the engine with the release bars (`signoff run --release`,
-in a folder of its own) also ends in SIGNOFF PASS, 30 checks, and so does
-the top's run 047 at 5b7e0da, 31 checks (run 049).
-The unit is **not closed** on the project's own checks: flat timing
-across both levels, clock slew at every clock pin and the port registers'
-skew across the spine edge fail (see the table), and the descent loop misses the plan's cycle count; each stands in
-`signoff/pending`. Only SIGNOFF PASS from `signoff` counts as signed off;
+main's build at 3075c7b (`signoff run --record`): `fme_engine` ends in
+SIGNOFF PASS (run 048's engine after the flavour stage of run 050, 29
+checks, setup met by 1.6 ps and hold by 10.0 ps in every mode and corner),
+and `fme_top` in SIGNOFF PASS (run 051, 30 checks, setup met by 7.1 ps and
+hold by 5.0 ps in every mode and corner; routing, DRC, LVS, IR drop,
+clocks, crossings, levels and the gate-level runs pass). These runs were
+not a rebuild from an empty `build/`: the build is the one made on the
+branch where the attempt was tried, whose stages the flow at 3075c7b finds
+up to date by their content stamps; the engine's stages up to placement
+are the release build's, its later stages runs 048's and 050's, and the
+top's stages runs 050's and 051's. The release bars were last run on the
+previous trees (engine run 046, top run 047 at 5b7e0da, SIGNOFF PASS with
+30 and 31 checks, run 049), not on these.
+The unit is **not closed** on the project's own checks: clock slew at
+every clock pin and the port registers' skew across the spine edge fail
+(see the table), and the descent loop misses the plan's cycle count; each
+stands in `signoff/pending`. Flat timing across both levels now passes
+(run 051). Only SIGNOFF PASS from `signoff` counts as signed off;
 the project needs that tool and does not repeat its checks.
 
-![Engine final layout, run 046](doc/images/fme_engine_final.png)
+![Engine final layout, run 048](doc/images/fme_engine_final.png)
 
-The engine's final layout (run 046: synthesis to placement from the release
-run 041 at e2cb467, the tree to GDS at b5e616e, which main holds as
-fedeabe): the eight window
+The engine's final layout (run 048 with the flavour stage of run 050:
+synthesis to placement from the release run 041 at e2cb467, the tree to
+GDS at 64acce4 and 3ec271e, which main holds since 3075c7b): the eight window
 banks (orange) as two rows of two mirrored pairs at the west edge, each
 bank's read-data pins facing the gap between the rows where the rotation
 and its tap registers lie, the source memory at the south end, and logic
@@ -60,14 +59,14 @@ lie on the east edge, which faces the top's spine. Cells are kept out of
 the mouth of each pair's channel during global placement, where the
 router's last violations lay in run 035.
 
-![Top final layout, run 047](doc/images/fme_top_final.png)
+![Top final layout, run 051](doc/images/fme_top_final.png)
 
-The top's final layout (run 047, at 9dd0761): the four engines (lavender)
-two on each side of the 80 um spine, the four cache banks (orange) in its
-middle, the port registers (red) along the engines' spine edges, and the
-pins (black) over the whole width of both spine ends, as the pin plan
-places them. It routed without a violation (43 minutes) and after each of
-its three ECO rounds (run 047). The pin field before the plan and with
+The top's final layout (runs 050 and 051, at 3075c7b): the four engines
+(lavender) two on each side of the 80 um spine, the four cache banks
+(orange) in its middle, the port registers (red) along the engines' spine
+edges, and the pins (black) over the whole width of both spine ends, as the
+pin plan places them. It routed without a violation (53 minutes) and after
+each of its three ECO rounds (run 051). The pin field before the plan and with
 it:
 
 | South spine end, route guides against tracks (white free, red full) | |
@@ -88,8 +87,8 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 046's engine, signoff at 9dd0761 |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 047, 9dd0761 |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 048's engine after run 050, signoff at 3075c7b |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 051, 3075c7b |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
@@ -97,34 +96,39 @@ vectorless load, or the macros' typical-only views.
 | Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 041, e2cb467 |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
 | Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
-| Engine global route | no overflow | 0, setup -6.2 ps on global-route wires | run 046, b5e616e (fedeabe) |
-| Top global route | no overflow | 0, setup -0.3 ps on global-route wires | run 047, 04e29c2 |
-| Engine detailed route | no violation | 1 before the ECO, 0 after each of its three rounds; routing and LVS pass | run 046, b5e616e (fedeabe) |
-| Top detailed route | no violation | 0 after the detailed route (43 minutes) and after each of its three ECO rounds; routing and LVS pass | run 047, 9dd0761 |
-| Engine setup, every mode and corner | no negative slack | met, +1.3 ps worst (SS) | run 046's engine, signoff at 9dd0761 |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 046's engine, signoff at 9dd0761 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 046's engine, signoff at 9dd0761 and again at 5b7e0da (release 1.0: run 041, e2cb467, with the release bars) |
-| Top setup, every mode and corner | no negative slack | met, +5.1 ps worst (SS, func and bist); -0.5 ps before the flavour stage; -10.8 ps in release 1.0 (run 041) | run 047, 9dd0761 |
-| Top hold, every mode and corner | no negative slack | met, +6.2 ps worst (shift, FF) | run 047, 9dd0761 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 047, 9dd0761 and again at 5b7e0da (release bars at 5b7e0da) |
-| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels | engine run 046, top run 047, 9dd0761 |
-| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine run 046, top run 047, 9dd0761 |
-| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 323.1 ps before the flavour stage; 12 pins over in release 1.0) | engine run 046, top run 047, 9dd0761 |
+| Engine global route | no overflow | 0, setup -35.0 ps on global-route wires (detailed route started outside the flow's 20 ps rule, recorded in run 048) | run 048, 64acce4 (3075c7b) |
+| Top global route | no overflow | 0, setup -69.6 ps on global-route wires (12 `u_cache` endpoints; detailed route started outside the 20 ps rule, recorded in run 050) | run 050, c5e8e06 (3075c7b) |
+| Engine detailed route | no violation | 3 before the ECO, 0 after its rounds; routing and LVS pass | run 048, 64acce4 (3075c7b) |
+| Top detailed route | no violation | 0 after the detailed route (53 minutes) and after each of its three ECO rounds; routing and LVS pass | runs 050 and 051, 3075c7b |
+| Engine setup, every mode and corner | no negative slack | met, +1.6 ps worst (SS) | run 048's engine after run 050, signoff at 3075c7b |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 048's engine after run 050, signoff at 3075c7b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks | run 048's engine after run 050, signoff --record at 3075c7b (release bars: see the note below the table) |
+| Top setup, every mode and corner | no negative slack | met, +7.1 ps worst (SS, func and bist); -20.5 ps at the third ECO round's start; -10.8 ps in release 1.0 (run 041) | run 051, 3075c7b |
+| Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, SS) | run 051, 3075c7b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks | run 051, signoff --record at 3075c7b (release bars: see the note below the table) |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels (top 43.7 ps) | engine runs 048 and 050, top run 051, 3075c7b |
+| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine runs 048 and 050, top run 051, 3075c7b |
+| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 311.1 ps before the flavour stage, 270.3 ps after it; 12 pins over in release 1.0) | engine runs 048 and 050, top run 051, 3075c7b |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 046's engine, signoff at 9dd0761 |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.31% on VSS | run 047, 9dd0761 |
-| Power on the workload (signoff) | (reported) | engine 93.8 mW (run 046), unit 429.9 mW, 396.2 mW of it the macros' Liberty figures | run 047, 9dd0761 |
-| DRC, the kit's deck | no violation | both levels pass | engine run 046, top run 047, 9dd0761 |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.36%, top 13.24%, unit 17.96% | run 047, 9dd0761 (engine of run 046) |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.06% on VDD, 1.71% on VSS (func, from the bumps to each cell) | run 047, 9dd0761 (engine of run 046) |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 047, 9dd0761 |
-| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 047 netlists, 9dd0761 (engine of run 046) |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 047 netlists, 9dd0761 (engine of run 046) |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 047 netlists, 9dd0761 (engine of run 046) |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | setup -46.7 ps (func and bist, slow, 30 endpoints, `scan_in` ports into the engines' first scan flops through the engines' hold cells; -27.8 ps and 3 endpoints in run 043), hold -2.6 ps (fast, every mode, 24 endpoints, the engines' result outputs into the spine's result registers; met in run 043): open. Both come from the engine's timing model (run 049) | run 047, 9dd0761; again at 5b7e0da, the same figures |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 57 failures: 14 pins at slow and 5 at fast in each mode, 101.1 ps worst at the top's leaf split buffer `clock_leaf_split_1826257` (slow), 63.7 ps inside each engine; 2,538 failures and 294.5 ps in run 043: open | run 047, 9dd0761; again at 5b7e0da, the same figures |
-| Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 047 netlists, checked at 5b7e0da |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 55.5 to 101.6 ps (48.4 to 138.3 ps in run 043): open | run 047, 9dd0761; again at 5b7e0da, the same figures |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 048's engine, signoff at 3075c7b |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.32% on VSS | run 051, 3075c7b |
+| Power on the workload (signoff) | (reported) | engine 94.1 mW, unit 431.4 mW, 397.2 mW of it the macros' Liberty figures | run 051, 3075c7b |
+| DRC, the kit's deck | no violation | both levels pass | engine run 048, top run 051, 3075c7b |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.40%, top 13.39%, unit 18.02% | run 051 (engine of run 048), checked in the branch's worktree on the build that 3075c7b signed off |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.71% on VSS (func, from the bumps to each cell) | run 051 (engine of run 048), checked in the branch's worktree on the build that 3075c7b signed off |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 051, checked in the branch's worktree |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 051 netlists (engine of run 048), checked in the branch's worktree |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 051 netlists (engine of run 048), checked in the branch's worktree |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 051 netlists (engine of run 048), checked in the branch's worktree |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | met: setup +1.0 ps (func and bist, slow), hold +5.2 ps (shift, fast); run 047: setup -46.7 ps and hold -2.6 ps | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 9 failures: 2 pins at slow and 1 at fast in each mode, 84.8 ps worst at the top's register-tree buffer `clkbuf_10_592__f_clk_regs` (slow); no engine pin over 60 ps (56.9 ps); run 047: 57 failures, 101.1 ps: open after three attempts | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
+| Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 051 netlists, checked in the branch's worktree |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 56.4 to 169.5 ps (run 047: 55.5 to 101.6 ps); the third attempt (run 052, a branch, not signed off) reached about 25 to 57 ps at the tree stage and 38 to 93 ps routed: open after three attempts | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
+
+Release bars: the levels of 3075c7b were signed off without them; the
+runs with `signoff run --release` on this build are recorded below when
+they end. The previous trees passed them (engine run 046 and top run 047 at
+5b7e0da, 30 and 31 checks, run 049).
 
 ## What is closed and what is open
 
@@ -137,60 +141,57 @@ and branches at both levels, with every exclusion reasoned in
 `signoff/fme_*.coverage.toml`.
 
 Closed in layout: both levels, which `signoff` passes in every mode and
-corner on main's build: the engine of run 046 (also with the release bars)
-and the top of run 047, at 9dd0761. Release 1.0's top setup miss (-10.8
+corner on main's build at 3075c7b: the engine of run 048 (with run 050's
+flavour stage) and the top of run 051. Release 1.0's top setup miss (-10.8
 ps) and its 12 slew misses were closed in run 043: each ECO round renames
 the nets that share a name with an instance, whose wires the rounds had not
 timed (6e3efc9, run 042), and sizes the cells of the paths under 20 ps of
-setup on the extracted wires (83fee48). Run 047's top left its three ECO
-rounds at -0.5 ps on two endpoints and with one pin at 323.1 ps of slew
-against 320; the flavour stage (9dd0761) swapped six cells for other
-flavours of their own drive, which the kit draws alike, so that every wire
-stays, and took them to +5.1 ps and 233.5 ps without routing again. A
-weakness of the rounds' sizing stands: a new drive moves a cell's pins and
-the round routes its nets again, and each round's start was worse than the
-last one's end (run 047: -58.5, -54.8 and -44.7 ps at the rounds' starts).
+setup on the extracted wires (83fee48). The flavour stage (9dd0761) swaps
+cells for other flavours of their own drive, which the kit draws alike, so
+that every wire stays (run 047: -0.5 to +5.1 ps; run 051: one slew pin,
+311.1 to 270.3 ps). Closed on the project's own checks since run 051: flat
+timing across both levels (setup +1.0 ps, hold +5.2 ps). Its two misses of
+run 047 came from the engine's timing model (run 049): the model writer
+keeps each output's latest path, so the top read the result outputs' hold
+12.6 ps better than flat, and its setup arcs, scalars without derates and
+with an ideal input edge, met the scan inputs' paths that flat timing
+failed. The top's ECO now times the engines' model arcs 7% early for
+hold, and the scan inputs' setup paths in func and bist, which carry
+nothing there (`check-scan-in-fanout` shows every endpoint to be a scan
+input whose enable is 0), have a second period. A weakness of the rounds'
+sizing stands: a new drive moves a cell's pins and the round routes its
+nets again, and a round's start can be worse than the last one's end (run
+051: -119.5, -84.9 and -20.5 ps at the rounds' starts, +7.1 ps after them).
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
-- Own checks: see the table; flat timing across the hierarchy, clock slew
-  at every pin and corner, and port skew across the spine edge are listed
-  in `signoff/pending` with their attempts. Main's trees (runs 046 and
-  047) took the clock-slew failures from 2,538 to 57 (14 pins at slow,
-  101.1 ps worst at a leaf split buffer 116 um from its BUFx24) and the
-  port skew from 48.4-138.3 to 55.5-101.6 ps, but flat timing fell: hold
-  now misses by 2.6 ps at the fast corner on 24 endpoints, the engines'
-  result outputs into the spine's result registers, which the top's
-  signoff, timing the engine by its model, finds met (+10.1 ps at FF);
-  and setup by 46.7 ps on 30 `scan_in` paths into the engines' first scan
-  flops (27.8 ps and 3 endpoints in run 043). Run 049 found both in the
-  engine's timing model: the model writer keeps each output's latest path
-  (the earliest comes up to 5% sooner), and its setup arcs are scalars
-  without the derates and with an ideal input edge. A correction in the
-  top's ECO (the engines' arcs 7% early for hold) met flat hold (+7.3 ps
-  at fast) but left the ECO rounds at -11.4 ps of setup, so main keeps run
-  047's top. The scan inputs' setup paths carry nothing in func and bist:
-  `check-scan-in-fanout` shows every endpoint to be a scan input whose
-  enable is 0 there, which proves a multicycle path for them.
-  Attempt 1 (run 045: repeaters on every clock wire over 40 um) was not
-  adopted, as neither rebuilt engine passed signoff. Attempt 2 (runs 046
-  and 047, now on main): the engine's port registers on a balanced tree of
-  their own, every wide tree node split in four, clock drivers sized,
-  repeaters to far macro clock buffers, and the top's trunk repeated.
-  Attempt 3 (runs 048 and 050, on the local branch `clock-trees-3`):
-  nodes whose buffer loads lie over 40 um away split in two, far leaf
-  split buffers reached through repeaters, the default clock net repair;
-  the rebuilt engine has no clock pin over 60 ps (56.9 ps worst at slow on
-  its own extracted wires) and, with the flavour stage judging its setup
-  at the slow corner alone, passes signoff (SIGNOFF PASS, 29 checks, +1.6
-  ps; run 050). Its top was rebuilt from the floorplan with the hold
-  correction, up to three further ECO rounds while setup stays below zero,
-  and the scan inputs' multicycle path; it was routed (0 violations) and
-  was in its ECO rounds when this work landed, so no own-check figure of
-  the attempt stands yet. Port skew has a limit in the spine as
-  designed: the result gate's clock pin captures the engine's `res_valid`
-  and comes ahead of its own registers by at least the gate's delay (about
-  25 ps at slow).
+- Clock slew at every clock pin, after three attempts (`signoff/pending`):
+  attempt 1 (run 045: repeaters on every clock wire over 40 um) was not
+  adopted, as neither rebuilt engine passed signoff; attempt 2 (runs 046
+  and 047: the engine's port registers on a balanced tree of their own,
+  wide tree nodes split in four, clock drivers sized, repeaters to far
+  macro clock buffers) took the failures from 2,538 to 57; attempt 3
+  (runs 048, 050 and 051, on main since 3075c7b: nodes whose loads lie
+  over 40 um away split in two, far leaf split buffers reached through
+  repeaters, the default clock net repair) took them to 9, all at two
+  register-tree buffers of the top (84.8 ps worst), with no engine pin
+  over 60 ps (56.9 ps). The worst, `clkbuf_10_592__f_clk_regs`, hangs
+  32.7 um from its BUFx16f driver, whose three other loads lie within 8
+  um, under the 40 um at which the tree splits a node; its routed wire
+  was not measured, and the other pin (64.1 ps, a first-level node of the
+  register tree) was not traced.
+- Port skew across the spine edge, after three attempts: 56.4 to 169.5 ps
+  on main (run 051) against 25 ps. The spine as designed has a limit: the
+  result gate's clock pin captures the engine's `res_valid` and comes 94
+  ps ahead of its own registers (the gate and its branch). Attempt 3 (run
+  052, branch `port-skew-3`, not signed off) took the gate out of the
+  RTL, brought each engine's gated register groups onto one arrival and
+  hung the plain port registers on an equal-depth tree of their own: the
+  whole edge at about 25 to 57 ps at the tree stage, against 100 to 150
+  ps on run 050's tree, and about 38 to 93 ps routed, before its ECO. The
+  plain registers' tree (leaves of 1 to 16 registers, the clock drivers
+  sized after the balance, its long upper wires once routed) and a 25 ps
+  delay step limit it; the RTL change is not on main.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`

@@ -11,33 +11,33 @@ Every file passed the target's own check: present, not empty, readable, and ever
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_engine/fme_engine.gds.gz | layout, GDS | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 82cf6a6a90cbd09ddfea1bddee6e56fd0e769f3896ff27b20fa12a5a5ee9d9da | signoff fme_engine: drc pass, lvs pass |
-| fme_engine/fme_engine.v.gz | final netlist | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | de49a084d805396178f6d71803d9735a4da926c76af8dd6f0e88e5dea0b2ce14 | not checked |
-| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 4faa2816916263475a888d9a5a4f2c761e47367ca16827caaa3b432ec5a9f346 | not checked |
-| fme_engine/fme_engine.lef | abstract, LEF | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 0fa0ec1722ace55b3bde8e5f3537adb083201581cf7b745452a5f9e9572bfc80 | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
-| fme_engine/fme_engine_slow.lib | timing model, slow corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | b371f6e9495706340f05b22a7f2414fb2d1666a9dd80f3871d526cf26ec26324 | signoff fme_engine: rebuilt handoff/fme_engine_slow.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_typical.lib | timing model, typical corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 7320b71ffa8fda66d4199fbe1536c87c11f734847b78165332b2ae6849cb2d39 | signoff fme_engine: rebuilt handoff/fme_engine_typical.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_fast.lib | timing model, fast corner | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 956dae2219ae1599d93166476bc34519526dc7dc178fbff18eed8316ac76b51b | signoff fme_engine: rebuilt handoff/fme_engine_fast.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 69390f584ee176b86f3c77aa3d6349a4ea0f34c47f5ffda346cbf6039241fc14 | not checked |
-| fme_engine/fme_engine_func.sdc | constraints, func mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
-| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
-| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 041 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
+| fme_engine/fme_engine.gds.gz | layout, GDS | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | fe53a41a576011eaa239e12c2cddc94204861bb496ea07774cd33845557a9983 | signoff fme_engine: drc pass, lvs pass |
+| fme_engine/fme_engine.v.gz | final netlist | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | e9bfb2ac0f2f503589e11a5bb633752a6a250ad390cdd5e5103ece7d85bfef02 | not checked |
+| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | b58307aad3fde5bd87c07881a1dbbaee4e31b21bde0dca20ea2bd20dadb7c8f6 | not checked |
+| fme_engine/fme_engine.lef | abstract, LEF | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 0fa0ec1722ace55b3bde8e5f3537adb083201581cf7b745452a5f9e9572bfc80 | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
+| fme_engine/fme_engine_slow.lib | timing model, slow corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 2a5b9ced010ebc0ac0d78b92741b11f986db6609417b516f09261e2fa8a331d8 | signoff fme_engine: rebuilt handoff/fme_engine_slow.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine_typical.lib | timing model, typical corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 71d80ec0dabe1b7bae2befd3c9303290ed73094add9f6415219d753af1602a1c | signoff fme_engine: rebuilt handoff/fme_engine_typical.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine_fast.lib | timing model, fast corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 1d2e83b6e78df037923396735defd65f3bd8ea75458da41b91c7e90a3423ec59 | signoff fme_engine: rebuilt handoff/fme_engine_fast.lib pass; signoff fme_top: macros liberty/fme_engine pass |
+| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | f0d4370dec0c3f742f9fc7a3da10449d205390f1dbdfce07fa583d33f51d5e68 | not checked |
+| fme_engine/fme_engine_func.sdc | constraints, func mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
+| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
+| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
 
 ## fme_top
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_top/fme_top.gds.gz | layout, GDS | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ec0615546726f6d2349fba6c6cb32466d9caa86c435de19c66e40e3f09e864ab | signoff fme_top: drc pass, lvs pass |
-| fme_top/fme_top.v.gz | final netlist | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 5fde99239fa111f8108e5d8ea6ba0dc2b008fdc85c497037aa1bd0d58cab49e0 | not checked |
-| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 5445d3465441ad3cbc488ae93e499101eba1ae4a4f46e51cda4ac0f0cf8dc4cd | not checked |
-| fme_top/fme_top.lef | abstract, LEF | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3cdd5840be86ea6ef083e79b6d121f9c08ed25631fd9cb94c013275b1338ccb5 | not checked |
-| fme_top/fme_top_slow.lib | timing model, slow corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | c529d12940bc9daf370bce3b7fefdbd87c08e153e4079fbb0a361b2fc8034ab2 | not checked |
-| fme_top/fme_top_typical.lib | timing model, typical corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 3e1898d4677af9b4cc57bb5a52d1ad26f8dc080527b431fa30256eab6f61c973 | not checked |
-| fme_top/fme_top_fast.lib | timing model, fast corner | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 1ffbae80683df0d49b15965b406c6db069e3cc830d56dd8d5748d5ff14c87353 | not checked |
-| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | 8f9579c4294cb345c307242f37b3e3257da86cf42452dfd9b0222f7f62e8d742 | not checked |
-| fme_top/fme_top_func.sdc | constraints, func mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | e80baf1f39eb964c31b91dba756e23e120d348b757a7a8b6d1746ae360168702 | signoff fme_top: sdc func pass, constrained func pass |
-| fme_top/fme_top_shift.sdc | constraints, shift mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
-| fme_top/fme_top_bist.sdc | constraints, bist mode | 043 | a46456e7cebc3fcf29368be2af51f0c0f8cbe9d6 | ff990b56e3999fcd0a21faafd9bf0a50d6eb3b6c5b907607600718c0d80d01aa | signoff fme_top: sdc bist pass, constrained bist pass |
+| fme_top/fme_top.gds.gz | layout, GDS | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 1ecf7e8204a7d0ef28cce8126e7a2b78cdcc5f9dbf74524edc3ef70d0c34a31b | signoff fme_top: drc pass, lvs pass |
+| fme_top/fme_top.v.gz | final netlist | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 349379b41a746e87e1418db908ea1dad976a2f4eac2808f0d28e2e98774336e1 | not checked |
+| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | a87a8160ca8648e594e2bebaafde14cf89e3360095eccf1bc6170702caf40f30 | not checked |
+| fme_top/fme_top.lef | abstract, LEF | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 3cdd5840be86ea6ef083e79b6d121f9c08ed25631fd9cb94c013275b1338ccb5 | not checked |
+| fme_top/fme_top_slow.lib | timing model, slow corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | f874461b356ce2274bfd4ca872ea073c6fcc1f6daa1d5ca372b2719133de7fd3 | not checked |
+| fme_top/fme_top_typical.lib | timing model, typical corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 160213e49b5a79a57442bd1972cfc5a96607951d8dd1957dcd635d9eff9cc535 | not checked |
+| fme_top/fme_top_fast.lib | timing model, fast corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | a50df0a83c3b2a29c7e47631fb93978dadc7e6b6207b698b141abeae76e6faee | not checked |
+| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | b601162a4125f60e4466de247108c1cf0dfd0e0eb7be67de633ad0b72e295b4a | not checked |
+| fme_top/fme_top_func.sdc | constraints, func mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 54b331bc21398fa3d391ded0d6079d15c483037e8e0f1fac9faf402f01b8c22c | signoff fme_top: sdc func pass, constrained func pass |
+| fme_top/fme_top_shift.sdc | constraints, shift mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
+| fme_top/fme_top_bist.sdc | constraints, bist mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | f2ab646b23e59dbad8d98d68a56dd63398879797de611a268764a98ba59784fc | signoff fme_top: sdc bist pass, constrained bist pass |
 
 ## Writing the views
 
