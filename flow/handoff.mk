@@ -28,11 +28,12 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds.gz .v.gz _pg.v.gz .spe
 	$(call handoff_views,$(1))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
-# Zip a file without its name and date, so that it repeats byte for byte
+# Zip a file (the argument) without its name and date, so that it repeats
+# byte for byte
 define handoff_zip
 	@mkdir -p $(@D)
-	@echo "handoff: zipping $< into $@"
-	@gzip -n -c $< > $@
+	@echo "handoff: zipping $(1) into $@"
+	@gzip -n -c $(1) > $@
 endef
 
 # Write the views of one corner (level, corner). The sessions take a lock,
@@ -45,25 +46,34 @@ define handoff_session
 	@grep -h '^FLOW-' $(HANDOFF_LOGS)/$(1)/views_$(2).log
 endef
 
-# Files of one level
+# Files of one level. They are written again when the content of what they
+# are made from changes, read from a stamp of its checksums, not when its
+# dates do: a build copied with its dates, or a checkout that writes the
+# views with the time of the checkout, would otherwise leave old views
+# that look newer than the database (run 051).
+handoff_inputs = $(addprefix $(call handoff_source,$(1))/,final.gds final.v final_pg.v final.spef final.odb) \
+	flow/handoff_views.tcl flow/view_constraints.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl \
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(HANDOFF_READS_$(1))
+
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds.gz: $(call handoff_source,$(1))/final.gds
-	$$(handoff_zip)
-$(HANDOFF_DIR)/$(1)/$(1).v.gz: $(call handoff_source,$(1))/final.v
-	$$(handoff_zip)
-$(HANDOFF_DIR)/$(1)/$(1)_pg.v.gz: $(call handoff_source,$(1))/final_pg.v
-	$$(handoff_zip)
-$(HANDOFF_DIR)/$(1)/$(1).spef.gz: $(call handoff_source,$(1))/final.spef
-	$$(handoff_zip)
+$(HANDOFF_LOGS)/$(1).hash: $(call handoff_inputs,$(1)) FORCE
+	$$(stamp)
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(HANDOFF_DIR)/$(1)/$(1).gds.gz: $(HANDOFF_LOGS)/$(1).hash
+	$$(call handoff_zip,$(call handoff_source,$(1))/final.gds)
+$(HANDOFF_DIR)/$(1)/$(1).v.gz: $(HANDOFF_LOGS)/$(1).hash
+	$$(call handoff_zip,$(call handoff_source,$(1))/final.v)
+$(HANDOFF_DIR)/$(1)/$(1)_pg.v.gz: $(HANDOFF_LOGS)/$(1).hash
+	$$(call handoff_zip,$(call handoff_source,$(1))/final_pg.v)
+$(HANDOFF_DIR)/$(1)/$(1).spef.gz: $(HANDOFF_LOGS)/$(1).hash
+	$$(call handoff_zip,$(call handoff_source,$(1))/final.spef)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(HANDOFF_LOGS)/$(1).hash
 	@mkdir -p $$(@D)
-	@echo "handoff: copying $$< into $$@"
-	@( echo "# Copied by 'make handoff-views' from $$<"; cat $$< ) > $$@
+	@echo "handoff: copying constraints/$(1)_$$*.sdc into $$@"
+	@( echo "# Copied by 'make handoff-views' from constraints/$(1)_$$*.sdc"; cat constraints/$(1)_$$*.sdc ) > $$@
 
-$(call handoff_views,$(1)) &: $(call handoff_source,$(1))/final.odb $(call handoff_source,$(1))/final.spef \
-		flow/handoff_views.tcl flow/view_constraints.tcl $(FLOW_COMMON) flow/$(1)/setup.tcl constraints/$(1)_func.sdc constraints/$(1)_bist.sdc \
-		$(HANDOFF_READS_$(1))
+$(call handoff_views,$(1)) &: $(HANDOFF_LOGS)/$(1).hash
 	@mkdir -p $(HANDOFF_LOGS)/$(1)
 	@rm -f $(call handoff_views,$(1))
 	$(call handoff_session,$(1),slow)
