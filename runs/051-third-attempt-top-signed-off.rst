@@ -57,8 +57,26 @@ Sign-off
   +5.0 ps (SS, shift), DRC (no violation), LVS, gate-level runs 24 of 24,
   levels, IR drop 1.46% on VDD, clock slew at the sinks 43.7 ps (TT).
 - Main at 3075c7b, ``signoff run --record`` (``-j 6``): ``fme_engine``
-  SIGNOFF PASS, 29 checks (setup +1.6 ps, hold +10.0 ps); ``fme_top``: see
-  the README's table and ``runs/signoff.csv``.
+  SIGNOFF PASS, 29 checks (setup +1.6 ps, hold +10.0 ps); ``fme_top``
+  SIGNOFF PASS, 30 checks (the same figures as the branch's run).
+  ``runs/signoff.csv`` holds the recorded figures.
+- The same build with the release bars at e7e739f (``signoff run
+  --release``, ``-j 6``, each level in a folder of its own under the
+  build cache): ``fme_engine`` SIGNOFF PASS, 30 checks; ``fme_top``
+  SIGNOFF PASS, 31 checks (the record check passes against the figures
+  written at 3075c7b).
+
+Hand-off views
+--------------
+
+``make handoff-views`` on main's build first judged the top's netlist and
+both levels' Liberty views up to date, since the branch's checkout had
+written the old files after the build's (copied) dates; ``fme_top.v.gz``
+was an older top's. They were removed and written again from the finals
+(c0b3130), and the views' rule now reads a stamp of the checksums of its
+inputs instead of their dates (e7e739f): its first run wrote every view
+again byte for byte equal, a second run and a run after touching the
+finals wrote none.
 
 Own checks (branch worktree, on the signed-off layouts and parasitics)
 ----------------------------------------------------------------------
@@ -113,7 +131,8 @@ Not done
 - The two register-tree pins over 60 ps: ``clkbuf_10_592__f_clk_regs/A``
   (84.8 ps at slow, 78.2 ps at fast) hangs 32.7 um from its BUFx16f
   driver, whose three other loads lie within 8 um, under the 40 um at
-  which the tree splits a node; its routed wire was not measured.
+  which the tree splits a node; its net carries 26.9 fF in the
+  signed-off parasitics (slow), and the wire's route was not examined.
   ``clkbuf_1_0_0_clk_regs/A`` (64.1 ps at slow), a first-level node of the
   register tree, was not traced.
 - ``spine_cand_valid[1]``, 61 ps behind the other port registers of its

@@ -156,8 +156,9 @@ last column), the edges span about 38 to 93 ps routed, against 56.4 to
 169.5 ps for run 051's routed and signed-off top (``check-port-skew``).
 Routing moved ``u_engine3``'s header group 39 ps behind its other groups
 and widened the plain trees (the longest wires of their upper levels);
-neither was traced. The ECO rounds were left running when this record
-was written; the own check was not run on the trial.
+neither was traced. The ECO rounds were stopped in the first round's
+route, to keep the machine's cores for the release sign-off runs of
+run 051 and the CI run; the own check was not run on the trial.
 
 What still limits it
 --------------------

@@ -36,9 +36,9 @@ not a rebuild from an empty `build/`: the build is the one made on the
 branch where the attempt was tried, whose stages the flow at 3075c7b finds
 up to date by their content stamps; the engine's stages up to placement
 are the release build's, its later stages runs 048's and 050's, and the
-top's stages runs 050's and 051's. The release bars were last run on the
-previous trees (engine run 046, top run 047 at 5b7e0da, SIGNOFF PASS with
-30 and 31 checks, run 049), not on these.
+top's stages runs 050's and 051's. With the release bars (`signoff run
+--release`, in folders of their own, at e7e739f) both end in SIGNOFF PASS,
+30 and 31 checks (run 051).
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
 (see the table), and the descent loop misses the plan's cycle count; each
@@ -102,10 +102,10 @@ vectorless load, or the macros' typical-only views.
 | Top detailed route | no violation | 0 after the detailed route (53 minutes) and after each of its three ECO rounds; routing and LVS pass | runs 050 and 051, 3075c7b |
 | Engine setup, every mode and corner | no negative slack | met, +1.6 ps worst (SS) | run 048's engine after run 050, signoff at 3075c7b |
 | Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 048's engine after run 050, signoff at 3075c7b |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks | run 048's engine after run 050, signoff --record at 3075c7b (release bars: see the note below the table) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 048's engine after run 050, signoff --record at 3075c7b; release bars at e7e739f |
 | Top setup, every mode and corner | no negative slack | met, +7.1 ps worst (SS, func and bist); -20.5 ps at the third ECO round's start; -10.8 ps in release 1.0 (run 041) | run 051, 3075c7b |
 | Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, SS) | run 051, 3075c7b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks | run 051, signoff --record at 3075c7b (release bars: see the note below the table) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 051, signoff --record at 3075c7b; release bars at e7e739f |
 | Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels (top 43.7 ps) | engine runs 048 and 050, top run 051, 3075c7b |
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine runs 048 and 050, top run 051, 3075c7b |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 311.1 ps before the flavour stage, 270.3 ps after it; 12 pins over in release 1.0) | engine runs 048 and 050, top run 051, 3075c7b |
@@ -125,10 +125,11 @@ vectorless load, or the macros' typical-only views.
 | Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 051 netlists, checked in the branch's worktree |
 | Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 56.4 to 169.5 ps (run 047: 55.5 to 101.6 ps); the third attempt (run 052, a branch, not signed off) reached about 25 to 57 ps at the tree stage and 38 to 93 ps routed: open after three attempts | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
 
-Release bars: the levels of 3075c7b were signed off without them; the
-runs with `signoff run --release` on this build are recorded below when
-they end. The previous trees passed them (engine run 046 and top run 047 at
-5b7e0da, 30 and 31 checks, run 049).
+Release bars: on the same build at 3075c7b's flow (commit e7e739f),
+`signoff run --release`, each level in a folder of its own, ends in
+SIGNOFF PASS for `fme_engine` (30 checks) and `fme_top` (31 checks) (run
+051). The previous trees passed them as well (engine run 046 and top run
+047 at 5b7e0da, run 049).
 
 ## What is closed and what is open
 
@@ -177,8 +178,9 @@ Open, each in `signoff/pending` or in the specification with its figure:
   register-tree buffers of the top (84.8 ps worst), with no engine pin
   over 60 ps (56.9 ps). The worst, `clkbuf_10_592__f_clk_regs`, hangs
   32.7 um from its BUFx16f driver, whose three other loads lie within 8
-  um, under the 40 um at which the tree splits a node; its routed wire
-  was not measured, and the other pin (64.1 ps, a first-level node of the
+  um, under the 40 um at which the tree splits a node. Its net carries
+  26.9 fF in the signed-off parasitics; the wire's route was not
+  examined, and the other pin (64.1 ps, a first-level node of the
   register tree) was not traced.
 - Port skew across the spine edge, after three attempts: 56.4 to 169.5 ps
   on main (run 051) against 25 ps. The spine as designed has a limit: the
@@ -248,7 +250,7 @@ the placed engine and on the synthesized top, and the floorplan and scan
 check, and the BIST sequence document's check. From a clean clone with an
 empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
 7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6, 5c4d4f1 and
-6e3efc9, a46456e, 7193c3e, 5b7e0da and 7e49c5c, with the BIST document check: 9 passed, 0 failed).
+6e3efc9, a46456e, 7193c3e, 5b7e0da, 7e49c5c and e7e739f, with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 
