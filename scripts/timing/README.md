@@ -170,3 +170,9 @@ missing session log or an unreadable record line.
   read under an instance path here.
 - The stage inputs give estimates only, and the top's stage netlist has no
   clock tree.
+- With the top's tree-stage database named as its stage input
+  (`TIMING_TOP_STAGE_ODB=build/fme_top/4_cts.odb`), the session stops:
+  the SPEF written from it names pins that the netlist written with it
+  does not have (`scan_en_delay_01052:0`, run 052), and the checks fail
+  as they must on a SPEF that does not fit. Not traced; run 052 measured
+  its tree with a probe instead.
