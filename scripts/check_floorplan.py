@@ -8,6 +8,9 @@ import sys
 import tempfile
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "physical"))
+from layout_survey import Report  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 LEGAL_ORIENTS = {"N", "S", "FN", "FS"}
@@ -48,16 +51,6 @@ TARGETS = {
         "halo": 1.0,
     },
 }
-
-
-class Report:
-    def __init__(self):
-        self.failures = []
-
-    def check(self, ok, text):
-        print(("PASS " if ok else "FAIL ") + text, flush=True)
-        if not ok:
-            self.failures.append(text)
 
 
 def read_settings(path):

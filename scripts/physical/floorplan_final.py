@@ -6,7 +6,8 @@ import os
 import sys
 import tempfile
 
-from layout_survey import Instance, Report, SurveyError, area, category, read_survey, write_survey
+from layout_survey import (Instance, Report, SurveyError, area, category, end_self_test, judge_case, read_survey,
+                           write_survey)
 
 ENGINE_MASTER = "fme_engine"
 EPSILON = 1e-4
@@ -213,17 +214,8 @@ def self_test():
             arguments = argparse.Namespace(halo=1.0, target=54.0, tolerance=1.0, channel_limit=10.0, copies=4, **paths)
             report = Report()
             run(arguments, report)
-            if passes and report.failures:
-                wrong.append(f"{label} failed")
-            if not passes:
-                missed = [text for text in expected if not any(text in failure for failure in report.failures)]
-                if not report.failures or missed:
-                    wrong.append(f"{label} was not rejected as expected {missed}")
-    if wrong:
-        print("self-test FAILED: " + "; ".join(wrong), flush=True)
-        return 1
-    print("self-test passed: the compliant layout passed and both bad layouts were rejected", flush=True)
-    return 0
+            judge_case(report, label, passes, expected, wrong)
+    return end_self_test(wrong, "the compliant layout passed and both bad layouts were rejected")
 
 
 def main():

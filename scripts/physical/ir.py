@@ -9,7 +9,7 @@ import re
 import sys
 import tempfile
 
-from layout_survey import Report
+from layout_survey import Report, end_self_test, judge_case
 
 HEADER = "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 ENGINE_MASTER = "fme_engine"
@@ -332,17 +332,8 @@ def self_test():
                                            top_func_kind="signoff")
             report = Report()
             judge(arguments, report)
-            if passes and report.failures:
-                wrong.append(f"{label} failed")
-            if not passes:
-                missed = [text for text in expected if not any(text in failure for failure in report.failures)]
-                if not report.failures or missed:
-                    wrong.append(f"{label} was not rejected as expected {missed}")
-    if wrong:
-        print("self-test FAILED: " + "; ".join(wrong), flush=True)
-        return 1
-    print("self-test passed: the compliant unit passed and every bad input was rejected", flush=True)
-    return 0
+            judge_case(report, label, passes, expected, wrong)
+    return end_self_test(wrong, "the compliant unit passed and every bad input was rejected")
 
 
 def pair(text, kind=float):

@@ -27,6 +27,26 @@ class Report:
         print("     " + text, flush=True)
 
 
+def judge_case(report, label, passes, expected, wrong):
+    """Tally one self-test case: a compliant input must pass, and a bad one
+    must fail with every expected message among its failures."""
+    if passes and report.failures:
+        wrong.append(f"{label} failed")
+    if not passes:
+        missed = [text for text in expected if not any(text in failure for failure in report.failures)]
+        if not report.failures or missed:
+            wrong.append(f"{label} was not rejected as expected {missed}")
+
+
+def end_self_test(wrong, passed_text):
+    """Print the self-test's verdict and return its exit status."""
+    if wrong:
+        print("self-test FAILED: " + "; ".join(wrong), flush=True)
+        return 1
+    print("self-test passed: " + passed_text, flush=True)
+    return 0
+
+
 def category(instance):
     """Name the group that an instance is counted in."""
     kind = instance.kind

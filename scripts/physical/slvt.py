@@ -7,7 +7,8 @@ import sys
 import tempfile
 from collections import Counter
 
-from layout_survey import Instance, Report, SurveyError, category, read_survey, write_survey
+from layout_survey import (Instance, Report, SurveyError, category, end_self_test, judge_case, read_survey,
+                           write_survey)
 
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 ENGINE_MASTER = "fme_engine"
@@ -110,17 +111,8 @@ def self_test():
                     handle.writelines(lines[:-1])
             report = Report()
             run(engine_path, top_path, 28.0, 4, report)
-            if passes and report.failures:
-                wrong.append(f"{label} failed")
-            if not passes:
-                missed = [text for text in expected if not any(text in failure for failure in report.failures)]
-                if not report.failures or missed:
-                    wrong.append(f"{label} was not rejected as expected {missed}")
-    if wrong:
-        print("self-test FAILED: " + "; ".join(wrong), flush=True)
-        return 1
-    print("self-test passed: the compliant unit passed and both bad inputs were rejected", flush=True)
-    return 0
+            judge_case(report, label, passes, expected, wrong)
+    return end_self_test(wrong, "the compliant unit passed and both bad inputs were rejected")
 
 
 def main():
