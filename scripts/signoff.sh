@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Full sign-off run: both levels to GDS, signoff on each, then the own
-# checks. The two levels build side by side (make -j2: the top reads the
-# engine's handed-off views, and waits for the engine only to merge its GDS).
+# checks. The engine builds first and hands its views off (make handoff);
+# the top then builds on them.
 # The engine's signoff runs next, alone: the top's levels check and its power
 # read the engine's run, and a top run beside it found none (run 041: levels
 # failed and the power left out the engines). The top's signoff and the own
@@ -68,8 +68,17 @@ join_lane() {
     fi
 }
 
-# Build every level to GDS
-step build make -j2 engine top
+# Build every level to GDS. A rebuild does not repeat the engine byte for
+# byte: the detailed placer mirrors or shifts a few cells differently
+# between runs of the same inputs (run 053), so its views can differ from
+# the committed ones: the engine's signoff then fails its rebuilt check,
+# and a top built beside it on the committed views would not be built on
+# the engine that signoff judges. The top therefore waits for the
+# hand-off, and is rebuilt where the views changed; the checkout then
+# shows the new views, to be committed with the run.
+step build-engine make engine
+step handoff make handoff
+step build-top make top
 
 # The engine's signoff, then the top's in one lane and the own checks but
 # the drop check in the other

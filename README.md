@@ -261,10 +261,14 @@ Other targets:
     make -C tb           # every bench run in Verilator
     make -C tb run TEST=workload
 
-`make signoff` takes hours: it builds the two levels side by side
-(`make -j2`, eight threads each), runs the engine's signoff, whose run the
-top's levels check and power read, then the top's signoff beside the own
-checks, and the drop check last, since it reads both levels' signoff power. `SIGNOFF_RELEASE=1 make signoff` judges each
+`make signoff` takes hours: it builds the engine (eight threads), hands
+its views off to `handoff/`, builds the top on them, runs the engine's
+signoff, whose run the top's levels check and power read, then the top's
+signoff beside the own checks, and the drop check last, since it reads
+both levels' signoff power. A rebuild does not repeat the engine byte for
+byte (the detailed placer places a few cells differently between runs of
+the same inputs, run 053), so its views can change, and the top is then
+rebuilt on them; commit the new views with the run. `SIGNOFF_RELEASE=1 make signoff` judges each
 level by the release bars (`signoff run --release`), which allow no open
 item. Its own checks are also targets of their own:
 `check-slvt`, `check-floorplan-final` and `check-ir` (`scripts/physical/`),
