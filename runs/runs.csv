@@ -43,3 +43,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050-clock-trees-third-attempt-continued,uncommitted,signoff,1.6,0.0,10.0,n/a,0,10509
 051-third-attempt-top-signed-off,3075c7b,signoff,7.1,0.0,5.0,0,0,13051
 052-port-skew-third-attempt,uncommitted,route,-73.6,n/a,-4.5,0,0,n/a
+053-rebuild-from-empty,b518cca,signoff,0.9,0.0,9.9,0,0,10508

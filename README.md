@@ -38,7 +38,14 @@ up to date by their content stamps; the engine's stages up to placement
 are the release build's, its later stages runs 048's and 050's, and the
 top's stages runs 050's and 051's. With the release bars (`signoff run
 --release`, in folders of their own, at e7e739f) both end in SIGNOFF PASS,
-30 and 31 checks (run 051).
+30 and 31 checks (run 051). A rebuild from an empty `build/` at b518cca
+(run 053) took the engine to SIGNOFF PASS again (29 checks, setup +0.9
+ps, hold +9.9 ps), but not byte for byte: the detailed placer placed a few
+cells differently from the same inputs, so the engine's views changed and
+the top had to be built again on them. The top's first ECO round then
+left -1,002.4 ps on one net that it had routed again, and its rounds did
+not finish within the session; main keeps the signed-off build and its
+views, and the rebuild stands on the local branch `rebuild-053`.
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
 (see the table), and the descent loop misses the plan's cycle count; each
@@ -179,9 +186,11 @@ Open, each in `signoff/pending` or in the specification with its figure:
   over 60 ps (56.9 ps). The worst, `clkbuf_10_592__f_clk_regs`, hangs
   32.7 um from its BUFx16f driver, whose three other loads lie within 8
   um, under the 40 um at which the tree splits a node. Its net carries
-  26.9 fF in the signed-off parasitics; the wire's route was not
-  examined, and the other pin (64.1 ps, a first-level node of the
-  register tree) was not traced.
+  26.9 fF in the signed-off parasitics, from a route of 78.8 um on M6
+  and M7 where a 41 um tree reaches its loads; the other pin (64.1 ps) is
+  a first-level node whose BUFx12 drives two BUFx16f 35 um either side,
+  which the tree stage's driver sizing left, as its estimate stayed under
+  50 ps (probes of run 053 on run 051's top).
 - Port skew across the spine edge, after three attempts: 56.4 to 169.5 ps
   on main (run 051) against 25 ps. The spine as designed has a limit: the
   result gate's clock pin captures the engine's `res_valid` and comes 94
@@ -194,6 +203,11 @@ Open, each in `signoff/pending` or in the specification with its figure:
   plain registers' tree (leaves of 1 to 16 registers, the clock drivers
   sized after the balance, its long upper wires once routed) and a 25 ps
   delay step limit it; the RTL change is not on main.
+- No rebuild from an empty `build/` has reached SIGNOFF PASS at both
+  levels since release 1.0 (run 041). Run 053's engine did (29 checks);
+  its top, rebuilt on the engine's new views, stopped in its ECO rounds
+  (-1,002.4 ps after the first round, on one net that the round had routed
+  again; see `runs/053-rebuild-from-empty.rst`).
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
