@@ -122,8 +122,8 @@ cell again.
 
 The second round sized 386 cells, added 111 and routed 1,353 nets again
 (14 minutes, 2 violations left to the next round); the third round then
-started at -104.3 ps (run 051: -20.5 ps), so the detour was mended, and
-the rest of the loss is the first round's. The run was stopped in the
+started at -104.3 ps (run 051: -20.5 ps): that path was mended, and the
+top stood 84 ps behind run 051 at the same point. The run was stopped in the
 third round, when the session's work had to land: the further rounds
 (``flow/eco_more.sh``, up to three while setup stays below zero), the
 flavour stage and the top's signoff need about two hours more.
@@ -131,15 +131,15 @@ flavour stage and the top's signoff need about two hours more.
 Probes on run 051's top (main's signed-off build)
 --------------------------------------------------
 
-Two items that run 051 left untraced, read on its final database and
+Three items that run 051 left untraced, read on its final database and
 parasitics (slow, func) while the rebuild ran:
 
 - ``clkbuf_10_592__f_clk_regs/A`` (84.8 ps): its net from the BUFx16f
   ``clkbuf_7_74_0_clk_regs_split_1`` is routed over 78.8 um (36.8 um on
   M6, 40.6 um on M7, 1.4 um below) for loads that a 41 um tree would
   reach (three within 8 um of the driver, this one 32.7 um away); no
-  non-default rule. The detour, not the distance alone, makes its 26.9
-  fF.
+  non-default rule. The route is about twice the length that a tree of
+  its loads needs, and its 26.9 fF goes with that length.
 - ``clkbuf_1_0_0_clk_regs/A`` (64.1 ps): a BUFx12 (``clkbuf_0_clk_regs``)
   drives two BUFx16f 35 um north and 35 um south of it over 60.8 um of
   wire; ``size_clock_drivers`` at the tree stage did not size it, as the
@@ -162,7 +162,8 @@ main keeps the engine views of runs 048 and 050 and the build that
 and kept on the local branch ``rebuild-053`` (patches under the build
 cache, ``s14/patches``), with the rebuild's folder ``build14``. A later
 session continues there: ``make top`` on that branch with ``build/`` at
-that folder takes the rounds on from where they stopped.
+that folder runs the ECO stage again from the routed top (the stage was
+stopped inside its rounds, so they start again), then the rest.
 
 What this run shows
 -------------------
@@ -175,6 +176,8 @@ What this run shows
   built both levels side by side.
 - The top's ECO rounds can break a path by hundreds of picoseconds on one
   net that a round routed again (here -1,002.4 ps after round 1); the
-  rounds' own loop repairs by sizing, and the further rounds (up to three)
-  follow while setup stays below zero. Whether that recovers this top was
-  not seen within the session.
+  next round mended it by sizing and routing again (the third round
+  started at -104.3 ps). Whether the further rounds close this top was not
+  seen within the session.
+- The project's own checks were not run on the rebuild: they judge the
+  unit, whose top was not finished.

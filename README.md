@@ -207,7 +207,8 @@ Open, each in `signoff/pending` or in the specification with its figure:
   levels since release 1.0 (run 041). Run 053's engine did (29 checks);
   its top, rebuilt on the engine's new views, stopped in its ECO rounds
   (-1,002.4 ps after the first round, on one net that the round had routed
-  again; see `runs/053-rebuild-from-empty.rst`).
+  as a detour; -104.3 ps at the third round's start, against run 051's
+  -20.5; see `runs/053-rebuild-from-empty.rst`).
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
