@@ -310,6 +310,10 @@ order among themselves for normal operation.
 
 Note the following rules:
 
+- While ``rst_n`` is low, ``cand_ready`` is low from the pin's falling edge
+  on, so no candidate is taken during a core reset. ``res_valid`` falls at the
+  third or fourth ``clk`` edge after the pin, and a result offered before then
+  is lost with the reset.
 - After ``rst_n`` the unit is unconfigured and ``cand_ready`` stays low until
   a flush through the register port has completed.
 - ``trst_n`` acts on the edges of ``tck``, so ``tck`` must run while it is
@@ -325,8 +329,8 @@ Note the following rules:
 ``rst_n`` is also the ARESETn of the AXI4 read master. You must reset the
 interconnect port that the master connects to with the same signal, so that
 reads outstanding at a core reset are ended there and none of their beats
-returns after it. While ``rst_n`` is low, ``m_axi_arvalid`` and
-``m_axi_rready`` are low. A read beat that arrives with no read outstanding is
+returns after it. ``m_axi_arvalid`` and ``m_axi_rready`` are low while
+``rst_n`` is low, from its falling edge on. A read beat that arrives with no read outstanding is
 dropped and counted in ``AXI_ERRORS``.
 
 The minimum lengths, what each reset clears and the behaviour of each port
@@ -445,6 +449,17 @@ and hold are checked at all three corners. Setup is closed at SS, and hold at
 SS and FF. The supplies and temperatures are those of the hand-off Liberty of
 the engine (``handoff/fme_engine_slow.lib``,
 ``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
+
+Each hand-off timing model holds only the latest path to every output,
+without the constraints' derates. The earliest path to an engine output was
+measured at 95.0% of its arc at SS and 95.5% at FF (run 046's final engine),
+so you must derate the model arcs early by a further 5% in hold checks. The top's
+own flow uses 7%. The spread of ``fme_top``'s outputs has not been measured.
+The models carry no conditions, so case analysis does not remove the arcs that
+exist only through the scan clock and reset multiplexers (in ``fme_top`` the
+rising arc of ``reg_ack`` from ``clk`` and its arcs from ``reg_rst_n`` and
+``scan_mode``). Disable them with ``set_disable_timing`` in ``func`` and
+``bist``.
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,9 @@ Candidate input
 A candidate is transferred in a cycle where ``cand_valid`` and ``cand_ready``
 are both high. ``cand_valid`` must stay high with every field unchanged until
 the transfer. ``cand_ready`` is low while the unit is unconfigured, during a
-flush or a BIST run, and while the core reset is applied.
+flush or a BIST run, and while ``rst_n`` is low. The pin gates it directly, so
+it is low from the falling edge of ``rst_n`` on, without waiting for the core
+reset's synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,11 @@ A result is transferred in a cycle where ``res_valid`` and ``res_ready`` are bot
 high. Results leave in completion order, so the order between candidates is free
 and software matches them by tag.
 
+After ``rst_n`` falls, ``res_valid`` is low from the third ``clk`` edge on, or
+from the fourth where the first edge misses the pin, because the result
+register takes the core reset through its synchronizer. A result that is
+still offered in those cycles is lost with the reset even if it is taken.
+
 .. list-table::
    :header-rows: 1
 
@@ -132,8 +139,9 @@ read data in order. Up to 32 bursts can be outstanding.
 The core reset ``rst_n`` is this port's ARESETn, as the AXI specification
 defines it. Chip integration must reset the unit's interconnect port with the
 same signal, so that the bursts outstanding at a core reset are ended and no
-beat of theirs arrives after it. While ``rst_n`` is low, ``m_axi_arvalid`` and
-``m_axi_rready`` are low. A read beat that arrives with no burst outstanding is
+beat of theirs arrives after it. ``m_axi_arvalid`` and ``m_axi_rready`` are
+low while ``rst_n`` is low, from its falling edge on. The pin gates both
+directly, ahead of the core reset's synchronizer. A read beat that arrives with no burst outstanding is
 discarded and counted in ``AXI_ERRORS``.
 
 .. list-table::
@@ -422,10 +430,10 @@ Descent
 -------
 
 The descent runs three steps with offsets of 4, 2 and 1 eighth samples. Each
-step evaluates the four points left, right, up and down of the current best
-vector, in that order, and a point becomes the best only when its cost is
-strictly lower. The centre of the first step is the integer vector with
-``cand_cost``.
+step evaluates four points around the step's centre, which is the best vector
+when the step begins. It takes them left, right, up and down, in that order,
+and a point becomes the best only when its cost is strictly lower. The centre
+of the first step is the integer vector with ``cand_cost``.
 
 Control, registers and test access
 ----------------------------------
@@ -617,7 +625,9 @@ new configuration is in use. The flush runs as follows.
    * - 3
      - ``clk``
      - The data path stops intake and drains the engines, the fills and the
-       AXI reads.
+       AXI reads. Intake closes within 6 ``clk`` cycles of the step 1 edge.
+       A candidate taken before then finishes under the old configuration,
+       and a later one under the new.
    * - 4
      - ``clk``
      - The data path pulses ``config_adopt``. The staged copy becomes the
@@ -729,8 +739,10 @@ No port accepts a transfer while the logic behind it is in reset.
        controller leaves reset 2 to 3 edges after the pin.
      - A BIST request made while ``rst_n`` is applied is ignored.
    * - Candidate, result and AXI
-     - Closed while ``core_rst_n`` is low, as the top data path section
-       describes.
+     - ``cand_ready``, ``m_axi_arvalid`` and ``m_axi_rready`` are low from
+       the falling edge of ``rst_n`` until the pin rises, and stay low
+       while ``core_rst_n`` is low. ``res_valid`` falls at the third or
+       fourth ``clk`` edge after the pin.
      - Not affected by ``reg_rst_n`` or ``trst_n``.
 
 TAP
@@ -1151,8 +1163,8 @@ cycle after it is registered.
      - Dropped and counted in ``axi_unexpected_count`` only
 
 Both counts are 16 bits and saturate. The core reset is the port's ARESETn.
-In reset ``m_axi_arvalid`` and ``m_axi_rready`` are low and every outstanding
-burst is forgotten.
+The reset pin gates ``m_axi_arvalid`` and ``m_axi_rready`` low from its
+falling edge, and the core reset then forgets every outstanding burst.
 
 Flush and BIST drain
 ~~~~~~~~~~~~~~~~~~~~

@@ -177,8 +177,9 @@ A 4K60 luma stream is 3840 x 2160 / 64 x 60 = 7.776 M blocks/s. At 1.125 GHz
 that is 144.7 cycles a block, and the unit must sustain at most 144 cycles a
 block. The testbench reports the figure as ``FIGURE block_cycles N`` in its
 ``workload`` run, from the steady state of a sustained 2:1 workload. In that
-run every AXI read returns after a fixed 100 ns (113 cycles) and results are
-taken without back-pressure.
+run the first beat of every read arrives 113 cycles (100 ns) after its
+address handshake, and the other seven follow one a cycle. Results are taken
+without back-pressure.
 
 Cycles a candidate
 ~~~~~~~~~~~~~~~~~~
@@ -1758,7 +1759,8 @@ compared and ``bist_done`` rises 2,565 cycles after the cycle in which
    * - Output
      - Description
    * - ``bist_done``
-     - Low from the start, high from the end of the test until the next start.
+     - Low after reset and from the start, high from the end of the test
+       until the next start.
    * - ``bist_fail[7:0]``
      - Window banks 0 to 7. A bit is set by the first failing read of its bank
        and held until the next start.

@@ -379,6 +379,7 @@ module fme_top
   top_axi_read u_axi_read (
       .clk(clk),
       .rst_n(core_rst_n),
+      .pin_rst_n(rst_n),
       .scan_en(scan_en),
       .refill_valid(refill_valid),
       .refill_ready(refill_ready),
@@ -496,6 +497,7 @@ module fme_top
   top_dispatch u_dispatch (
       .clk(clk),
       .rst_n(core_rst_n),
+      .pin_rst_n(rst_n),
       .scan_en(scan_en),
       .cand_valid(cand_valid),
       .cand_ready(cand_ready),

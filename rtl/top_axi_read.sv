@@ -2,6 +2,7 @@
 module top_axi_read (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         pin_rst_n,
     input  logic         scan_en,
 
     input  logic         refill_valid,
@@ -82,7 +83,7 @@ module top_axi_read (
   // Load the address register only when it is free, which keeps ARREADY off
   // its enables. One address every two cycles is still four times the rate
   // of the eight-beat bursts.
-  assign ar_accepted = ar_valid_q && m_axi_arready;
+  assign ar_accepted = m_axi_arvalid && m_axi_arready;
   assign ar_load = (request_count != 3'd0) && !ar_valid_q && (outstanding < 6'(MAX_OUTSTANDING));
   assign request_pop = ar_load;
 
@@ -126,7 +127,10 @@ module top_axi_read (
     end
   end
 
-  assign m_axi_arvalid = ar_valid_q;
+  // Gate the valid with the reset pin
+  // The core reset arrives through the synchronizer two clock edges late,
+  // and the port must be low from the pin's falling edge on.
+  assign m_axi_arvalid = ar_valid_q && pin_rst_n;
   assign m_axi_araddr = {ar_tile_q, 8'h00};
   assign m_axi_arlen = 8'd7;
   assign m_axi_arsize = 3'd5;
@@ -164,20 +168,21 @@ module top_axi_read (
       beat_valid_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      beat_valid_q <= m_axi_rvalid && ready_q;
+      beat_valid_q <= m_axi_rvalid && m_axi_rready;
     end
   end
 
   // Sample the port with an enable rather than a clock gate. In simulation a
   // gated clock here races a testbench that drives the port on the clock edge.
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid && ready_q) begin
+    if (m_axi_rvalid && m_axi_rready) begin
       beat_data_q <= m_axi_rdata;
       beat_error_q <= m_axi_rresp[1];
     end
   end
 
-  assign m_axi_rready = ready_q;
+  // Gate the ready with the reset pin, as the valid above
+  assign m_axi_rready = ready_q && pin_rst_n;
 
   // Count beats within the oldest burst
   assign beat_expected = beat_valid_q && (outstanding != 6'd0);

@@ -4,6 +4,7 @@ module top_dispatch
 (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     pin_rst_n,
     input  logic                     scan_en,
 
     input  logic                     cand_valid,
@@ -105,6 +106,7 @@ module top_dispatch
   // Intake
   logic         intake_open;
   logic         ready_q;
+  logic         cand_accept;
   logic         hold_valid;
   logic         hold_release;
   block_t       hold_block;
@@ -182,7 +184,7 @@ module top_dispatch
       hold_valid <= 1'b0;
     end else begin
       ready_q <= intake_open && !ready_q && (!hold_valid || hold_release);
-      if (cand_valid && ready_q) begin
+      if (cand_accept) begin
         hold_valid <= 1'b1;
       end else if (hold_release) begin
         hold_valid <= 1'b0;
@@ -190,12 +192,16 @@ module top_dispatch
     end
   end
 
-  assign cand_ready = ready_q;
+  // Gate the ready with the reset pin
+  // The core reset arrives through the synchronizer two clock edges late,
+  // and no candidate may be taken from the pin's falling edge on.
+  assign cand_ready = ready_q && pin_rst_n;
+  assign cand_accept = cand_valid && cand_ready;
 
   // Sample the port with an enable rather than a clock gate. In simulation a
   // gated clock here races a testbench that drives the port on the clock edge.
   always_ff @(posedge clk) begin
-    if (cand_valid && ready_q) begin
+    if (cand_accept) begin
       hold_block.tag <= cand_tag;
       hold_block.blk_x <= cand_blk_x;
       hold_block.blk_y <= cand_blk_y;

@@ -360,9 +360,18 @@ def write_readme(folder, runs, commit, report_paths):
         "",
         "Every timing model is written at one corner from the level's func constraints, with the input"
         " drivers dropped and scan_mode and scan_en left free. It carries the arcs of func, shift and"
-        " bist, because bist has the functional constraints. You apply the mode by case analysis"
-        " (scan_mode and scan_en at 0 in func and bist, scan_mode at 1 in shift). The gzipped files are"
-        " written with `gzip -n`, so they repeat byte for byte.",
+        " bist, because bist has the functional constraints. The arcs carry no conditions, so case"
+        " analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan"
+        " clock and reset multiplexers. In fme_top these include the rising arc of reg_ack from clk and"
+        " its combinational arcs from reg_rst_n and scan_mode. You must disable such arcs"
+        " (set_disable_timing) in func and bist.",
+        "",
+        "Each output arc is the latest path to that output, written without the constraints' derates."
+        " The earliest path to an engine output was measured at 95.0% of its arc at the slow corner and"
+        " 95.5% at the fast corner (run 046's final engine, scripts/engine_output_spread.tcl). A hold"
+        " check across a model must therefore derate its arcs early by 5% beyond your own derates. The"
+        " top's own flow uses 7%. The spread of fme_top's outputs has not been measured."
+        " The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
         "",
         "Every file passed the target's own check: present, not empty, readable, and every model with"
         " setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en."

@@ -46,6 +46,10 @@ module fme_tb;
   localparam int    RACE_SWEEP_STEPS = 8;
   localparam int    RACE_LOAD_CYCLES = 1600;
   localparam int    RACE_WRITE_CYCLES = 12;
+  localparam int    PIN_RESETS = 8;
+  localparam int    PIN_CANDIDATES = 6;
+  localparam int    PIN_WAIT_MAX = 20;
+  localparam real   PIN_SETTLE_NS = 0.01;
 
   // Release points of res_ready for the flush race, in clk cycles after the
   // start. At 0.888 ns a release after 50 cycles puts the adoption in the
@@ -235,6 +239,8 @@ module fme_tb;
   logic [TAG_W+2*RES_MV_W+COST_W-1:0] res_hold_fields;
   longint   busy_read_cycle;
   bit       driver_stop;
+  int       open_cycles;
+  logic     res_falling;
 
   // Start the clocks
   initial begin
@@ -334,22 +340,55 @@ module fme_tb;
 
   assign core_reset_checked = !rst_n && core_low_cycles >= CORE_RESET_CYCLES - 1;
 
+  // Check the ports that rst_n closes, in every cycle it is low
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (cand_ready) begin
+        fail("cand_ready high while rst_n is low");
+      end
+      if (m_axi_arvalid) begin
+        fail("m_axi_arvalid high while rst_n is low");
+      end
+      if (m_axi_rready) begin
+        fail("m_axi_rready high while rst_n is low");
+      end
+      open_cycles <= open_cycles + int'(cand_ready || m_axi_arvalid || m_axi_rready);
+    end
+  end
+
+  // Check the same ports just after the pin falls, before the next clk edge
+  always @(negedge rst_n) begin
+    #(PIN_SETTLE_NS);
+    if (!rst_n && (cand_ready || m_axi_arvalid || m_axi_rready)) begin
+      fail($sformatf("ports open after the rst_n edge: cand_ready %b, m_axi_arvalid %b, m_axi_rready %b",
+                     cand_ready, m_axi_arvalid, m_axi_rready));
+    end
+  end
+
+  // Report the clk edge at which a result held at the pin edge is withdrawn
+  always @(posedge clk) begin
+    if (!rst_n && core_low_cycles == 0) begin
+      res_falling <= res_valid;
+    end else if (!rst_n && res_falling && !res_valid) begin
+      $display("[%0t] %s: res_valid fell at clk edge %0d after the rst_n edge (res_ready %b)",
+               $time, test_name, core_low_cycles, res_ready);
+      res_falling <= 1'b0;
+    end else if (rst_n) begin
+      res_falling <= 1'b0;
+    end
+  end
+
   // Check candidate intake
   always @(posedge clk) begin
-    if (core_reset_checked) begin
-      if (cand_ready) begin
-        fail("cand_ready high while the core reset is applied");
-      end
-      if (res_valid) begin
-        fail("res_valid high while the core reset is applied");
-      end
-    end else if (rst_n && expect_unconfigured && cand_ready) begin
+    if (core_reset_checked && res_valid) begin
+      fail("res_valid high while the core reset is applied");
+    end
+    if (rst_n && expect_unconfigured && cand_ready) begin
       fail("cand_ready high while the unit is unconfigured");
     end
 
-    // Count transfers only out of reset. From a random start, cand_ready can
-    // be high in the first cycles, before the core reset has reached it.
-    if (rst_n && cand_valid && cand_ready) begin
+    // Count every transfer, in reset as well
+    if (cand_valid && cand_ready) begin
       if (pending.exists(cand_tag)) begin
         fail($sformatf("tag %h taken while a candidate with that tag is outstanding", cand_tag));
       end
@@ -1273,6 +1312,133 @@ module fme_tb;
     end
   endtask
 
+  // Offer count candidates of one reference, in file order
+  task automatic send_reference(int reference, int count);
+    int sent;
+    sent = 0;
+    @(negedge clk);
+    for (int i = 0; i < case_count && sent < count && !driver_stop; i++) begin
+      if (field(i, FIELD_REF) == reference) begin
+        issue(i, EXPECT_MAIN);
+        sent++;
+      end
+    end
+    cand_valid = 1'b0;
+    sender_busy = 1'b0;
+  endtask
+
+  // Point in the clk cycle, after the rising edge, at which a shot drops rst_n
+  function automatic real pin_fraction(int shot);
+    return 0.2 + 0.2 * real'(shot % 4);
+  endfunction
+
+  // Hold rst_n low from now for the minimum length, released at a falling edge
+  task automatic pin_reset_hold();
+    rst_n = 1'b0;
+    expect_unconfigured = 1'b1;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Drop rst_n between two clk edges while ARVALID waits on a held-low ARREADY
+  task automatic reset_address_waiting(int shot);
+    int waited;
+    int pause;
+    int open_before;
+    int taken;
+
+    // Offer six candidates of the 2:1 reference with ARREADY held low
+    arready_percent = 0;
+    sender_busy = 1'b1;
+    fork
+      send_reference(0, PIN_CANDIDATES);
+    join_none
+    waited = 0;
+    while ((sender_busy || !m_axi_arvalid) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // Let the address wait, then drop the pin inside the next cycle
+    pause = shot * PIN_WAIT_MAX / (PIN_RESETS - 1);
+    repeat (pause) @(negedge clk);
+    taken = pending.size();
+    if (!m_axi_arvalid || taken != PIN_CANDIDATES) begin
+      fail($sformatf("pin reset %0d: m_axi_arvalid %b with %0d of %0d candidates taken, no address waiting",
+                     shot, m_axi_arvalid, taken, PIN_CANDIDATES));
+    end
+    open_before = open_cycles;
+    @(posedge clk);
+    #(pin_fraction(shot) * period_ns);
+    driver_stop = 1'b1;
+    pin_reset_hold();
+    wait_sender();
+    driver_stop = 1'b0;
+    $display("[%0t] reset_each: rst_n dropped %0d cycles into a waiting address, %0.1f cycle after an edge, %0d candidates in flight, %0d cycles with a port open",
+             $time, pause, pin_fraction(shot), taken, open_cycles - open_before);
+
+    // Configure again with ARREADY free
+    arready_percent = 100;
+    flush();
+  endtask
+
+  // Drop rst_n between two clk edges on an idle unit whose cand_ready pulses,
+  // offering a candidate from the pin edge on. The second half of the shots
+  // also holds a result at the port, which shows when res_valid falls.
+  task automatic reset_intake_open(int shot);
+    int waited;
+    int highs;
+    int accepted_before;
+    int open_before;
+    bit ready_wanted;
+
+    // Hold one result at the port
+    if (shot >= PIN_RESETS / 2) begin
+      res_ready = 1'b0;
+      @(negedge clk);
+      issue(0, EXPECT_MAIN);
+      cand_valid = 1'b0;
+      waited = 0;
+      while (!res_valid && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!res_valid) begin
+        fail($sformatf("pin reset %0d: no result to hold", shot));
+      end
+    end
+
+    // Sample cand_ready where the pin will fall, until it has pulsed and shows
+    // the level that this shot wants
+    ready_wanted = shot % 2 == 0;
+    highs = 0;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(pin_fraction(shot) * period_ns);
+      highs += int'(cand_ready);
+      waited++;
+    end while ((highs < 2 || cand_ready != ready_wanted) && waited < 400);
+    if (highs < 2 || cand_ready != ready_wanted) begin
+      fail($sformatf("pin reset %0d: intake not open, cand_ready high in %0d of %0d cycles", shot, highs, waited));
+    end
+
+    // Offer a candidate as the pin falls; none may be taken
+    accepted_before = accepted_count;
+    open_before = open_cycles;
+    present(1, EXPECT_MAIN);
+    pin_reset_hold();
+    cand_valid = 1'b0;
+    res_ready = 1'b1;
+    if (accepted_count != accepted_before) begin
+      fail($sformatf("pin reset %0d: %0d candidates taken after the rst_n edge", shot, accepted_count - accepted_before));
+    end
+    $display("[%0t] reset_each: rst_n dropped with the intake open, cand_ready %b, %0.1f cycle after an edge, result held %b, %0d cycles with a port open",
+             $time, ready_wanted, pin_fraction(shot), shot >= PIN_RESETS / 2, open_cycles - open_before);
+    flush();
+  endtask
+
   task automatic test_reset_each();
     logic [31:0] data;
     logic [31:0] status;
@@ -1303,6 +1469,16 @@ module fme_tb;
     // Apply the core reset under sustained traffic at several points
     for (int shot = 0; shot < BUSY_RESETS; shot++) begin
       busy_core_reset(shot);
+    end
+
+    // Drop the pin between clk edges with an address waiting, then with the intake open
+    $display("[%0t] reset_each: rst_n between clk edges, %0d resets with ARVALID waiting", $time, PIN_RESETS);
+    for (int shot = 0; shot < PIN_RESETS; shot++) begin
+      reset_address_waiting(shot);
+    end
+    $display("[%0t] reset_each: rst_n between clk edges, %0d resets with cand_ready pulsing", $time, PIN_RESETS);
+    for (int shot = 0; shot < PIN_RESETS; shot++) begin
+      reset_intake_open(shot);
     end
 
     // Apply the register reset alone in mid-traffic, then access the port at once
@@ -1719,6 +1895,8 @@ module fme_tb;
     either_choice = EXPECT_EITHER;
     busy_read_cycle = -1;
     driver_stop = 1'b0;
+    open_cycles = 0;
+    res_falling = 1'b0;
     sender_busy = 1'b0;
     res_hold_valid = 1'b0;
     res_random = 1'b0;

@@ -3,6 +3,7 @@ module axi_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic pin_rst_n = 1'b0;
   int errors = 0;
   int bad_beat = 0;
 
@@ -35,6 +36,7 @@ module axi_tb;
   top_axi_read u_axi (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .scan_en(1'b0),
       .refill_valid(refill_valid),
       .refill_ready(refill_ready),
@@ -71,8 +73,10 @@ module axi_tb;
   int          error_percent = 0;
   int          error_beats = 0;
   int          stray_pending = 0;
-  int          reset_cycles = 0;
   bit          repeat_beat = 1'b0;
+  bit          hold_arready = 1'b0;
+  bit          tempt = 1'b0;
+  int          reset_transfers = 0;
 
   // Expected writes, in request order
   logic [5:0]  expected_index [$];
@@ -83,21 +87,27 @@ module axi_tb;
     return {8{unit ^ 32'(row * 32'h0101_0101)}};
   endfunction
 
+  // The memory is reset by the pin, as ARESETn. With tempt set it offers an
+  // address handshake and a beat in reset, which the master must not take.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      arready <= 1'b0;
-      rvalid <= 1'b0;
+    if (!pin_rst_n) begin
+      if (rready || arvalid) begin
+        $display("ERROR: rready %0d or arvalid %0d high while the reset pin is low", rready, arvalid);
+        errors++;
+      end
+      if ((arvalid && arready) || (rvalid && rready)) begin
+        $display("ERROR: transfer taken while the reset pin is low");
+        reset_transfers++;
+        errors++;
+      end
+      arready <= tempt;
+      rvalid <= tempt;
+      rlast <= 1'b0;
       burst_unit.delete();
       burst_beat = 0;
       outstanding = 0;
-      reset_cycles++;
-      if ((reset_cycles > 1) && (rready || arvalid)) begin
-        $display("ERROR: rready or arvalid high in reset");
-        errors++;
-      end
     end else begin
-      reset_cycles = 0;
-      arready <= $urandom_range(99) < 60;
+      arready <= !hold_arready && ($urandom_range(99) < 60);
       if (arvalid && arready) begin
         if (arlen != 8'd7 || arsize != 3'd5 || arburst != 2'd1 || araddr[7:0] != 8'd0) begin
           $display("ERROR: bad burst fields");
@@ -193,6 +203,7 @@ module axi_tb;
     void'($value$plusargs("bad_beat=%d", bad_beat));
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+    pin_rst_n <= 1'b1;
     @(posedge clk);
 
     $display("axi_tb: 40 bursts with responses held back, at most 32 may be outstanding");
@@ -241,11 +252,13 @@ module axi_tb;
     join_none
     repeat (60) @(posedge clk);
     rst_n <= 1'b0;
+    pin_rst_n <= 1'b0;
     expected_index.delete();
     expected_unit.delete();
     written_beats = 0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+    pin_rst_n <= 1'b1;
     @(posedge clk);
     if (!idle || axi_unexpected_count != 0 || axi_error_count != 0) begin
       $display("ERROR: master not idle and cleared after reset");
@@ -258,6 +271,60 @@ module axi_tb;
     repeat (10) @(posedge clk);
     if (expected_index.size() != 0 || axi_unexpected_count != 0) begin
       $display("ERROR: traffic after reset incomplete");
+      errors++;
+    end
+
+    $display("axi_tb: reset pin falls between clk edges with an address waiting");
+    respond = 1'b0;
+    for (int shot = 0; shot < 8; shot++) begin
+      int open_cycles;
+
+      // Let ARVALID wait on a held-low ARREADY
+      hold_arready = 1'b1;
+      request_bursts(2);
+      while (!arvalid) begin
+        @(posedge clk);
+      end
+      repeat (shot * 3) @(posedge clk);
+
+      // Drop the pin at a falling edge and offer both handshakes from there on.
+      // The core reset follows two rising edges later, as out of the synchronizer.
+      @(negedge clk);
+      pin_rst_n = 1'b0;
+      tempt = 1'b1;
+      expected_index.delete();
+      expected_unit.delete();
+      written_beats = 0;
+      open_cycles = 0;
+      for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+        @(posedge clk);
+        open_cycles += int'(arvalid || rready);
+        if (edge_count == 2) begin
+          rst_n <= 1'b0;
+        end
+      end
+      tempt = 1'b0;
+      repeat (2) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      pin_rst_n = 1'b1;
+      hold_arready = 1'b0;
+      repeat (20) @(posedge clk);
+      $display("axi_tb: pin reset %0d after %0d cycles of waiting, ports open in %0d of 6 cycles", shot, shot * 3, open_cycles);
+      if (!idle || axi_unexpected_count != 0 || outstanding != 0) begin
+        $display("ERROR: master not idle after the pin reset, %0d unexpected beats", axi_unexpected_count);
+        errors++;
+      end
+    end
+    $display("axi_tb: %0d transfers taken while the reset pin was low", reset_transfers);
+
+    // Run clean traffic after the pin resets
+    respond = 1'b1;
+    request_bursts(4);
+    wait (bursts_done == 48);
+    repeat (10) @(posedge clk);
+    if (expected_index.size() != 0 || axi_unexpected_count != 0) begin
+      $display("ERROR: traffic after the pin resets incomplete");
       errors++;
     end
 

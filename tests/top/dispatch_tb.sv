@@ -7,6 +7,7 @@ module dispatch_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic pin_rst_n = 1'b0;
   longint cycle = 0;
   int errors = 0;
   int bad_engine = 0;
@@ -119,6 +120,7 @@ module dispatch_tb;
   top_dispatch u_dispatch (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .scan_en(1'b0),
       .cand_valid(cand_valid),
       .cand_ready(cand_ready),
@@ -183,7 +185,7 @@ module dispatch_tb;
   top_result u_result (
       .clk(clk),
       .rst_n(rst_n),
-      .pin_rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .engine_res_valid(returned_res_valid),
       .engine_res_ready(core_res_ready),
       .engine_res_tag(returned_res_tag),
@@ -256,8 +258,17 @@ module dispatch_tb;
   int         steady_results = 0;
   bit         measuring = 1'b0;
 
+  // Count every transfer, and check that the reset pin closes the intake at once
   always @(posedge clk) begin
-    if (rst_n && cand_valid && cand_ready) begin
+    if (!pin_rst_n && cand_ready) begin
+      $display("ERROR: cand_ready high while the reset pin is low");
+      errors++;
+    end
+    if (cand_valid && cand_ready) begin
+      if (!pin_rst_n) begin
+        $display("ERROR: candidate %0d taken while the reset pin is low", cand_tag);
+        errors++;
+      end
       if (flush_busy || bist_busy) begin
         $display("ERROR: candidate %0d taken during a drain", cand_tag);
         errors++;
@@ -537,7 +548,9 @@ module dispatch_tb;
   int generation = 0;
 
   always @(posedge clk) begin
-    if (rst_n && config_adopt) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end else if (config_adopt) begin
       generation++;
       cfg_valid <= 1'b1;
       for (int k = 0; k < 7; k++) begin
@@ -588,6 +601,7 @@ module dispatch_tb;
     void'($value$plusargs("bad_engine=%d", bad_engine));
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+    pin_rst_n <= 1'b1;
 
     $display("dispatch_tb: unconfigured after reset, cand_ready must stay low");
     @(negedge clk);
@@ -679,6 +693,54 @@ module dispatch_tb;
       $display("dispatch_tb: engine %0d took %0d headers", engine, headers_of_engine[engine]);
       if (headers_of_engine[engine] * 8 < next_tag) begin
         $display("ERROR: engine %0d got fewer than an eighth of the blocks", engine);
+        errors++;
+      end
+    end
+
+    $display("dispatch_tb: reset pin falls between clk edges with cand_ready pulsing");
+    for (int shot = 0; shot < 8; shot++) begin
+      int accepted_before;
+      int open_cycles;
+      int highs;
+
+      // Configure and wait for the intake to open
+      @(negedge clk);
+      flush_request = 1'b1;
+      @(negedge clk);
+      flush_request = 1'b0;
+      @(posedge clk);
+      wait (!flush_busy);
+      highs = 0;
+      do begin
+        @(negedge clk);
+        highs += int'(cand_ready);
+      end while (highs < 2 || cand_ready != (shot % 2 == 0));
+
+      // Drop the pin at a falling edge with a candidate offered from there on.
+      // The core reset follows two rising edges later, as out of the synchronizer.
+      accepted_before = accepted;
+      candidates[next_tag].sent = 1'b0;
+      candidates[next_tag].returned = 1'b0;
+      cand_tag = 16'(next_tag);
+      next_tag++;
+      pin_rst_n = 1'b0;
+      cand_valid = 1'b1;
+      open_cycles = 0;
+      for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+        @(posedge clk);
+        open_cycles += int'(cand_ready);
+        if (edge_count == 2) begin
+          rst_n <= 1'b0;
+        end
+      end
+      @(negedge clk);
+      cand_valid = 1'b0;
+      rst_n = 1'b1;
+      pin_rst_n = 1'b1;
+      $display("dispatch_tb: pin reset %0d with cand_ready %0d at the edge, cand_ready high in %0d of 6 cycles, %0d taken",
+               shot, shot % 2 == 0, open_cycles, accepted - accepted_before);
+      if (accepted != accepted_before) begin
+        $display("ERROR: %0d candidates taken after the reset pin fell", accepted - accepted_before);
         errors++;
       end
     end

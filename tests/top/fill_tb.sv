@@ -188,6 +188,7 @@ module fill_tb;
   top_axi_read u_axi (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(rst_n),
       .scan_en(1'b0),
       .refill_valid(refill_valid),
       .refill_ready(refill_ready),
