@@ -200,3 +200,135 @@ check-port-skew-self-test: $(call timing_spine_sessions,good) $(call timing_spin
 	@echo "timing self-test: port-skew PASS"
 
 timing-self-tests: check-flat-timing-self-test check-clock-slew-self-test check-port-skew-self-test
+
+# Spread of each level's output paths against its hand-off timing models.
+# One session per set of constraints times the level's final database at
+# every corner, and the judge writes the report only when every arc of the
+# models fits the level's own latest path.
+MODEL_SPREAD_LEVELS := fme_engine fme_top
+MODEL_SPREAD_KINDS := view func shift bist
+MODEL_SPREAD_CORNERS := slow typical fast
+MODEL_SPREAD_OUT ?= $(BUILD)/model_spread
+MODEL_SPREAD_STA ?= openroad -exit -no_init -threads 4
+MODEL_SPREAD_SCRIPTS := scripts/timing/model_spread.tcl flow/libs.tcl flow/view_constraints.tcl /opt/signoff/sdc.tcl
+MODEL_SPREAD_JUDGE := scripts/timing/model_spread.py
+MODEL_SPREAD_RUN ?=
+
+# Inputs of each level. The databases and models are named by their
+# absolute paths, so that make compares their dates but never starts the
+# flow or the hand-off that writes them.
+MODEL_SPREAD_ODB_fme_engine ?= $(abspath $(BUILD)/fme_engine/final.odb)
+MODEL_SPREAD_ODB_fme_top ?= $(abspath $(BUILD)/fme_top/final.odb)
+MODEL_SPREAD_SPEF_fme_engine ?= $(abspath $(BUILD)/fme_engine/final.spef)
+MODEL_SPREAD_SPEF_fme_top ?= $(abspath $(BUILD)/fme_top/final.spef)
+MODEL_SPREAD_MODELS_fme_engine ?= $(abspath handoff/fme_engine)
+MODEL_SPREAD_MODELS_fme_top ?= $(abspath handoff/fme_top)
+MODEL_SPREAD_REPORT_fme_engine ?= handoff/fme_engine/fme_engine_model_spread.txt
+MODEL_SPREAD_REPORT_fme_top ?= handoff/fme_top/fme_top_model_spread.txt
+MODEL_SPREAD_RUN_fme_engine ?= $(MODEL_SPREAD_RUN)
+MODEL_SPREAD_RUN_fme_top ?= $(MODEL_SPREAD_RUN)
+# The top reads its engines as the models that its own flow reads
+MODEL_SPREAD_BLOCK_LIBS_fme_engine :=
+MODEL_SPREAD_BLOCK_LIBS_fme_top := $(abspath handoff)/fme_engine_CORNER.lib
+model_spread_sdc = constraints/$(1)_$(if $(filter view,$(2)),func,$(2)).sdc
+
+# Run one session (level, kind, folder, database, SPEF, block Liberty
+# pattern, SDC) under a lock, so that only one runs at a time
+define model_spread_session
+	@mkdir -p $(3) $(MODEL_SPREAD_OUT)
+	@echo "model spread: $(1) $(2) waiting for the session lock"
+	@flock $(MODEL_SPREAD_OUT)/session.lock env SPREAD_LEVEL=$(1) SPREAD_KIND=$(2) SPREAD_CORNERS="$(MODEL_SPREAD_CORNERS)" \
+		SPREAD_OUT=$(3) SPREAD_ODB=$(4) SPREAD_SPEF=$(5) SPREAD_BLOCK_LIBS="$(6)" SPREAD_SDC=$(7) \
+		$(MODEL_SPREAD_STA) scripts/timing/model_spread.tcl 2>&1 | tee $(3)/$(2).log | grep --line-buffered -E '^(model spread|SPREAD-ERROR)'; \
+		status=$${PIPESTATUS[0]}; if [ $$status -ne 0 ] || ! grep -q 'SESSION DONE' $(3)/$(2).log; then \
+		tail -n 5 $(3)/$(2).log; echo "model spread: $(1) $(2) session failed, see $(3)/$(2).log"; exit 1; fi
+endef
+
+# Judge one level's records (level, records, database, models folder,
+# report, run)
+define model_spread_judge
+	$(PYTHON) $(MODEL_SPREAD_JUDGE) --level $(1) --records $(2) --database $(3) \
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),--model $(corner)=$(4)/$(1)_$(corner).lib) \
+		--run "$(if $(6),run $(6),run not named)" --report $(5)
+endef
+
+define model_spread_level
+$(MODEL_SPREAD_OUT)/$(1)/records/%.txt: $(MODEL_SPREAD_ODB_$(1)) $(filter-out none,$(MODEL_SPREAD_SPEF_$(1))) $(MODEL_SPREAD_SCRIPTS) \
+		$(foreach kind,$(MODEL_SPREAD_KINDS),$(call model_spread_sdc,$(1),$(kind))) \
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(subst CORNER,$(corner),$(MODEL_SPREAD_BLOCK_LIBS_$(1))))
+	$$(call model_spread_session,$(1),$$*,$$(@D),$(MODEL_SPREAD_ODB_$(1)),$(MODEL_SPREAD_SPEF_$(1)),$(MODEL_SPREAD_BLOCK_LIBS_$(1)),constraints/$(1)_$$(if $$(filter view,$$*),func,$$*).sdc)
+
+# Remove the old report first, so that a failed check never leaves it behind
+$(MODEL_SPREAD_REPORT_$(1)): $(foreach kind,$(MODEL_SPREAD_KINDS),$(MODEL_SPREAD_OUT)/$(1)/records/$(kind).txt) \
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_MODELS_$(1))/$(1)_$(corner).lib) $(MODEL_SPREAD_JUDGE)
+	@rm -f $$@
+	$$(call model_spread_judge,$(1),$(MODEL_SPREAD_OUT)/$(1)/records,$(MODEL_SPREAD_ODB_$(1)),$(MODEL_SPREAD_MODELS_$(1)),$$@,$(MODEL_SPREAD_RUN_$(1)))
+
+model-spread-$(1): $(MODEL_SPREAD_REPORT_$(1))
+endef
+$(foreach level,$(MODEL_SPREAD_LEVELS),$(eval $(call model_spread_level,$(level))))
+
+.PHONY: model-spread model-spread-self-test $(addprefix model-spread-,$(MODEL_SPREAD_LEVELS))
+model-spread: $(addprefix model-spread-,$(MODEL_SPREAD_LEVELS))
+
+# Self-test on a small level with a scan clock mux, a scan reset mux and a
+# gated scan output: its own models must pass and name its scan-only arcs,
+# and each bad input must fail for its reason
+MODEL_SPREAD_TEST := $(TIMING_SELFTEST)/model_spread
+MODEL_SPREAD_TEST_SOURCES := scripts/timing/selftest/spread_level.v scripts/timing/selftest/spread_level_views.tcl
+MODEL_SPREAD_TEST_VIEWS = SPREAD_TEST_OUT=$(MODEL_SPREAD_TEST) $(MODEL_SPREAD_STA) scripts/timing/selftest/spread_level_views.tcl
+
+$(MODEL_SPREAD_TEST)/final.odb: $(MODEL_SPREAD_TEST_SOURCES)
+	@mkdir -p $(@D)
+	@echo "model spread self-test: linking the test level"
+	@SPREAD_TEST_STEP=database $(MODEL_SPREAD_TEST_VIEWS) > $(@D)/database.log 2>&1 || { tail -n 5 $(@D)/database.log; exit 1; }
+
+$(MODEL_SPREAD_TEST)/spread_level_%.lib: $(MODEL_SPREAD_TEST)/final.odb scripts/timing/selftest/spread_level_func.sdc flow/view_constraints.tcl
+	@echo "model spread self-test: writing the $* model"
+	@SPREAD_TEST_STEP=model SPREAD_TEST_CORNER=$* $(MODEL_SPREAD_TEST_VIEWS) > $(@D)/model_$*.log 2>&1 || { tail -n 5 $(@D)/model_$*.log; exit 1; }
+
+$(MODEL_SPREAD_TEST)/good/%.txt: $(MODEL_SPREAD_TEST)/final.odb $(foreach mode,func shift bist,scripts/timing/selftest/spread_level_$(mode).sdc) $(MODEL_SPREAD_SCRIPTS)
+	$(call model_spread_session,spread_level,$*,$(@D),$(MODEL_SPREAD_TEST)/final.odb,none,,scripts/timing/selftest/spread_level_$(if $(filter view,$*),func,$*).sdc)
+
+# Expect the judge to fail on a bad input for the right reason: records,
+# models folder, what is wrong, text the failure must show
+define model_spread_expect_failure
+	@echo "model spread self-test: the judge on $(3) must fail"
+	@rm -f $(MODEL_SPREAD_TEST)/bad_report.txt
+	@if $(call model_spread_judge,spread_level,$(1),$(MODEL_SPREAD_TEST)/final.odb,$(2),$(MODEL_SPREAD_TEST)/bad_report.txt,) \
+		> $(MODEL_SPREAD_TEST)/bad.log 2>&1; then cat $(MODEL_SPREAD_TEST)/bad.log; echo "model spread self-test: FAIL, the judge passed $(3)"; exit 1; fi
+	@cat $(MODEL_SPREAD_TEST)/bad.log
+	@grep -q -- '$(4)' $(MODEL_SPREAD_TEST)/bad.log || { echo "model spread self-test: FAIL, the judge did not report '$(4)'"; exit 1; }
+	@test ! -e $(MODEL_SPREAD_TEST)/bad_report.txt || { echo "model spread self-test: FAIL, the judge wrote a report on $(3)"; exit 1; }
+	@echo "model spread self-test: the judge failed on $(3) as it must"
+endef
+
+model-spread-self-test: $(foreach kind,$(MODEL_SPREAD_KINDS),$(MODEL_SPREAD_TEST)/good/$(kind).txt) \
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_TEST)/spread_level_$(corner).lib) $(MODEL_SPREAD_JUDGE)
+	@echo "model spread self-test: the test level's own models must pass"
+	@rm -f $(MODEL_SPREAD_TEST)/report.txt
+	$(call model_spread_judge,spread_level,$(MODEL_SPREAD_TEST)/good,$(MODEL_SPREAD_TEST)/final.odb,$(MODEL_SPREAD_TEST),$(MODEL_SPREAD_TEST)/report.txt,)
+	@for arc in '| delay | clk rise -> reg_ack | yes | no |' '| delay | reg_rst_n -> reg_ack (combinational) | yes | no |' \
+		'| delay | clk rise -> scan_out | yes | no |' '| delay | scan_mode -> scan_out (combinational) | no | yes |'; do \
+		grep -qF -- "$$arc" $(MODEL_SPREAD_TEST)/report.txt || { echo "model spread self-test: FAIL, the report lacks '$$arc'"; exit 1; }; done
+	@echo "model spread self-test: the report names the scan-only arcs of the scan clock mux, the reset mux and the scan output"
+	@rm -rf $(MODEL_SPREAD_TEST)/early $(MODEL_SPREAD_TEST)/falling $(MODEL_SPREAD_TEST)/missing $(MODEL_SPREAD_TEST)/garbled
+	@mkdir -p $(MODEL_SPREAD_TEST)/early $(MODEL_SPREAD_TEST)/falling
+	@cp $(MODEL_SPREAD_TEST)/spread_level_*.lib $(MODEL_SPREAD_TEST)/early/
+	@cp $(MODEL_SPREAD_TEST)/spread_level_*.lib $(MODEL_SPREAD_TEST)/falling/
+	@awk '/pin\("d_out"\)/ { found = 1 } found && /cell_rise/ { rise = 1 } \
+		rise && /values\(/ { match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), value, ","); \
+		text = ""; for (item = 1; item <= count; item++) text = text (item > 1 ? "," : "") sprintf("%.5f", 0.9 * value[item]); \
+		sub(/"[^"]*"/, "\"" text "\""); found = 0; rise = 0 } { print }' \
+		$(MODEL_SPREAD_TEST)/spread_level_fast.lib > $(MODEL_SPREAD_TEST)/early/spread_level_fast.lib
+	@sed '0,/timing_type : rising_edge;/s//timing_type : falling_edge;/' $(MODEL_SPREAD_TEST)/spread_level_fast.lib \
+		> $(MODEL_SPREAD_TEST)/falling/spread_level_fast.lib
+	$(call model_spread_expect_failure,$(MODEL_SPREAD_TEST)/good,$(MODEL_SPREAD_TEST)/early,a fast model whose d_out arc is 10% early,ps earlier than the level)
+	$(call model_spread_expect_failure,$(MODEL_SPREAD_TEST)/good,$(MODEL_SPREAD_TEST)/falling,a fast model whose d_out arc is on the falling edge,that the model lacks)
+	@cp -r $(MODEL_SPREAD_TEST)/good $(MODEL_SPREAD_TEST)/missing
+	@rm $(MODEL_SPREAD_TEST)/missing/shift.txt
+	@cp -r $(MODEL_SPREAD_TEST)/good $(MODEL_SPREAD_TEST)/garbled
+	@sed -i '/^DONE/i the latest arrival was fine' $(MODEL_SPREAD_TEST)/garbled/func.txt
+	$(call model_spread_expect_failure,$(MODEL_SPREAD_TEST)/missing,$(MODEL_SPREAD_TEST),records without the shift session,shift.txt is missing)
+	$(call model_spread_expect_failure,$(MODEL_SPREAD_TEST)/garbled,$(MODEL_SPREAD_TEST),records with a line that no pattern reads,unparsed line)
+	@echo "model spread self-test: PASS"
