@@ -451,10 +451,12 @@ the engine (``handoff/fme_engine_slow.lib``,
 ``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
 
 Each hand-off timing model holds only the latest path to every output,
-without the constraints' derates. The earliest path to an engine output was
-measured at 95.0% of its arc at SS and 95.5% at FF (run 046's final engine),
-so you must derate the model arcs early by a further 5% in hold checks. The top's
-own flow uses 7%. The spread of ``fme_top``'s outputs has not been measured.
+without the constraints' derates. On run 054's engine the earliest path to
+an output came at 93.0% of its arc at SS, 93.5% at TT and 94.0% at FF
+(``cand_ready``, 42.6 ps sooner at SS), so you must derate the model arcs
+early by a further 7% in hold checks, as the top's own flow does. The same
+check found arcs up to 12 ps later than the latest path. The spread of
+``fme_top``'s outputs has not been measured.
 The models carry no conditions, so case analysis does not remove the arcs that
 exist only through the scan clock and reset multiplexers (in ``fme_top`` the
 rising arc of ``reg_ack`` from ``clk`` and its arcs from ``reg_rst_n`` and
@@ -547,9 +549,11 @@ or in the open list of the README, with its figure, run and commit.
 The figures come from run 051 at commit 3075c7b (the top of the third
 clock-tree attempt, and the own checks across both levels on the build that
 3075c7b signed off), run 048 with run 050 (the engine) and run 052 (port
-skew's third attempt, a branch, not signed off). Both levels are signed
-off on main's build; signoff fails none of the items below. Flat timing
-across the hierarchy, open until run 047, passes since run 051.
+skew's third attempt, a branch, not signed off). Flat timing across the
+hierarchy, open until run 047, passes since run 051. The top with the
+reset-pin gating of 650e1e5 is not yet laid out or signed off (run 054),
+and the engine's timing assertions still fire on some legal inputs (see the
+README's open list).
 
 .. list-table::
    :header-rows: 1

@@ -367,10 +367,12 @@ def write_readme(folder, runs, commit, report_paths):
         " (set_disable_timing) in func and bist.",
         "",
         "Each output arc is the latest path to that output, written without the constraints' derates."
-        " The earliest path to an engine output was measured at 95.0% of its arc at the slow corner and"
-        " 95.5% at the fast corner (run 046's final engine, scripts/engine_output_spread.tcl). A hold"
-        " check across a model must therefore derate its arcs early by 5% beyond your own derates. The"
-        " top's own flow uses 7%. The spread of fme_top's outputs has not been measured."
+        " On run 054's engine the earliest path to an output came at 93.0% of the arc of its views at"
+        " the slow corner, 93.5% at typical and 94.0% at fast (cand_ready, 42.6 ps sooner at slow;"
+        " make model-spread). A hold check across a model must therefore derate its arcs early by 7%"
+        " beyond your own derates, as the top's own flow does. The same check found arcs up to 12 ps"
+        " later than the latest path, so it failed on that engine. The spread of fme_top's outputs has"
+        " not been measured."
         " The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
         "",
         "Every file passed the target's own check: present, not empty, readable, and every model with"

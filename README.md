@@ -45,7 +45,24 @@ cells differently from the same inputs, so the engine's views changed and
 the top had to be built again on them. The top's first ECO round then
 left -1,002.4 ps on one net that it had routed again, and its rounds did
 not finish within the session; main keeps the signed-off build and its
-views, and the rebuild stands on the local branch `rebuild-053`.
+views. The rebuild stood on a local branch, `rebuild-053`, which was lost
+with the machine's build cache.
+
+Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
+`m_axi_rready`, so that no port is open after the pin falls (issue 26).
+That changes the top's logic, and **`fme_top` at main is not signed off**:
+run 051's top is the layout of the RTL before the gating. Run 054 rebuilt
+the engine (whose RTL is unchanged) from an empty `build/` and signed it
+off (ENGINE_SIGNOFF_SUMMARY), and its views are now in `handoff/`. The top
+on them was started and was in its global route when the session's
+work had to land. The hand-off models need a further 7% early derate for
+hold, and their scan-only arcs must be disabled by the reader (see
+`handoff/README.md`). The top's spread has not been measured. The engine's
+timing assertions that stop on legal input (issue 26 item 2) are not
+mended, because any change to them changes the synthesized engine (run 054). The
+targets table below still gives the figures of runs 048 to 051, each with
+its run, from before the gating.
+
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
 (see the table), and the descent loop misses the plan's cycle count; each
@@ -209,6 +226,19 @@ Open, each in `signoff/pending` or in the specification with its figure:
   (-1,002.4 ps after the first round, on one net that the round had routed
   as a detour; -104.3 ps at the third round's start, against run 051's
   -20.5; see `runs/053-rebuild-from-empty.rst`).
+- `fme_top` with the reset-pin gating (650e1e5) is not laid out or signed
+  off; run 054 stopped in its global route (`runs/054-reset-pin-gating.rst`).
+- The engine's timing assertions fire on legal input (issue 26 item 2:
+  `start_x_in_window` beyond x 8191, `scaled_block_within_limit` at mixed
+  scales, `loop_after_vertical` after a result stall, three 2:1 checks with
+  five lanes). Not mended: a change to them changes the synthesized engine,
+  which would then need a new layout (run 054).
+- The hand-off models' hold spread is measured only on the engine (93.0%
+  to 94.0% of the arc of the views its top reads, run 054), where
+  `make model-spread` failed, because some arcs lie up to 12 ps later than
+  the engine's latest path. The scan-only arcs are named in
+  `handoff/README.md` from the issue's reading of `fme_top_fast.lib`, not
+  from a full listing; `make model-spread` has not been run on the top.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141.5 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
