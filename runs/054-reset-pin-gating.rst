@@ -59,7 +59,18 @@ and fast, against 406.6, 305.2 and 248.1 ps), and were handed off to
 Engine sign-off
 ---------------
 
-ENGINE_SIGNOFF_LINES
+``signoff run signoff/fme_engine.toml --record -j 6``, on this build with
+the new views in ``handoff/`` (at 650e1e5, whose engine RTL is that of
+06ef4ae):
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        54 of 54 items passed, 816 s
+    SIGNOFF PASS fme_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is met by 1.6 ps and hold by 9.9 ps in every mode and corner.
+``runs/signoff.csv`` holds the figures.
 
 Top on the gated ports (at 650e1e5, not finished)
 -------------------------------------------------

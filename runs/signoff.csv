@@ -1,17 +1,17 @@
 name,figure,value
 fme_engine,bench_block_cycles,137.2
-fme_engine,cell_area_um2,10509.3
+fme_engine,cell_area_um2,10508.1
 fme_engine,core_area_um2,20710.8
 fme_engine,die_area_um2,21385.2
 fme_engine,excepted_endpoints,0
 fme_engine,exceptions,5
-fme_engine,hold_slack_ns,0.010032
+fme_engine,hold_slack_ns,0.009906
 fme_engine,period_ns,0.888
-fme_engine,power_mw,94.0998
-fme_engine,setup_slack_ns,0.001635
+fme_engine,power_mw,94.0852
+fme_engine,setup_slack_ns,0.00164
 fme_engine,synth_cells,70101
 fme_engine,timed_endpoints,65068
-fme_engine,wire_length_um,506388
+fme_engine,wire_length_um,506144
 fme_top,bench_block_cycles,137.2
 fme_top,cell_area_um2,13051.1
 fme_top,core_area_um2,119791

@@ -53,7 +53,7 @@ Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
 That changes the top's logic, and **`fme_top` at main is not signed off**:
 run 051's top is the layout of the RTL before the gating. Run 054 rebuilt
 the engine (whose RTL is unchanged) from an empty `build/` and signed it
-off (ENGINE_SIGNOFF_SUMMARY), and its views are now in `handoff/`. The top
+off (SIGNOFF PASS, 29 checks, setup +1.6 ps, hold +9.9 ps), and its views are now in `handoff/`. The top
 on them was started and was in its global route when the session's
 work had to land. The hand-off models need a further 7% early derate for
 hold, and their scan-only arcs must be disabled by the reader (see
