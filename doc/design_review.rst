@@ -191,9 +191,9 @@ The datapath as built takes 19 cycles from a step's last fetch to the next
 step's first fetch at 2:1, not 14 (15 cycles to the cost and 4 in control
 and issue), because the last intermediate row feeds only output row 7 and
 the vertical filter needs four issue cycles for its eight outputs. A block
-then takes 566 cycles an engine and 141.5 cycles a unit block, 2.5 cycles
-inside 144 instead of 5. The assertions hold the built figures (a 19-cycle
-loop and a 566-cycle block at 2:1). The 14-cycle bound of row 13 stays open
+then takes 564 cycles an engine and 141 cycles a unit block, 3 cycles
+inside 144 instead of 5. The assertions hold the built figures (a loop of
+at most 19 cycles at 2:1). The 14-cycle bound of row 13 stays open
 with that figure; the throughput it protects is met (``workload`` run:
 137.2 cycles a block).
 

@@ -564,8 +564,8 @@ README's open list).
      - Commit
    * - ``descent_loop``
      - 19 cycles from a step's last fetch to the next step's first fetch at
-       2:1 against the plan's 14; the block takes 566 cycles and the unit
-       141.5 a block, inside 144
+       2:1 against the plan's 14; the block takes 564 cycles and the unit
+       141 a block, inside 144
      - engine assertions, no run
      - 50c4866
    * - ``own_clock_slew``

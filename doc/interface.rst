@@ -1236,10 +1236,10 @@ Where requests meet
 Throughput
 ~~~~~~~~~~
 
-The unit must deliver a block every 144 cycles. At 2:1 an engine takes 566
-cycles a block (twelve candidates of 44 cycles and two 19-cycle loops), so
-four engines give 141.5 cycles a block if each engine always has its next
-header waiting. The top keeps up with that as follows:
+The unit must deliver a block every 144 cycles. At 2:1 an engine takes 564
+cycles a block (twelve candidates of 44 cycles and two 19-cycle loops, each
+adding 18 cycles), so four engines give 141 cycles a block if each engine
+always has its next header waiting. The top keeps up with that as follows:
 
 .. list-table:: Top throughput at 2:1
    :header-rows: 1
@@ -1255,16 +1255,16 @@ header waiting. The top keeps up with that as follows:
      - 141 cycles
    * - Cache reads
      - About 130 window words over four banks
-     - 566 cycles a context
+     - 564 cycles a context
    * - Fill of one window
      - About 400 cycles with memory latency of up to 120 cycles
-     - 566 cycles a context
+     - 564 cycles a context
    * - Refill beats
      - At most 80 beats (10 tiles)
      - 141 cycles
 
 With two blocks in each top queue, an engine holds one header while it works
-and a third block is filled in the meantime, so a fill has the whole 566-cycle
+and a third block is filled in the meantime, so a fill has the whole 564-cycle
 block time of its engine.
 
 The ``workload`` run of the unit testbench in ``tb``, with the engine RTL and a

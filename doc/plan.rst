@@ -200,11 +200,11 @@ a loop of 14 cycles. One engine then takes 12 x 44 + 2 x 14 = 556 cycles a
 block, and four engines give 139 cycles a block, 5 cycles (about 4%) inside
 the requirement.
 
-The datapath as built takes 20 cycles from a step's last fetch to the next
-step's first fetch, so each boundary adds 19 cycles (see `Descent loop`_). A
-block takes 12 x 44 + 2 x 19 = 566 cycles an engine and 141.5 cycles a unit
-block. That is 2.5 cycles (1.7%) inside the requirement, so the fetch, the
-block turnaround and the top must not lose a further cycle.
+The datapath as built takes 19 cycles from a step's last fetch to the next
+step's first fetch, so each boundary adds 18 cycles (see `Descent loop
+stages`_). A block takes 12 x 44 + 2 x 18 = 564 cycles an engine and 141
+cycles a unit block. That is 3 cycles (2.1%) inside the requirement, so the
+fetch, the block turnaround and the top must not lose a further cycle.
 
 .. list-table:: Cycles at 2:1 by lane count, without the step boundaries
    :header-rows: 1
@@ -250,9 +250,9 @@ Memory traffic
 
 At 2:1 the window of one block covers at most 10 reference tiles (two tile
 columns and five tile rows). If every tile misses the cache, that is 80 AXI
-beats a block, which is 57% of the 141.5 cycles the unit takes for a block at
+beats a block, which is 57% of the 141 cycles the unit takes for a block at
 one beat a cycle. The same window is at most 130 words of 8 samples, which
-keeps the engine's window write port busy for 130 of its 566 cycles.
+keeps the engine's window write port busy for 130 of its 564 cycles.
 
 Engine
 ------
@@ -310,8 +310,8 @@ The engine holds the next block's header while it works on the current one and
 computes the next block's first-step positions early. The next block's first
 fetch then follows the current block's last fetch with no gap. Without this,
 draining, the header round trip across the registered ports and the start
-position would cost about 17 cycles a block (estimate). At 566 cycles an
-engine block that is 145.75 cycles a unit block, which misses the
+position would cost about 17 cycles a block (estimate). At 564 cycles an
+engine block that is 145.25 cycles a unit block, which misses the
 requirement.
 
 The source memory is single-port. ``engine_source`` copies the eight source
@@ -395,44 +395,10 @@ Each descent step depends on the best cost of the step before. To keep the
 loop short, the start positions of all 15 offsets on each axis are computed
 once a block, so the positions of every possible winner are ready before the
 step's last cost arrives. The loop then carries only the last cost, the
-compare and a select. At 2:1 with four lanes it runs as follows, from the
-last fetch cycle L of a step.
+compare and a select. At 2:1 with four lanes the next step's first fetch
+comes 19 cycles after the last fetch of a step (see `Descent loop stages`_).
 
-.. list-table:: Descent loop at 2:1
-   :header-rows: 1
-
-   * - Stage
-     - Cycles
-     - Cycle reached
-   * - Bank read and rotation of the last fetch
-     - 1
-     - L
-   * - Horizontal filter
-     - 3
-     - L+1 to L+3
-   * - Row buffer write, vertical issue of output row 7
-     - 4
-     - L+4 to L+7
-   * - Vertical filter of the last pair
-     - 3
-     - L+8 to L+10
-   * - Hadamard cost
-     - 5
-     - L+11 to L+15
-   * - Compare and select
-     - 1
-     - L+16
-   * - Issue of the next step
-     - 2
-     - L+17, L+18
-   * - Bank addresses and rotation selects
-     - 1
-     - L+19
-   * - Total, to the first bank read of the next step
-     - 20
-     - L+20
-
-The loop is 6 cycles over the 14-cycle budget. Most of the excess is the
+The loop is 5 cycles over the 14-cycle budget. Most of the excess is the
 vertical filter. The last intermediate row feeds only output row 7, whose
 eight outputs need four issue cycles at two a cycle after the row arrives,
 and the cost takes five cycles after the last vertical output.

@@ -131,7 +131,7 @@ figure, its cause and the attempts so far.
   plan's 14 (15 cycles to the cost and 4 in control and issue): the last
   intermediate row feeds only output row 7, and the vertical filter needs
   four issue cycles for its eight outputs. The block budget still holds
-  (141.5 against 144 cycles a block; 137.2 on the workload).
+  (141 against 144 cycles a block; 137.2 on the workload).
 - Two top mutants and four engine mutants survive (``runs/021-mutants.rst``
   gives the reasons).
 - The release run judged no lock: its clean checkout stood where the

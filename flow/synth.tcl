@@ -32,7 +32,7 @@ foreach master $project_macros {
 }
 
 # Elaborate
-set slang_args [list --top $design --ignore-assertions --compat=vcs]
+set slang_args [list --top $design --ignore-assertions --compat=vcs -D SYNTHESIS]
 foreach name [concat $project_macros $hard_blocks] {
     lappend slang_args --blackboxed-module $name
 }

@@ -332,6 +332,10 @@ module engine_fetch
     desc_first_row <= row_global;
   end
 
+`ifndef SYNTHESIS
+  // Simulation checks; synthesis leaves them out, so that a change to a
+  // check cannot change the netlist
+
   // Hold the checks off until the first reset edge
   logic reset_seen;
 
@@ -353,5 +357,6 @@ module engine_fetch
       banks_conflict_free: assert ((banks_row_a & banks_row_b) == 8'd0);
     end
   end
+`endif
 
 endmodule

@@ -417,6 +417,10 @@ module fme_engine
       .cost_id(cost_id)
   );
 
+`ifndef SYNTHESIS
+  // Simulation checks; synthesis leaves them out, so that a change to a
+  // check cannot change the netlist
+
   // Timing bounds. The figures are those that the datapath reaches at
   // 0.888 ns: in a run of 2:1 candidates the cost leaves COST_LATENCY cycles
   // after the last fetch, everywhere it leaves VERTICAL_LATENCY cycles after
@@ -584,5 +588,6 @@ module fme_engine
       end
     end
   end
+`endif
 
 endmodule

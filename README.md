@@ -240,7 +240,7 @@ Open, each in `signoff/pending` or in the specification with its figure:
   `handoff/README.md` from the issue's reading of `fme_top_fast.lib`, not
   from a full listing; `make model-spread` has not been run on the top.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
-  budget still holds (141.5 against 144 cycles a block).
+  budget still holds (141 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
   gives the reasons, and no test written since changed them.
 
