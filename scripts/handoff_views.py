@@ -11,6 +11,8 @@ import sys
 import tempfile
 import zlib
 
+from liberty import parse_liberty
+
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "bist")
 GDS_HEADER = b"\x00\x06\x00\x02"
@@ -32,79 +34,6 @@ def level_files(level):
     for mode in MODES:
         files.append((f"{level}_{mode}.sdc", "sdc", f"constraints, {mode} mode"))
     return files
-
-
-# Liberty reading
-
-TOKEN = re.compile(r'\s+|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|\\\n|[^\s(){}:;,"]+', re.S)
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attributes = {}
-        self.children = []
-
-    def find(self, kind):
-        return [child for child in self.children if child.kind == kind]
-
-
-def liberty_tokens(text):
-    position = 0
-    for match in TOKEN.finditer(text):
-        if match.start() != position:
-            raise ValueError(f"unreadable Liberty text at offset {position}")
-        position = match.end()
-        token = match.group()
-        if token.isspace() or token.startswith("/*") or token == "\\\n":
-            continue
-        yield token
-    if position != len(text):
-        raise ValueError(f"unreadable Liberty text at offset {position}")
-
-
-def parse_liberty(text):
-    """Return the library group of a Liberty file."""
-    tokens = list(liberty_tokens(text))
-    root = Group("root", [])
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "}":
-            if len(stack) < 2:
-                raise ValueError("unbalanced '}' in Liberty")
-            stack.pop()
-            index += 1
-            continue
-        name = token
-        following = tokens[index + 1] if index + 1 < len(tokens) else ""
-        if following == ":":
-            end = tokens.index(";", index)
-            stack[-1].attributes[name] = " ".join(tokens[index + 2:end]).strip('"')
-            index = end + 1
-        elif following == "(":
-            end = tokens.index(")", index)
-            args = [arg.strip('"') for arg in tokens[index + 2:end] if arg != ","]
-            after = tokens[end + 1] if end + 1 < len(tokens) else ""
-            if after == "{":
-                group = Group(name, args)
-                stack[-1].children.append(group)
-                stack.append(group)
-                index = end + 2
-            elif after == ";":
-                index = end + 2
-            else:
-                raise ValueError(f"'{name}(...)' is followed by '{after}' in Liberty")
-        else:
-            raise ValueError(f"unexpected '{name}' in Liberty")
-    if len(stack) != 1:
-        raise ValueError("unclosed group in Liberty")
-    libraries = root.find("library")
-    if len(libraries) != 1:
-        raise ValueError(f"{len(libraries)} library groups in Liberty, not 1")
-    return libraries[0]
 
 
 def cell_pins(cell):
@@ -129,7 +58,7 @@ def cell_pins(cell):
 def check_model(path, level, corner):
     """Return the faults of one timing model."""
     with open(path) as handle:
-        library = parse_liberty(handle.read())
+        library = parse_liberty(handle.read(), ValueError, tail=" in Liberty")
     faults = []
     if library.args != [f"{level}_{corner}"]:
         faults.append(f"library is named {library.args}, not {level}_{corner}")

@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from liberty import parse_liberty  # noqa: E402
+
 KINDS = ("view", "func", "shift", "bist")
 MODES = ("func", "shift", "bist")
 # Modes whose case analysis holds scan_mode and scan_en at 0
@@ -32,74 +35,7 @@ class CheckError(Exception):
     pass
 
 
-# Liberty reading, with the tables that the writer puts in each arc
-
-TOKEN = re.compile(r'\s+|/\*.*?\*/|"(?:[^"\\]|\\.)*"|[(){}:;,]|\\\n|[^\s(){}:;,"]+', re.S)
-
-
-class Group:
-    def __init__(self, kind, args):
-        self.kind = kind
-        self.args = args
-        self.attributes = {}
-        self.complex = {}
-        self.children = []
-
-    def find(self, kind):
-        return [child for child in self.children if child.kind == kind]
-
-
-def parse_liberty(text, path):
-    tokens = []
-    position = 0
-    for match in TOKEN.finditer(text):
-        if match.start() != position:
-            raise CheckError(f"{path}: unreadable Liberty text at offset {position}")
-        position = match.end()
-        token = match.group()
-        if not (token.isspace() or token.startswith("/*") or token == "\\\n"):
-            tokens.append(token)
-    if position != len(text):
-        raise CheckError(f"{path}: unreadable Liberty text at offset {position}")
-    root = Group("root", [])
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "}":
-            if len(stack) < 2:
-                raise CheckError(f"{path}: unbalanced '}}'")
-            stack.pop()
-            index += 1
-            continue
-        following = tokens[index + 1] if index + 1 < len(tokens) else ""
-        if following == ":":
-            end = tokens.index(";", index)
-            stack[-1].attributes[token] = " ".join(tokens[index + 2:end]).strip('"')
-            index = end + 1
-        elif following == "(":
-            end = tokens.index(")", index)
-            args = [arg.strip('"') for arg in tokens[index + 2:end] if arg != ","]
-            after = tokens[end + 1] if end + 1 < len(tokens) else ""
-            if after == "{":
-                group = Group(token, args)
-                stack[-1].children.append(group)
-                stack.append(group)
-                index = end + 2
-            elif after == ";":
-                stack[-1].complex[token] = args
-                index = end + 2
-            else:
-                raise CheckError(f"{path}: '{token}(...)' is followed by '{after}'")
-        else:
-            raise CheckError(f"{path}: unexpected '{token}'")
-    if len(stack) != 1:
-        raise CheckError(f"{path}: unclosed group")
-    libraries = root.find("library")
-    if len(libraries) != 1:
-        raise CheckError(f"{path}: {len(libraries)} library groups, not 1")
-    return libraries[0]
-
+# Liberty tables that the writer puts in each arc
 
 def numbers(args, where):
     try:
@@ -145,7 +81,7 @@ def read_model(path, level):
     """The delay arcs, check arcs and output loads of one timing model"""
     if not path.is_file():
         raise CheckError(f"{path} is missing")
-    library = parse_liberty(path.read_text(), path)
+    library = parse_liberty(path.read_text(), CheckError, f"{path}: ")
     templates = {}
     for template in library.find("lu_table_template"):
         variables = [template.attributes[key] for key in sorted(template.attributes) if key.startswith("variable_")]

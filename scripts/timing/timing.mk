@@ -212,6 +212,7 @@ MODEL_SPREAD_OUT ?= $(BUILD)/model_spread
 MODEL_SPREAD_STA ?= openroad -exit -no_init -threads 4
 MODEL_SPREAD_SCRIPTS := scripts/timing/model_spread.tcl flow/libs.tcl flow/view_constraints.tcl /opt/signoff/sdc.tcl
 MODEL_SPREAD_JUDGE := scripts/timing/model_spread.py
+MODEL_SPREAD_JUDGE_SOURCES := $(MODEL_SPREAD_JUDGE) scripts/liberty.py
 MODEL_SPREAD_RUN ?=
 
 # Inputs of each level. The databases and models are named by their
@@ -260,7 +261,7 @@ $(MODEL_SPREAD_OUT)/$(1)/records/%.txt: $(MODEL_SPREAD_ODB_$(1)) $(filter-out no
 
 # Remove the old report first, so that a failed check never leaves it behind
 $(MODEL_SPREAD_REPORT_$(1)): $(foreach kind,$(MODEL_SPREAD_KINDS),$(MODEL_SPREAD_OUT)/$(1)/records/$(kind).txt) \
-		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_MODELS_$(1))/$(1)_$(corner).lib) $(MODEL_SPREAD_JUDGE)
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_MODELS_$(1))/$(1)_$(corner).lib) $(MODEL_SPREAD_JUDGE_SOURCES)
 	@rm -f $$@
 	$$(call model_spread_judge,$(1),$(MODEL_SPREAD_OUT)/$(1)/records,$(MODEL_SPREAD_ODB_$(1)),$(MODEL_SPREAD_MODELS_$(1)),$$@,$(MODEL_SPREAD_RUN_$(1)))
 
@@ -304,7 +305,7 @@ define model_spread_expect_failure
 endef
 
 model-spread-self-test: $(foreach kind,$(MODEL_SPREAD_KINDS),$(MODEL_SPREAD_TEST)/good/$(kind).txt) \
-		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_TEST)/spread_level_$(corner).lib) $(MODEL_SPREAD_JUDGE)
+		$(foreach corner,$(MODEL_SPREAD_CORNERS),$(MODEL_SPREAD_TEST)/spread_level_$(corner).lib) $(MODEL_SPREAD_JUDGE_SOURCES)
 	@echo "model spread self-test: the test level's own models must pass"
 	@rm -f $(MODEL_SPREAD_TEST)/report.txt
 	$(call model_spread_judge,spread_level,$(MODEL_SPREAD_TEST)/good,$(MODEL_SPREAD_TEST)/final.odb,$(MODEL_SPREAD_TEST),$(MODEL_SPREAD_TEST)/report.txt,)
