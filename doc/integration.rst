@@ -551,9 +551,8 @@ clock-tree attempt, and the own checks across both levels on the build that
 3075c7b signed off), run 048 with run 050 (the engine) and run 052 (port
 skew's third attempt, a branch, not signed off). Flat timing across the
 hierarchy, open until run 047, passes since run 051. The top with the
-reset-pin gating of 650e1e5 is not yet laid out or signed off (run 054),
-and the engine's timing assertions still fire on some legal inputs (see the
-README's open list).
+reset-pin gating of 650e1e5 is not yet laid out or signed off, and the
+engine's timing checks have the gaps that the README's open list names.
 
 .. list-table::
    :header-rows: 1

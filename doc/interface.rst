@@ -342,8 +342,11 @@ bits) holds:
      - Window slot that holds the block's window, and its source buffer.
    * - ``origin_x``, ``origin_y``
      - 14 each, signed
-     - Reference position of the slot's sample (0, 0). ``origin_x`` is a
-       multiple of 8.
+     - Low 14 bits of the reference position of the slot's sample (0, 0),
+       read as a signed number, so a position from 8192 on arrives 16384 too
+       low. The engine keeps the low 16 bits of each slot-relative start
+       (64 samples at 1/1024 sample), which this leaves unchanged.
+       ``origin_x`` is a multiple of 8.
 
 Window slots
 ------------

@@ -1206,9 +1206,9 @@ rows of the current output row, the two rows fetched meanwhile, about three
 rows in the filter pipeline and the head of the next candidate. Sixteen rows
 cover this. With five or six lanes the fetch runs ahead of the vertical filter
 within a candidate, and about 14 rows build up before the next candidate
-starts, so 32 rows are needed for the fetch never to wait at 2:1. With six
-lanes the vertical filter is the slower unit on average (32 against 30
-cycles), and a long run of 2:1 candidates is paced by it.
+starts, so 32 rows are needed for the fetch never to wait within a run of 2:1
+candidates. With six lanes the vertical filter is the slower unit on average
+(32 against 30 cycles), and a long run of 2:1 candidates is paced by it.
 
 ``engine_vfilt`` takes the candidate descriptors in fetch order from a queue of
 four. It issues one column pair of one output row in each cycle, in row order
@@ -1304,14 +1304,25 @@ within the 556-cycle block budget. With six lanes every block takes 434
 cycles.
 
 A 2:1 candidate that follows a slower candidate can find the row buffer still
-full and wait for credits. This happens only at a change of scale, which is at
-a block boundary because a block uses one reference.
+full and wait for credits, and the vertical filter is then behind for the 2:1
+candidates after it as well. This happens only at a change of scale, which is
+at a block boundary because a block uses one reference. The delay ends at the
+next step boundary, where the datapath drains.
 
 Timing assertions
 ~~~~~~~~~~~~~~~~~
 
-``fme_engine`` checks the bounds above in simulation. The figures are the
-ones that the datapath reaches at 0.888 ns:
+``fme_engine`` checks the bounds above in simulation, with the figures that
+the datapath reaches at 0.888 ns. The timing of a candidate depends on its
+vertical step and start alone, so in these checks a 2:1 candidate is one with
+a vertical step of 2048 (``y_scale`` 32768) at any x scale. A 2:1 candidate
+is steady when, at its first fetch, every candidate ahead of it in the
+datapath (fetched, with its cost still to come) is a steady 2:1 candidate.
+Any other candidate can leave the row buffer full and the vertical filter
+behind, and only a step boundary, where the datapath drains, ends that delay.
+A step or a block has waited on the result port when ``res_valid`` was high
+with ``res_ready`` low for 64 cycles in a row between its first fetch and the
+check, because only such a wait can stop the issue. No bound applies to it.
 
 .. list-table::
    :header-rows: 1
@@ -1319,25 +1330,34 @@ ones that the datapath reaches at 0.888 ns:
    * - Assertion
      - Rule
    * - ``fetch_cycles_at_full_scale``
-     - In a run of 2:1 candidates, where the fetch sets the pace (``LANES`` 3
-       to 5), a candidate takes exactly ``ceil(176 / LANES)`` fetch cycles.
+     - With three to five lanes, where the fetch sets the pace, a steady 2:1
+       candidate takes exactly ``ceil(176 / LANES)`` fetch cycles.
    * - ``cost_after_fetch``
-     - In a run of 2:1 candidates the cost follows ``fetch_last`` by at most
-       15 cycles (21 with five lanes).
+     - With three to five lanes the cost of a steady 2:1 candidate follows
+       its ``fetch_last`` by at most 14, 15 and 20 cycles.
    * - ``cost_after_vertical``
      - The cost follows the last vertical issue by exactly 8 cycles.
    * - ``loop_at_full_scale``
-     - In a run of 2:1 candidates the first fetch of a step follows the last
-       fetch of the previous step by at most 19 cycles (25 with five lanes).
+     - With three to five lanes, where the last candidate of a step is a
+       steady 2:1 candidate and the step has not waited on the result port,
+       the first fetch of the next step follows that candidate's last fetch
+       by at most 18, 19 and 24 cycles (the cost bound plus 4).
    * - ``loop_after_vertical``
-     - Elsewhere, the first fetch of a step follows the last vertical issue
-       of the previous step by at most 12 cycles.
-   * - ``block_within_limit``, ``scaled_block_within_limit``
-     - From the first fetch of candidate 0 to the last fetch of candidate 11
-       a 2:1 block takes less than ``12 ceil(176 / LANES)`` cycles plus twice
-       the loop bound with three to five lanes, and less than 556 cycles with
-       six. A block at any other scale takes less than 556 cycles with four
-       to six lanes.
+     - At every other step boundary where the step has not waited on the
+       result port, the first fetch of the next step follows the last
+       vertical issue of the step by at most 12 cycles.
+   * - ``block_within_limit``
+     - A block of steady 2:1 candidates that has not waited on the result
+       port takes less than ``12 ceil(176 / LANES)`` cycles plus twice the
+       loop bound (744, 566 and 480 cycles with three to five lanes) from the
+       first fetch of candidate 0 to the last fetch of candidate 11. With six
+       lanes the bound is 434 cycles.
+   * - ``scaled_block_within_limit``
+     - Every other block that has not waited on the result port takes less
+       than the same bound once the cycles from its first fetch to the last
+       cost of the candidates ahead of it are taken off its time. A steady
+       2:1 block is the slowest, and the candidates ahead can hold the
+       block's first step for credits.
    * - ``next_block_issued``, ``zero_gap_between_blocks``
      - When the next header has been held for 64 cycles, the next block's
        first candidate is issued before the last fetch of the current block,

@@ -347,12 +347,22 @@ module engine_fetch
     end
   end
 
-  // Check the window bounds and the bank skew
+  // Check the window bounds on the low 16 bits of each start, which hold
+  // every position bit that the fetch uses. The header origins are sent
+  // modulo 16384 samples, so the upper bits can carry a multiple of 2^24.
+  logic [15:0] window_x;
+  logic [15:0] window_y;
+
+  assign window_x = 16'(iss_start_x);
+  assign window_y = 16'(iss_start_y);
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && issue_accept) begin
-      start_x_in_window: assert (iss_start_x >= 26'sd3072 && iss_start_x + 26'sd7 * $signed({14'd0, iss_step_x}) < 26'sd61440);
-      start_y_in_window: assert (iss_start_y >= 26'sd3072 && 6'(issued_slot_row) + 6'(issued.rows) <= 6'(SLOT_ROWS));
+      start_x_in_window: assert (window_x >= 16'd3072 && 32'(window_x) + 32'd7 * 32'(iss_step_x) < 32'd61440);
+      start_y_in_window: assert (window_y >= 16'd3072 && 32'(window_y[15:10]) + 32'(issued.rows) <= 32'(SLOT_ROWS + 3));
     end
+
+    // Check the bank skew
     if (rst_n && reset_seen && go) begin
       banks_conflict_free: assert ((banks_row_a & banks_row_b) == 8'd0);
     end

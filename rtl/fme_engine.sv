@@ -421,22 +421,21 @@ module fme_engine
   // Simulation checks; synthesis leaves them out, so that a change to a
   // check cannot change the netlist
 
-  // Timing bounds. The figures are those that the datapath reaches at
-  // 0.888 ns: in a run of 2:1 candidates the cost leaves COST_LATENCY cycles
-  // after the last fetch, everywhere it leaves VERTICAL_LATENCY cycles after
-  // the last vertical issue, and control and issue add CONTROL_CYCLES before
-  // the next step's first fetch. A 2:1 candidate right after a slower one
-  // can wait for row credits, so the 2:1 bounds apply from the second 2:1
-  // candidate on.
+  // Timing bounds at 0.888 ns. A candidate's timing depends on its vertical
+  // step and start alone, so a 2:1 candidate is one with a vertical step of
+  // 2048 at any x scale. For a steady 2:1 candidate the cost leaves
+  // COST_LATENCY cycles after the last fetch, elsewhere it leaves
+  // VERTICAL_LATENCY cycles after the last vertical issue, and control and
+  // issue add CONTROL_CYCLES before the next step's first fetch. With six
+  // lanes the vertical filter paces a steady 2:1 block at 433 cycles.
   localparam int FETCH_CYCLES = (176 + LANES - 1) / LANES;
-  localparam int COST_LATENCY = (LANES <= 4) ? 15 : 21;
+  localparam int COST_LATENCY = (LANES == 3) ? 14 : (LANES == 4) ? 15 : 20;
   localparam int VERTICAL_LATENCY = 8;
   localparam int CONTROL_CYCLES = 4;
   localparam int LOOP_LIMIT = COST_LATENCY + CONTROL_CYCLES;
   localparam int VERTICAL_LOOP_LIMIT = VERTICAL_LATENCY + CONTROL_CYCLES;
   localparam bit FETCH_PACED = FETCH_CYCLES > 32;
-  localparam int BLOCK_LIMIT = FETCH_PACED ? 12 * FETCH_CYCLES + 2 * LOOP_LIMIT : 556;
-  localparam int SCALED_BLOCK_LIMIT = (LANES >= 4) ? 556 : BLOCK_LIMIT;
+  localparam int BLOCK_LIMIT = FETCH_PACED ? 12 * FETCH_CYCLES + 2 * LOOP_LIMIT : 434;
   localparam int HEADER_LEAD = 64;
 
   logic [31:0]  cycle;
@@ -445,6 +444,7 @@ module fme_engine
   logic [2:0]   vertical_pointer;
   logic [2:0]   cost_pointer;
   logic [7:0]   record_full_scale;
+  logic [7:0]   record_steady;
   logic [31:0]  record_fetch_last [8];
   logic [31:0]  record_vertical_last [8];
   logic [31:0]  fetch_start;
@@ -454,20 +454,38 @@ module fme_engine
   logic         header_held;
   logic         block_start_due;
   logic [2:0]   previous_pointer;
+  logic [2:0]   in_flight;
+  logic         unsteady_in_flight;
   logic         fetch_steady;
-  logic         cost_steady;
-  logic         loop_steady;
   logic         issue_full_scale;
-  logic         block_full_scale;
+  logic         block_steady;
   logic         block_waited;
+  logic         step_waited;
+  logic         draining;
+  logic [2:0]   drain_pointer;
+  logic [31:0]  drain_cycles;
   logic [6:0]   result_wait;
 
-  assign issue_full_scale = iss_step_x == STEP_W'(2048) && iss_step_y == STEP_W'(2048);
+  assign issue_full_scale = iss_step_y == STEP_W'(2048);
   assign previous_pointer = fetch_pointer - 3'd1;
-  assign fetch_steady = record_full_scale[fetch_pointer] && record_full_scale[previous_pointer];
-  assign cost_steady = record_full_scale[cost_pointer] && record_full_scale[cost_pointer - 3'd1];
-  assign loop_steady = record_full_scale[previous_pointer] && record_full_scale[previous_pointer - 3'd1];
   assign header_held = headers_waiting != 2'd0 && cycle - header_taken[0] >= 32'(HEADER_LEAD);
+
+  // A 2:1 candidate is steady when every candidate still ahead of it in the
+  // datapath is steady. A slower candidate can leave the row buffer full and
+  // the vertical filter behind, and the delay carries on through the 2:1
+  // candidates that follow it until a step boundary drains the datapath.
+  assign in_flight = fetch_pointer - cost_pointer;
+
+  always_comb begin
+    unsteady_in_flight = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (3'(k) < in_flight && !record_steady[3'(cost_pointer + 3'(k))]) begin
+        unsteady_in_flight = 1'b1;
+      end
+    end
+  end
+
+  assign fetch_steady = record_full_scale[fetch_pointer] && !unsteady_in_flight;
 
   always_ff @(posedge clk) begin
     if (!engine_rst_n) begin
@@ -477,10 +495,13 @@ module fme_engine
       vertical_pointer <= '0;
       cost_pointer <= '0;
       record_full_scale <= '0;
+      record_steady <= '0;
       headers_waiting <= '0;
       block_start_due <= 1'b0;
-      block_full_scale <= 1'b0;
+      block_steady <= 1'b0;
       block_waited <= 1'b1;
+      step_waited <= 1'b1;
+      draining <= 1'b0;
       result_wait <= '0;
     end else begin
       cycle <= cycle + 32'd1;
@@ -491,21 +512,39 @@ module fme_engine
       end
       if (fetch_first) begin
         fetch_start <= cycle;
+        record_steady[fetch_pointer] <= fetch_steady;
         if (fetch_id == 4'd0) begin
           block_start <= cycle;
         end
       end
 
-      // Track what may lengthen a block besides the datapath
+      // Track what may lengthen a block or a step besides the datapath
       if (fetch_first && fetch_id == 4'd0) begin
-        block_full_scale <= record_full_scale[fetch_pointer] && record_full_scale[previous_pointer];
+        block_steady <= fetch_steady;
         block_waited <= 1'b0;
       end else begin
-        if (fetch_first && !record_full_scale[fetch_pointer]) begin
-          block_full_scale <= 1'b0;
+        if (fetch_first && !fetch_steady) begin
+          block_steady <= 1'b0;
         end
         if (result_wait[6]) begin
           block_waited <= 1'b1;
+        end
+      end
+      if (fetch_first && (fetch_id == 4'd0 || fetch_id == 4'd4 || fetch_id == 4'd8)) begin
+        step_waited <= 1'b0;
+      end else if (result_wait[6]) begin
+        step_waited <= 1'b1;
+      end
+
+      // Count the cycles until the candidates ahead of a block have their cost
+      if (fetch_first && fetch_id == 4'd0) begin
+        draining <= cost_pointer + 3'(cost_valid) != fetch_pointer;
+        drain_pointer <= fetch_pointer;
+        drain_cycles <= '0;
+      end else if (draining) begin
+        drain_cycles <= drain_cycles + 32'd1;
+        if (cost_valid && cost_pointer + 3'd1 == drain_pointer) begin
+          draining <= 1'b0;
         end
       end
 
@@ -555,26 +594,27 @@ module fme_engine
 
   always_ff @(posedge clk) begin
     if (engine_rst_n && reset_seen) begin
-      if (fetch_last && fetch_steady && FETCH_PACED) begin
+      if (fetch_last && record_steady[fetch_pointer] && FETCH_PACED) begin
         fetch_cycles_at_full_scale: assert (cycle - fetch_start + 32'd1 == 32'(FETCH_CYCLES));
       end
-      // A block that waited on the result port, or that follows a slower
-      // candidate, is not held to the bound
+
+      // A block that waited on the result port is not held to a bound. One
+      // that follows slower candidates is held to it once they have drained.
       if (fetch_last && fetch_id == 4'd11 && !block_waited) begin
-        if (block_full_scale) begin
+        if (block_steady) begin
           block_within_limit: assert (cycle - block_start < 32'(BLOCK_LIMIT));
-        end else if (!record_full_scale[fetch_pointer]) begin
-          scaled_block_within_limit: assert (cycle - block_start < 32'(SCALED_BLOCK_LIMIT));
+        end else begin
+          scaled_block_within_limit: assert (cycle - block_start - drain_cycles < 32'(BLOCK_LIMIT));
         end
       end
       if (cost_valid) begin
         cost_after_vertical: assert (cycle - record_vertical_last[cost_pointer] == 32'(VERTICAL_LATENCY));
-        if (cost_steady && FETCH_PACED) begin
+        if (record_steady[cost_pointer] && FETCH_PACED) begin
           cost_after_fetch: assert (cycle - record_fetch_last[cost_pointer] <= 32'(COST_LATENCY));
         end
       end
-      if (fetch_first && (fetch_id == 4'd4 || fetch_id == 4'd8)) begin
-        if (loop_steady && FETCH_PACED) begin
+      if (fetch_first && (fetch_id == 4'd4 || fetch_id == 4'd8) && !step_waited) begin
+        if (record_steady[previous_pointer] && FETCH_PACED) begin
           loop_at_full_scale: assert (cycle - record_fetch_last[previous_pointer] <= 32'(LOOP_LIMIT));
         end else begin
           loop_after_vertical: assert (cycle - record_vertical_last[previous_pointer] <= 32'(VERTICAL_LOOP_LIMIT));

@@ -21,8 +21,8 @@ MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram7_128x64.sv rtl/mac
 TB := tb/fme_tb_axi_memory.sv tb/fme_tb.sv
 
 # One entry per run, as the sign-off configuration lists them, then
-# flush_race, which fails on the current RTL: a flush request that crosses
-# in the first cycles after an adoption is lost and STATUS bit 1 stays set
+# flush_race, where a flush request crosses in the first cycles after an
+# adoption and must still clear STATUS bit 1
 STUCK_MACRO ?= u_engine2.*window.g_bank[5]
 STUCK_BIT ?= 24
 TESTS := workload scales edges axi results regs reset_each reset_all bist bist_fault tap flush_race

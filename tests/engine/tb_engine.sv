@@ -3,7 +3,8 @@ module tb_engine;
   import fme_pkg::*;
 
   parameter int LANES = 4;
-  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BLOCKS = 256;
+  localparam int STALL_UNIT = 64;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -15,13 +16,15 @@ module tb_engine;
   logic [63:0]  windows [MAX_BLOCKS * SLOT_ROWS * ROW_WORDS];
   logic [511:0] sources [MAX_BLOCKS];
   int           block_count;
+  int           groups;
+  longint       stall_cycles;
   string        case_dir;
 
   logic                        cand_valid = 1'b0;
   logic                        cand_ready;
   logic [HEADER_W-1:0]         cand_hdr = '0;
   logic                        res_valid;
-  logic                        res_ready = 1'b1;
+  logic                        res_ready;
   logic [TAG_W-1:0]            res_tag;
   logic signed [RES_MV_W-1:0]  res_mv_x;
   logic signed [RES_MV_W-1:0]  res_mv_y;
@@ -119,6 +122,24 @@ module tb_engine;
     end
   end
 
+  // Hold the result port off for the block's stall, once per result
+  int stall_left = 0;
+  int stalled_result = -1;
+
+  always @(negedge clk) begin
+    if (res_valid && stalled_result != results) begin
+      stalled_result = results;
+      stall_left = STALL_UNIT * int'(blocks[results][223:216]);
+      if (stall_left != 0) begin
+        $display("tb_engine: holding result %0d for %0d cycles at cycle %0d", results, stall_left, cycle);
+      end
+    end
+    res_ready = stall_left == 0;
+    if (stall_left != 0) begin
+      stall_left = stall_left - 1;
+    end
+  end
+
   // Fill a slot, write the source rows and hand over the header
   task automatic feed_block(input int index);
     logic [1:0] slot;
@@ -167,13 +188,28 @@ module tb_engine;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       case_dir = "build/engine_datapath/engine_cases";
     end
-    if (!$value$plusargs("blocks=%d", block_count)) begin
-      block_count = 32;
+    if (!$value$plusargs("groups=%d", groups)) begin
+      groups = 4;
+    end
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      blocks[b] = '0;
     end
     $readmemh({case_dir, "/blocks.hex"}, blocks);
     $readmemh({case_dir, "/windows.hex"}, windows);
     $readmemh({case_dir, "/sources.hex"}, sources);
-    $display("tb_engine: LANES=%0d, %0d blocks from %s", LANES, block_count, case_dir);
+
+    // Take every block in the file unless told otherwise. A block has at least eight rows.
+    block_count = 0;
+    while (block_count < MAX_BLOCKS && blocks[block_count][215:210] != 6'd0) begin
+      block_count++;
+    end
+    void'($value$plusargs("blocks=%d", block_count));
+    stall_cycles = 0;
+    for (int b = 0; b < block_count; b++) begin
+      stall_cycles += STALL_UNIT * longint'(blocks[b][223:216]);
+    end
+    $display("tb_engine: LANES=%0d, %0d blocks from %s, %0d cycles of result stall",
+             LANES, block_count, case_dir, stall_cycles);
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -185,7 +221,7 @@ module tb_engine;
         wait (results == block_count);
       end
       begin
-        repeat (2000 * block_count + 5000) @(negedge clk);
+        repeat (2000 * block_count + stall_cycles + 5000) @(negedge clk);
         $display("tb_engine: ERROR watchdog, %0d of %0d results", results, block_count);
         $fatal(1);
       end
@@ -195,11 +231,11 @@ module tb_engine;
       $display("tb_engine: ERROR %0d results for %0d blocks", results, block_count);
       errors = errors + 1;
     end
-    for (int s = 0; s < 4; s++) begin
-      if (block_count / 4 > 2) begin
+    for (int s = 0; s < groups; s++) begin
+      if (block_count / groups > 2) begin
         $display("tb_engine: scale group %0d, %0d cycles a block in steady state", s,
-                 (result_cycle[(s + 1) * (block_count / 4) - 1] - result_cycle[s * (block_count / 4) + 1])
-                 / (block_count / 4 - 2));
+                 (result_cycle[(s + 1) * (block_count / groups) - 1] - result_cycle[s * (block_count / groups) + 1])
+                 / (block_count / groups - 2));
       end
     end
     if (errors != 0) begin

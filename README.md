@@ -228,11 +228,15 @@ Open, each in `signoff/pending` or in the specification with its figure:
   -20.5; see `runs/053-rebuild-from-empty.rst`).
 - `fme_top` with the reset-pin gating (650e1e5) is not laid out or signed
   off; run 054 stopped in its global route (`runs/054-reset-pin-gating.rst`).
-- The engine's timing assertions fire on legal input (issue 26 item 2:
-  `start_x_in_window` beyond x 8191, `scaled_block_within_limit` at mixed
-  scales, `loop_after_vertical` after a result stall, three 2:1 checks with
-  five lanes). Not mended: a change to them changes the synthesized engine,
-  which would then need a new layout (run 054).
+- The engine's timing checks (issue 26 item 2) hold every legal input that
+  the engine tests drive with three to six lanes, and catch a slowdown of
+  one cycle a candidate or a step, except one: with three lanes a stall of
+  one cycle a candidate in the vertical filter slows blocks below 2:1 by up
+  to 12 cycles and fires no check. `scaled_block_within_limit` holds a
+  block to the steady 2:1 bound, so it catches only a slowdown of about two
+  cycles a candidate or more. The cost bounds of three and five lanes (14
+  and 20 cycles) and the six-lane block bound (434 against 433 cycles) are
+  the measured figures, with no margin and no proof.
 - The hand-off models' hold spread is measured only on the engine (93.0%
   to 94.0% of the arc of the views its top reads, run 054), where
   `make model-spread` failed, because some arcs lie up to 12 ps later than
