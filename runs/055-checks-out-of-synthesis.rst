@@ -1,0 +1,79 @@
+055: the engine rebuilt without its checks in synthesis, the top on its views started
+===================================================================================
+
+The build cache was gone again, so both levels were built from committed
+files into an empty ``build/``. Before the engine's synthesis started, its
+simulation checks were put inside ``ifndef SYNTHESIS`` and synthesis was
+given ``-D SYNTHESIS`` (b87f2c0). A change to a check then no longer changes
+the engine's netlist (run 054 found that it did), so issue 26 item 2 could
+be mended while the engine was laid out:
+
+- A copy of the RTL with four changed checks (a bound, a guard of the
+  bookkeeping, an assertion of the fetch) synthesized to this run's
+  ``1_synth.v`` byte for byte, once the copy's folder is taken out of the
+  ``src`` attributes.
+- The RTL of 453705c, with item 2's new checks, did the same.
+- ``make handoff`` synthesized the engine again from that RTL and found
+  every later stage up to date, as their stamps read only contents.
+
+The engine's stages ran with twelve threads (``OPENROAD`` on make's command
+line), the top's with ten, to shorten the session's critical path.
+
+Engine
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 054
+     - This run
+   * - placement
+     - -17.1 ps setup, -16.7 ps hold
+     - -3.3 ps setup (total -14.5), -16.3 ps hold
+   * - clock tree
+     - -7.9 / +7.5 ps
+     - -1.4 / +6.1 ps
+   * - global route
+     - -12.6 ps, no overflow
+     - -10.1 ps, no overflow
+   * - detailed route
+     - 12 violations (41 minutes)
+     - 43 violations (69 minutes), in one spot near (22, 106) um
+   * - ECO rounds, at each start
+     - -56.4, -122.4, then -0.4 ps
+     - -47.0, -74.8, +1.7 ps (routing 40, 17 and 17 minutes)
+   * - flavour stage
+     - 1 swap
+     - none (setup +1.7 ps)
+   * - final
+     - +1.6 / +10.0 ps, 163,683 instances, SLVT 19.6%
+     - +1.7 / +10.0 ps, 163,650 instances, SLVT 22.0%
+   * - views, insertion at slow, typical and fast
+     - 405.3, 304.1, 246.9 ps
+     - 431.3, 323.4, 262.5 ps
+
+The engine took 3 hours 25 minutes from synthesis to its views. The
+detailed route and the ECO rounds' routing took 2 hours 50 minutes of it:
+each round's ``detailed_route`` passes over the whole engine again, so the
+third round took 17 minutes to route 4 nets. Its views were handed off to
+``handoff/`` (``make handoff``).
+
+Engine sign-off
+---------------
+
+``signoff run signoff/fme_engine.toml --record -j 4`` at 453705c, beside the
+top's build, with the new views in ``handoff/``:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        54 of 54 items passed, 891 s
+    PASS  gatesim      24 of 24 items passed, 2599 s
+    PASS  mutants      2 of 2 items passed, 2919 s
+    SIGNOFF PASS fme_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is met by 1.7 ps and hold by 10.0 ps in every mode and corner. The
+synthesized engine has 69,801 cells (run 054: 70,101), since the checks'
+bookkeeping no longer reaches synthesis. ``runs/signoff.csv`` holds the
+figures.
