@@ -451,12 +451,14 @@ the engine (``handoff/fme_engine_slow.lib``,
 ``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
 
 Each hand-off timing model holds only the latest path to every output,
-without the constraints' derates. On run 054's engine the earliest path to
-an output came at 93.0% of its arc at SS, 93.5% at TT and 94.0% at FF
-(``cand_ready``, 42.6 ps sooner at SS), so you must derate the model arcs
-early by a further 7% in hold checks, as the top's own flow does. The same
-check found arcs up to 12 ps later than the latest path. The spread of
-``fme_top``'s outputs has not been measured.
+without the constraints' derates. On run 055's engine the earliest path to
+an output came at 93.4% of its arc at SS, 93.8% at TT and 94.1% at FF
+(``src_ready``, 42.0 ps sooner at SS), so you must derate the model arcs
+early by a further 7% in hold checks, as the top's own flow does. Each
+clocked arc is the latest path with about 4 fF more load at its output than
+you give it (up to 12.3 ps later), so setup read through a model is
+pessimistic by that much. The spread of ``fme_top``'s outputs has not been
+measured.
 The models carry no conditions, so case analysis does not remove the arcs that
 exist only through the scan clock and reset multiplexers (in ``fme_top`` the
 rising arc of ``reg_ack`` from ``clk`` and its arcs from ``reg_rst_n`` and

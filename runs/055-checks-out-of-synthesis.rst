@@ -16,8 +16,10 @@ be mended while the engine was laid out:
 - ``make handoff`` synthesized the engine again from that RTL and found
   every later stage up to date, as their stamps read only contents.
 
-The engine's stages ran with twelve threads (``OPENROAD`` on make's command
-line), the top's with ten, to shorten the session's critical path.
+``OPENROAD`` on make's command line asked for twelve threads for the
+engine and ten for the top, but every stage script sets eight
+(``flow/common.tcl``), and the logs show eight, so both levels ran at the
+pinned count.
 
 Engine
 ------
@@ -77,3 +79,59 @@ Setup is met by 1.7 ps and hold by 10.0 ps in every mode and corner. The
 synthesized engine has 69,801 cells (run 054: 70,101), since the checks'
 bookkeeping no longer reaches synthesis. ``runs/signoff.csv`` holds the
 figures.
+
+Model spread on the engine
+--------------------------
+
+``make model-spread-fme_engine`` on the final engine with the views that
+its top reads (``MODEL_SPREAD_MODELS_fme_engine`` set to ``handoff/``; the
+chip team's copies in ``handoff/fme_engine/`` are still run 050's). It
+failed, as in run 054:
+
+::
+
+    model spread: fme_engine slow: 102 of 126 arcs timed, lowest ratio 0.9339 at clk rise -> src_ready, largest margin 42.0 ps at clk rise -> src_ready
+    model spread: fme_engine typical: 102 of 126 arcs timed, lowest ratio 0.9375 at clk rise -> src_ready, largest margin 28.9 ps at clk rise -> src_ready
+    model spread: fme_engine fast: 102 of 126 arcs timed, lowest ratio 0.9410 at clk rise -> src_ready, largest margin 21.6 ps at clk rise -> src_ready
+    model spread: FAIL fast: the model's rise arc clk rise -> src_ready is 5.8 ps later than the level's latest path (365.3 against 359.5 ps)
+
+Each of the 252 late arcs a corner was divided by the slope of its own
+delay table between its first two loads (1.44 and 2.88 fF). At slow the
+lateness equals 3.8 to 4.0 fF of load (median 3.9, 204 arcs), at fast 3.9
+to 4.2 fF (median 4.0): every clocked arc is the latest path with about
+4 fF more load at the output, the port load of the engine's constraints.
+The writer does not take it from the constraints it reads: the view session
+run on this engine's global-route database, once with the constraints'
+``set_load 4 [all_outputs]`` and once without it, wrote the same slow
+Liberty byte for byte. Where the 4 fF comes from was not found. The
+earliest paths lie at 93.4% to 94.1% of these arcs, so the hand-off
+documents keep the 7% early derate and now say that setup read through a
+model is pessimistic by up to 12.3 ps.
+
+Top on the new views (at 453705c, not finished)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 054
+     - This run
+   * - placement
+     - -80.1 ps setup
+     - -80.1 ps (``rst_n`` to ``m_axi_rready``), +11.1 ps hold
+   * - clock tree
+     - -1.0 / +1.6 ps
+     - +7.3 / +1.6 ps
+   * - global route
+     - not finished
+     - +1.6 / +9.3 ps, no overflow
+
+The placed worst path is the reset pin's new path to ``m_axi_rready``: the
+pin's buffer at the south end, three wire repeaters across the die, the
+gate, and two fanout buffers of the gated handshake ahead of the output
+buffer, 523.1 ps against 443.0 ps. The tree stage's repair mended it. When
+the session's work had to land, the top was in its detailed route. Its ECO
+rounds, further rounds, flavour stage and final stage, the hand-off views
+of both levels, the model spread on the top, ``signoff`` on the top and
+the own checks of ``make signoff`` were not run.

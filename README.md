@@ -25,43 +25,35 @@ rounds while setup stays below zero, and a multicycle path for the scan
 inputs in func and bist, whose proof is the own check
 `check-scan-in-fanout` (3075c7b; runs 048, 050 and 051).
 
-Both levels are signed off by `signoff`, the machine's sign-off command, on
-main's build at 3075c7b (`signoff run --record`): `fme_engine` ends in
-SIGNOFF PASS (run 048's engine after the flavour stage of run 050, 29
-checks, setup met by 1.6 ps and hold by 10.0 ps in every mode and corner),
-and `fme_top` in SIGNOFF PASS (run 051, 30 checks, setup met by 7.1 ps and
-hold by 5.0 ps in every mode and corner; routing, DRC, LVS, IR drop,
-clocks, crossings, levels and the gate-level runs pass). These runs were
-not a rebuild from an empty `build/`: the build is the one made on the
-branch where the attempt was tried, whose stages the flow at 3075c7b finds
-up to date by their content stamps; the engine's stages up to placement
-are the release build's, its later stages runs 048's and 050's, and the
-top's stages runs 050's and 051's. With the release bars (`signoff run
---release`, in folders of their own, at e7e739f) both end in SIGNOFF PASS,
-30 and 31 checks (run 051). A rebuild from an empty `build/` at b518cca
-(run 053) took the engine to SIGNOFF PASS again (29 checks, setup +0.9
-ps, hold +9.9 ps), but not byte for byte: the detailed placer placed a few
-cells differently from the same inputs, so the engine's views changed and
-the top had to be built again on them. The top's first ECO round then
-left -1,002.4 ps on one net that it had routed again, and its rounds did
-not finish within the session; main keeps the signed-off build and its
-views. The rebuild stood on a local branch, `rebuild-053`, which was lost
-with the machine's build cache.
+At 3075c7b both levels were signed off by `signoff`, the machine's
+sign-off command (`signoff run --record`): `fme_engine` in SIGNOFF PASS
+(run 048's engine after the flavour stage of run 050, 29 checks, setup met
+by 1.6 ps and hold by 10.0 ps in every mode and corner), and `fme_top` in
+SIGNOFF PASS (run 051, 30 checks, setup met by 7.1 ps and hold by 5.0 ps
+in every mode and corner; routing, DRC, LVS, IR drop, clocks, crossings,
+levels and the gate-level runs pass). With the release bars (`signoff run
+--release`, in folders of their own, at e7e739f) both ended in SIGNOFF
+PASS, 30 and 31 checks (run 051).
 
 Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
 `m_axi_rready`, so that no port is open after the pin falls (issue 26).
 That changes the top's logic, and **`fme_top` at main is not signed off**:
-run 051's top is the layout of the RTL before the gating. Run 054 rebuilt
-the engine (whose RTL is unchanged) from an empty `build/` and signed it
-off (SIGNOFF PASS, 29 checks, setup +1.6 ps, hold +9.9 ps), and its views are now in `handoff/`. The top
-on them was started and was in its global route when the session's
-work had to land. The hand-off models need a further 7% early derate for
-hold, and their scan-only arcs must be disabled by the reader (see
-`handoff/README.md`). The top's spread has not been measured. The engine's
-timing assertions that stop on legal input (issue 26 item 2) are not
-mended, because any change to them changes the synthesized engine (run 054). The
-targets table below still gives the figures of runs 048 to 051, each with
-its run, from before the gating.
+run 051's top is the layout of the RTL before the gating. The build cache
+was lost before runs 053, 054 and 055, and each rebuilt both levels from
+committed files. Run 055 rebuilt the engine with its simulation checks out
+of synthesis (b87f2c0), so that the mended checks of issue 26 item 2
+(453705c) leave its netlist as laid out, and signed it off at 453705c
+(SIGNOFF PASS, 29 checks, setup +1.7 ps, hold +10.0 ps). Its views are in
+`handoff/`. The top on them met timing at its global route (+1.6 ps setup,
++9.3 ps hold) and was in its detailed route when the session's work had to
+land; its ECO rounds, flavour stage and signoff were not run. A rebuild
+takes longer than a session allows: the engine took 3 hours 25 minutes to
+its views (run 055), the top about three hours in runs 051 and 053, and
+each level's signoff about an hour. The hand-off models need a further 7%
+early derate for hold, and their scan-only arcs must be disabled by the
+reader (see `handoff/README.md`). The top's spread has not been measured.
+The targets table below gives the engine's figures of run 055 and the
+top's of runs 050 and 051, from before the gating.
 
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
@@ -111,22 +103,22 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 048's engine after run 050, signoff at 3075c7b |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 055, signoff at 453705c |
 | Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 051, 3075c7b |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
-| Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine assertions, 50c4866 |
-| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 70,101 cells; passes signoff's size check | run 041, e2cb467 |
+| Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine tests (`loop_at_full_scale`), 453705c |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 69,801 cells; passes signoff's size check | run 055, signoff at 453705c |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
 | Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
-| Engine global route | no overflow | 0, setup -35.0 ps on global-route wires (detailed route started outside the flow's 20 ps rule, recorded in run 048) | run 048, 64acce4 (3075c7b) |
+| Engine global route | no overflow | 0, setup -10.1 ps on global-route wires | run 055, b87f2c0 |
 | Top global route | no overflow | 0, setup -69.6 ps on global-route wires (12 `u_cache` endpoints; detailed route started outside the 20 ps rule, recorded in run 050) | run 050, c5e8e06 (3075c7b) |
-| Engine detailed route | no violation | 3 before the ECO, 0 after its rounds; routing and LVS pass | run 048, 64acce4 (3075c7b) |
+| Engine detailed route | no violation | 43 before the ECO, 0 after its rounds; routing and LVS pass | run 055, signoff at 453705c |
 | Top detailed route | no violation | 0 after the detailed route (53 minutes) and after each of its three ECO rounds; routing and LVS pass | runs 050 and 051, 3075c7b |
-| Engine setup, every mode and corner | no negative slack | met, +1.6 ps worst (SS) | run 048's engine after run 050, signoff at 3075c7b |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 048's engine after run 050, signoff at 3075c7b |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks; with the release bars, 30 checks | run 048's engine after run 050, signoff --record at 3075c7b; release bars at e7e739f |
+| Engine setup, every mode and corner | no negative slack | met, +1.7 ps worst (SS) | run 055, signoff at 453705c |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 055, signoff at 453705c |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks (run 048's engine with the release bars at e7e739f: 30 checks) | run 055, signoff --record at 453705c |
 | Top setup, every mode and corner | no negative slack | met, +7.1 ps worst (SS, func and bist); -20.5 ps at the third ECO round's start; -10.8 ps in release 1.0 (run 041) | run 051, 3075c7b |
 | Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, SS) | run 051, 3075c7b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 051, signoff --record at 3075c7b; release bars at e7e739f |
@@ -134,7 +126,7 @@ vectorless load, or the macros' typical-only views.
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine runs 048 and 050, top run 051, 3075c7b |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 311.1 ps before the flavour stage, 270.3 ps after it; 12 pins over in release 1.0) | engine runs 048 and 050, top run 051, 3075c7b |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 048's engine, signoff at 3075c7b |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 055, signoff at 453705c |
 | Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.32% on VSS | run 051, 3075c7b |
 | Power on the workload (signoff) | (reported) | engine 94.1 mW, unit 431.4 mW, 397.2 mW of it the macros' Liberty figures | run 051, 3075c7b |
 | DRC, the kit's deck | no violation | both levels pass | engine run 048, top run 051, 3075c7b |
@@ -221,13 +213,15 @@ Open, each in `signoff/pending` or in the specification with its figure:
   sized after the balance, its long upper wires once routed) and a 25 ps
   delay step limit it; the RTL change is not on main.
 - No rebuild from an empty `build/` has reached SIGNOFF PASS at both
-  levels since release 1.0 (run 041). Run 053's engine did (29 checks);
-  its top, rebuilt on the engine's new views, stopped in its ECO rounds
-  (-1,002.4 ps after the first round, on one net that the round had routed
-  as a detour; -104.3 ps at the third round's start, against run 051's
-  -20.5; see `runs/053-rebuild-from-empty.rst`).
-- `fme_top` with the reset-pin gating (650e1e5) is not laid out or signed
-  off; run 054 stopped in its global route (`runs/054-reset-pin-gating.rst`).
+  levels since release 1.0 (run 041). The engines of runs 053, 054 and 055
+  did (29 checks each). Run 053's top stopped in its ECO rounds (-1,002.4
+  ps after the first round, on one net that the round had routed as a
+  detour), and the tops of runs 054 and 055 were not finished within their
+  sessions. The engine alone takes longer than half a session (run 055: 3
+  hours 25 minutes, 2 hours 50 minutes of it in the detailed route and the
+  ECO rounds' routing, which passes over the whole engine each round).
+- `fme_top` with the reset-pin gating (650e1e5) is not signed off. Run 055
+  took it to its detailed route (`runs/055-checks-out-of-synthesis.rst`).
 - The engine's timing checks (issue 26 item 2) hold every legal input that
   the engine tests drive with three to six lanes, and catch a slowdown of
   one cycle a candidate or a step, except one: with three lanes a stall of
@@ -237,10 +231,14 @@ Open, each in `signoff/pending` or in the specification with its figure:
   cycles a candidate or more. The cost bounds of three and five lanes (14
   and 20 cycles) and the six-lane block bound (434 against 433 cycles) are
   the measured figures, with no margin and no proof.
-- The hand-off models' hold spread is measured only on the engine (93.0%
-  to 94.0% of the arc of the views its top reads, run 054), where
-  `make model-spread` failed, because some arcs lie up to 12 ps later than
-  the engine's latest path. The scan-only arcs are named in
+- The hand-off models' hold spread is measured only on the engine (93.4%
+  to 94.1% of the arc of the views its top reads, run 055), where
+  `make model-spread` failed: each clocked arc is the engine's latest path
+  with about 4 fF more load at the output (3.8 to 4.2 fF over 204 arcs a
+  corner, up to 12.3 ps later). A model written without the constraints'
+  4 fF port load came out byte for byte the same (run 055), so the load
+  does not come from the constraints that the writer reads; its source was
+  not found. The scan-only arcs are named in
   `handoff/README.md` from the issue's reading of `fme_top_fast.lib`, not
   from a full listing; `make model-spread` has not been run on the top.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block

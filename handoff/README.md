@@ -5,7 +5,7 @@ Each folder below holds one level of Bittern-FME as its final stage left it: the
 
 Every timing model is written at one corner from the level's func constraints, with the input drivers dropped and scan_mode and scan_en left free. It carries the arcs of func, shift and bist, because bist has the functional constraints. The arcs carry no conditions, so case analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan clock and reset multiplexers. In fme_top these include the rising arc of reg_ack from clk and its combinational arcs from reg_rst_n and scan_mode. You must disable such arcs (set_disable_timing) in func and bist.
 
-Each output arc is the latest path to that output, written without the constraints' derates. On run 054's engine the earliest path to an output came at 93.0% of the arc of its views at the slow corner, 93.5% at typical and 94.0% at fast (cand_ready, 42.6 ps sooner at slow; make model-spread). A hold check across a model must therefore derate its arcs early by 7% beyond your own derates, as the top's own flow does. The same check found arcs up to 12 ps later than the latest path, so it failed on that engine. The spread of fme_top's outputs has not been measured. The gzipped files are written with `gzip -n`, so they repeat byte for byte.
+Each output arc is the latest path to that output, written without the constraints' derates. On run 055's engine the earliest path to an output came at 93.4% of the arc of its views at the slow corner, 93.8% at typical and 94.1% at fast (src_ready, 42.0 ps sooner at slow; make model-spread). A hold check across a model must therefore derate its arcs early by 7% beyond your own derates, as the top's own flow does. The same check failed on that engine, because each clocked arc is the latest path with about 4 fF more load at its output than the reader gives it (3.8 to 4.2 fF, up to 12.3 ps later). Setup read through a model is therefore pessimistic by that much. The spread of fme_top's outputs has not been measured. The gzipped files are written with `gzip -n`, so they repeat byte for byte.
 
 Every file passed the target's own check: present, not empty, readable, and every model with setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en. The last column names the sign-off checks that read the same content (a title line added on hand-off aside), with their status in that report. 'not checked' means no sign-off report read it. The commit is the one checked out when this README was written.
 
