@@ -131,7 +131,15 @@ The placed worst path is the reset pin's new path to ``m_axi_rready``: the
 pin's buffer at the south end, three wire repeaters across the die, the
 gate, and two fanout buffers of the gated handshake ahead of the output
 buffer, 523.1 ps against 443.0 ps. The tree stage's repair mended it. When
-the session's work had to land, the top was in its detailed route. Its ECO
+the session's work had to land, the top was in its detailed route (second
+pass, about 5,000 violations left), 55 minutes after the route began. Its ECO
 rounds, further rounds, flavour stage and final stage, the hand-off views
 of both levels, the model spread on the top, ``signoff`` on the top and
 the own checks of ``make signoff`` were not run.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone at 653c3da with an empty ``HOME``: 9 steps
+passed, none failed (model, engine-function, top-function, engine-place,
+engine-early, top-synth, top-early, floorplan-check, bist-doc).
