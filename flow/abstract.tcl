@@ -13,7 +13,7 @@ set_dont_use $::dont_use_cells
 # Write the view constraints
 file mkdir $out/views
 set view_sdc $out/views/${design}_views.sdc
-write_view_constraints $sdc_func $view_sdc flow/abstract.tcl
+write_view_constraints $sdc_func $view_sdc flow/abstract.tcl 1
 
 # Read the extracted wires, or estimate them on a block that is not routed yet
 if {$stage eq "final"} {

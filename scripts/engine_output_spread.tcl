@@ -1,7 +1,8 @@
 # Spread of the engine's clock-to-output paths at one corner
 # The engine's timing model keeps, for each output, the latest arrival under
 # the view constraints (flow/view_constraints.tcl: scan ports free, no input
-# drivers), from registers alone and without the constraints' derates.
+# drivers, output loads kept as in the views that the top reads), from
+# registers alone and without the constraints' derates.
 # This times the final engine that way for the latest arrival, and then
 # under each mode's own constraints (input drivers, input delays and
 # derates removed alike) for the earliest,
@@ -82,7 +83,7 @@ proc without_inputs {sdc copy} {
 }
 
 set view_sdc $work/${design}_spread_views.sdc
-write_view_constraints $sdc_func $view_sdc.full scripts/engine_output_spread.tcl
+write_view_constraints $sdc_func $view_sdc.full scripts/engine_output_spread.tcl 1
 without_inputs $view_sdc.full $view_sdc
 file delete $view_sdc.full
 read_constraints $view_sdc
