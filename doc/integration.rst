@@ -450,20 +450,24 @@ SS and FF. The supplies and temperatures are those of the hand-off Liberty of
 the engine (``handoff/fme_engine_slow.lib``,
 ``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
 
-Each hand-off timing model holds only the latest path to every output,
-without the constraints' derates. On run 055's engine the earliest path to
-an output came at 93.4% of its arc at SS, 93.8% at TT and 94.1% at FF
-(``src_ready``, 42.0 ps sooner at SS), so you must derate the model arcs
-early by a further 7% in hold checks, as the top's own flow does. Each
-clocked arc is the latest path with about 4 fF more load at its output than
-you give it (up to 12.3 ps later), so setup read through a model is
-pessimistic by that much. The spread of ``fme_top``'s outputs has not been
-measured.
+Each hand-off timing model in ``handoff/<level>/`` holds only the latest path
+to every output at its own net's load, without the constraints' derates and
+output loads. On run 055's engine every arc matched the engine's latest path,
+and the earliest path to an output came at 95.1% of its arc at SS, 95.4% at
+TT and 95.6% at FF (``res_valid``, 30.3 ps sooner at SS), so you must derate
+the model arcs early by a further 5% in hold checks. The spread of
+``fme_top``'s outputs has not been measured.
+The engine views that the top's own flow and sign-off read
+(``handoff/fme_engine_*.lib``) keep the constraints' 4 fF output load: each
+of their clocked arcs is the latest path with 4 fF more load at the output
+than the reader gives it (up to 12.3 ps later at SS), so setup read through
+them is pessimistic by that much, and the top's flow derates their arcs early
+by a further 7%, the spread measured against them on run 055 (93.4% at SS).
 The models carry no conditions, so case analysis does not remove the arcs that
-exist only through the scan clock and reset multiplexers (in ``fme_top`` the
-rising arc of ``reg_ack`` from ``clk`` and its arcs from ``reg_rst_n`` and
-``scan_mode``). Disable them with ``set_disable_timing`` in ``func`` and
-``bist``.
+exist only through the scan clock and reset multiplexers. Disable them with
+``set_disable_timing`` in ``func`` and ``bist``; each level's
+``<level>_model_spread.txt`` in ``handoff/<level>/`` lists every arc that
+has no path while ``scan_mode`` and ``scan_en`` are 0.
 
 .. list-table::
    :header-rows: 1

@@ -288,22 +288,23 @@ def write_readme(folder, runs, commit, report_paths):
         " own flow reads, which `make handoff` copies, and the scan chains of `make scan-handoff`.",
         "",
         "Every timing model is written at one corner from the level's func constraints, with the input"
-        " drivers dropped and scan_mode and scan_en left free. It carries the arcs of func, shift and"
-        " bist, because bist has the functional constraints. The arcs carry no conditions, so case"
+        " drivers and output loads dropped and scan_mode and scan_en left free. It carries the arcs of"
+        " func, shift and bist, because bist has the functional constraints. The arcs carry no conditions, so case"
         " analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan"
-        " clock and reset multiplexers. In fme_top these include the rising arc of reg_ack from clk and"
-        " its combinational arcs from reg_rst_n and scan_mode. You must disable such arcs"
-        " (set_disable_timing) in func and bist.",
+        " clock and reset multiplexers. You must disable such arcs (set_disable_timing) in func and"
+        " bist. Each level's `<level>_model_spread.txt`, written by `make model-spread` from its final"
+        " database and these models, lists every arc that has no path while scan_mode and scan_en are"
+        " 0, and whether case analysis on its start pin removes it.",
         "",
-        "Each output arc is the latest path to that output, written without the constraints' derates."
-        " On run 055's engine the earliest path to an output came at 93.4% of the arc of its views at"
-        " the slow corner, 93.8% at typical and 94.1% at fast (src_ready, 42.0 ps sooner at slow;"
-        " make model-spread). A hold check across a model must therefore derate its arcs early by 7%"
-        " beyond your own derates, as the top's own flow does. The same check failed on that engine,"
-        " because each clocked arc is the latest path with about 4 fF more load at its output than"
-        " the reader gives it (3.8 to 4.2 fF, up to 12.3 ps later). Setup read through a model is"
-        " therefore pessimistic by that much. The spread of fme_top's outputs has not been measured."
-        " The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
+        "Each output arc is the latest path to that output at its own net's load, written without the"
+        " constraints' derates and output loads. The view constraints drop set_load, because the model"
+        " writer on a routed database times each output with that load still on it while the model's pin"
+        " takes the net's capacitance alone, so that the arc would carry the load twice. On run 055's"
+        " engine every arc of these models matched the engine's latest path (make model-spread), and the"
+        " earliest path to an output came at 95.1% of its arc at the slow corner, 95.4% at typical and"
+        " 95.6% at fast (res_valid at slow, 30.3 ps sooner; src_ready at fast, 15.9 ps sooner). A hold"
+        " check across a model must therefore derate its arcs early by 5% beyond your own derates."
+        " The spread of fme_top's outputs has not been measured. The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
         "",
         "Every file passed the target's own check: present, not empty, readable, and every model with"
         " setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en."
