@@ -5,6 +5,7 @@ import fnmatch
 import gzip
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -270,6 +271,67 @@ def checked_with(level, name, kind, digest, reports):
     return "; ".join(found) if found else "not checked"
 
 
+SPREAD_MODEL = re.compile(r"^# Model (slow|typical|fast) (\S+) sha256 ([0-9a-f]{64})$")
+SPREAD_ROW = re.compile(r"^\| (slow|typical|fast) \| (\d+) \| (\d+) \| ([0-9.]+) \| ([^|]+) \| ([0-9.]+) \| ([^|]+) \|$")
+SCAN_ONLY_ROW = re.compile(r"^\| (delay|check) \| ([^|]+) \| (yes|no) \| (yes|no) \|$")
+# The first run whose models were written without the output load
+FIRST_UNLOADED_RUN = 55
+
+
+class SpreadError(Exception):
+    pass
+
+
+def spread_text(folder, level, run):
+    """Say what the model spread report of a level gives for its models."""
+    models = {corner: os.path.join(folder, level, f"{level}_{corner}.lib") for corner in CORNERS}
+    loaded = ""
+    if run.isdigit() and int(run) < FIRST_UNLOADED_RUN:
+        loaded = (f" These models are run {run}'s, written with the constraints' output load, so each"
+                  " clocked arc is the latest path with that load counted twice.")
+    path = os.path.join(folder, level, f"{level}_model_spread.txt")
+    if not os.path.isfile(path):
+        return f"The spread of {level}'s models has not been measured (no `{level}_model_spread.txt`).{loaded}"
+    hashes, rows, scan_only = {}, {}, []
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            match = SPREAD_MODEL.match(line)
+            if match:
+                hashes[match.group(1)] = match.group(3)
+            match = SPREAD_ROW.match(line)
+            if match:
+                rows[match.group(1)] = (float(match.group(4)), match.group(5).strip(), float(match.group(6)))
+            match = SCAN_ONLY_ROW.match(line)
+            if match:
+                scan_only.append(match.group(4))
+    if set(hashes) != set(CORNERS):
+        raise SpreadError(f"{path} names models of {sorted(hashes)}, not of every corner")
+    if any(hashes[corner] != sha256(models[corner]) for corner in CORNERS):
+        return (f"The spread of {level}'s models has not been measured: `{level}_model_spread.txt` was"
+                f" written for other models.{loaded}")
+    if set(rows) != set(CORNERS):
+        raise SpreadError(f"{path} has hold margin rows for {sorted(rows)}, not for every corner")
+    lowest = min(ratio for ratio, _, _ in rows.values())
+    derate = math.ceil(100 * (1 - lowest) - 1e-9)
+    shares = ", ".join(f"{100 * rows[corner][0]:.1f}% at {corner} ({rows[corner][1]})" for corner in CORNERS)
+    kept = scan_only.count("no")
+    return (f"On run {run}'s {level}, every arc of these models matched the level's latest path within"
+            f" the check's tolerance (`make model-spread`), and the earliest path to an output came at {shares} of its arc,"
+            f" up to {max(margin for _, _, margin in rows.values()):.1f} ps sooner. A hold check across"
+            f" these models must derate their arcs early by {derate}% beyond your own derates. The report"
+            f" lists {len(scan_only)} scan-only arcs, of which case analysis on scan_mode and scan_en"
+            f" removes {len(scan_only) - kept}.{loaded}")
+
+
+def signed_text(level, report_paths, reports):
+    """Name the sign-off report of a level that the README reads, or say that there is none."""
+    for path, report in zip(report_paths, reports):
+        if report["name"] == level:
+            return f" The last column reads the sign-off report {path} ({report['verdict']})."
+    return f" No sign-off report of {level} was given to the generator, so no file below is marked as checked."
+
+
 def write_readme(folder, runs, commit, report_paths):
     reports = []
     for path in report_paths:
@@ -296,26 +358,27 @@ def write_readme(folder, runs, commit, report_paths):
         " database and these models, lists every arc that has no path while scan_mode and scan_en are"
         " 0, and whether case analysis on its start pin removes it.",
         "",
-        "Each output arc is the latest path to that output at its own net's load, written without the"
-        " constraints' derates and output loads. The view constraints drop set_load, because the model"
-        " writer on a routed database times each output with that load still on it while the model's pin"
-        " takes the net's capacitance alone, so that the arc would carry the load twice. On run 055's"
-        " engine every arc of these models matched the engine's latest path (make model-spread), and the"
-        " earliest path to an output came at 95.1% of its arc at the slow corner, 95.4% at typical and"
-        " 95.6% at fast (res_valid at slow, 30.3 ps sooner; src_ready at fast, 15.9 ps sooner). A hold"
-        " check across a model must therefore derate its arcs early by 5% beyond your own derates."
-        " The spread of fme_top's outputs has not been measured. The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
+        "Each output arc is the latest path to that output, written without the constraints' derates."
+        " Since 789c26a (the views of run 055 on) the view constraints also drop set_load, because the"
+        " model writer on a routed database times each output with that load still on it while the"
+        " model's pin takes the net's capacitance alone, so that each clocked arc would carry the load"
+        " twice. Each level's section below gives the spread of its earliest paths against its arcs,"
+        " read from its `<level>_model_spread.txt` where that report was written for these models."
+        " The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
         "",
         "Every file passed the target's own check: present, not empty, readable, and every model with"
         " setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en."
         " The last column names the sign-off checks that read the same content (a title line added on"
-        " hand-off aside), with their status in that report. 'not checked' means no sign-off report read it."
+        " hand-off aside), with their status in that report. 'not checked' means that no sign-off report"
+        " given to the generator read it."
         " The commit is the one checked out when this README was written.",
     ]
     for level, run in runs:
         lines += [
             "",
             f"## {level}",
+            "",
+            spread_text(folder, level, run) + signed_text(level, report_paths, reports),
             "",
             "| File | Contents | Run | Commit | sha256 | Checked with |",
             "| --- | --- | --- | --- | --- | --- |",
@@ -437,7 +500,54 @@ def self_test():
         else:
             print(f"self-test: FAIL {label} {outcome}, expected {expected or 'a pass'}")
         failures += 0 if good else 1
-    print(f"{len(cases) - failures} passed, {failures} failed")
+    failures += spread_self_test(level)
+    total = len(cases) + len(SPREAD_CASES)
+    print(f"{total - failures} passed, {failures} failed")
+    return failures
+
+
+def demo_spread(folder, level, hashes, corners=CORNERS):
+    lines = [f"# Model {corner} {level}_{corner}.lib sha256 {hashes[corner]}" for corner in hashes]
+    lines += ["", "| Corner | Arcs | Timed in a mode | Lowest ratio | At | Largest margin (ps) | At |",
+              "| --- | --- | --- | --- | --- | --- | --- |"]
+    lines += [f"| {corner} | 4 | 3 | 0.9{index}40 | clk rise -> data_out | 2{index}.0 | clk rise -> data_out |"
+              for index, corner in enumerate(corners)]
+    lines += ["", "| Kind | Arc | Path in shift | Removed by case analysis |", "| --- | --- | --- | --- |",
+              "| delay | clk rise -> scan_out[0] | yes | no |",
+              "| delay | scan_mode -> scan_out[0] (combinational) | no | yes |"]
+    with open(os.path.join(folder, level, f"{level}_model_spread.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# Model spread reports: label, what is wrong, text the result must show
+SPREAD_CASES = [
+    ("spread report of these models", None, "at slow (clk rise -> data_out)"),
+    ("spread report of other models", "other", "written for other models"),
+    ("spread report without a corner's row", "row", "not for every corner"),
+    ("no spread report", "missing", "has not been measured"),
+    ("models of an older run", "old", "load counted twice"),
+]
+
+
+def spread_self_test(level):
+    failures = 0
+    for label, fault, expected in SPREAD_CASES:
+        with tempfile.TemporaryDirectory() as scratch:
+            folder = os.path.join(scratch, "handoff")
+            write_demo(folder, level, os.path.join(scratch, "constraints"))
+            hashes = {corner: sha256(os.path.join(folder, level, f"{level}_{corner}.lib")) for corner in CORNERS}
+            if fault == "other":
+                hashes["fast"] = "0" * 64
+            if fault != "missing":
+                demo_spread(folder, level, hashes, CORNERS[:2] if fault == "row" else CORNERS)
+            try:
+                text = spread_text(folder, level, "012" if fault in ("missing", "old") else "099")
+            except SpreadError as error:
+                text = f"error: {error}"
+        good = expected in text and (fault != "old" or "load counted twice" in text) \
+            and (fault is not None or ("90.4% at slow" in text and "derate their arcs early by 10%" in text))
+        print(f"self-test: {'' if good else 'FAIL '}{label}: {text[:120]}")
+        failures += 0 if good else 1
     return failures
 
 
@@ -481,7 +591,11 @@ def main():
     if missing:
         print(f"handoff: FAIL, no sign-off report at {', '.join(missing)}")
         return 1
-    write_readme(args.dir, runs, args.commit, args.report)
+    try:
+        write_readme(args.dir, runs, args.commit, args.report)
+    except SpreadError as error:
+        print(f"handoff: FAIL, {error}")
+        return 1
     return 0
 
 

@@ -49,10 +49,11 @@ of synthesis (b87f2c0), so that the mended checks of issue 26 item 2
 land; its ECO rounds, flavour stage and signoff were not run. A rebuild
 takes longer than a session allows: the engine took 3 hours 25 minutes to
 its views (run 055), the top about three hours in runs 051 and 053, and
-each level's signoff about an hour. The engine's hand-off models need a
-further 5% early derate for hold, and the scan-only arcs of the models must
-be disabled by the reader (see `handoff/README.md`). The top's spread has
-not been measured.
+each level's signoff about an hour. The hand-off models now in
+`handoff/<level>/` (runs 050 and 051) need a further 7% early derate for
+hold, models written since 789c26a 5% (run 055's engine), and the scan-only
+arcs of the models must be disabled by the reader (see `handoff/README.md`
+and `doc/integration.rst`). The top's spread has not been measured.
 The targets table below gives the engine's figures of run 055 and the
 top's of runs 050 and 051, from before the gating.
 
@@ -232,18 +233,20 @@ Open, each in `signoff/pending` or in the specification with its figure:
   cycles a candidate or more. The cost bounds of three and five lanes (14
   and 20 cycles) and the six-lane block bound (434 against 433 cycles) are
   the measured figures, with no margin and no proof.
-- The hand-off models' hold spread is measured only on the engine: on run
-  055's engine the models written as `make handoff-views` writes them (no
-  output load) match its latest paths, and its earliest paths come at 95.1%
-  to 95.6% of the arcs (`make model-spread`, 789c26a), so a reader derates
-  them early by 5%. The engine views that the top's own flow and `signoff`
-  read keep the constraints' 4 fF output load, which the model writer
-  counts twice on a routed database: their arcs are up to 12.3 ps late
-  (SS), so the top's sign-off reads hold out of the engines a few ps
-  optimistic and setup pessimistic; the top's flow derates them early by a
-  further 7%, and `check-flat-timing` times the engines' own paths. They
-  change with the next layout of the top. `make model-spread` has not been
-  run on the top.
+- The hand-off models' hold spread is measured only on the engine. Models
+  of run 055's engine written as `make handoff-views` writes them since
+  789c26a (no output load) match its latest paths, with its earliest paths
+  at 95.1% to 95.6% of the arcs and 50 scan-only arcs listed (`make
+  model-spread`, run 055 record); they are not yet in `handoff/fme_engine/`,
+  which holds run 050's models, because the hand-off README can only be
+  written again with the top's final files. The engine views that the top's
+  own flow and `signoff` read keep the constraints' 4 fF output load, which
+  the model writer counts twice on a routed database: their clocked arcs
+  are up to 12.3 ps late (SS), so the top's sign-off reads hold out of the
+  engines optimistic by up to that much and setup pessimistic. The top's
+  flow derates them early by a further 7%, and `check-flat-timing` times
+  the engines' own paths. They change with the next layout of the top.
+  `make model-spread` has not been run on the top.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
