@@ -35,8 +35,20 @@ step() {
     fi
 }
 
-input=5_route
-for round in $(seq 1 "$rounds"); do
+# ECO_FIRST_ROUND resumes the rounds after a round that stopped: it starts
+# from the database that the round before it routed (run 055's top)
+first=${ECO_FIRST_ROUND:-1}
+if [ "$first" -eq 1 ]; then
+    input=5_route
+else
+    input=5_eco_$((first - 1))
+    if [ ! -f "$OUT/$input.odb" ]; then
+        echo "eco_rounds: no $OUT/$input.odb to resume round $first from"
+        exit 1
+    fi
+    echo "eco_rounds: resuming at round $first from $input"
+fi
+for round in $(seq "$first" "$rounds"); do
     suffix=$([ "$round" -eq 1 ] && echo "" || echo "_$round")
     output=$([ "$round" -eq "$rounds" ] && echo 5_eco || echo "5_eco_$round")
     step "extract$suffix" STAGE="$input" $OPENROAD flow/extract.tcl

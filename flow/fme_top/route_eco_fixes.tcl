@@ -283,8 +283,14 @@ proc eco_setup_sizing {} {
             if {$start >= $eco_setup_margin_ps} {
                 continue
             }
-            set cells [eco_path_cells [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 \
-                -endpoint_path_count 1]]
+            # An endpoint can be listed without a path to it in this
+            # session (run 055's second round stopped on one, STA-2201)
+            set paths [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                puts [format "FLOW-ECO setup endpoint %s: %.1f ps, no path found to it, left" $endpoint_name $start]
+                continue
+            }
+            set cells [eco_path_cells $paths]
             foreach cell_name $cells {
                 set now [get_property [eco_find pins $endpoint_name] slack_max]
                 if {$now >= $eco_setup_margin_ps} {
