@@ -278,82 +278,92 @@ proc eco_setup_sizing {} {
             break
         }
         foreach endpoint_name $endpoints {
-            set endpoint [eco_find pins $endpoint_name]
-            set start [get_property $endpoint slack_max]
-            if {$start >= $eco_setup_margin_ps} {
-                continue
-            }
-            # An endpoint can be listed without a path to it in this
-            # session (run 055's second round stopped on one, STA-2201)
-            set paths [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
-            if {![llength $paths]} {
-                puts [format "FLOW-ECO setup endpoint %s: %.1f ps, no path found to it, left" $endpoint_name $start]
-                continue
-            }
-            set cells [eco_path_cells $paths]
-            foreach cell_name $cells {
-                set now [get_property [eco_find pins $endpoint_name] slack_max]
-                if {$now >= $eco_setup_margin_ps} {
-                    break
-                }
-                set cell [eco_find cells $cell_name]
-                set inst [sta::sta_to_db_inst $cell]
-                set master [[$inst getMaster] getName]
-                if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> family]
-                        || ![dict exists $families $family]} {
+            # An endpoint on which the sizing stops with an error is left as it
+            # is and named, and the sizing goes on with the next: run 055's
+            # second round stopped on one (STA-2201) after 122 endpoints
+            set code [catch {
+                set endpoint [eco_find pins $endpoint_name]
+                set start [get_property $endpoint slack_max]
+                if {$start >= $eco_setup_margin_ps} {
                     continue
                 }
-                set original [lindex [get_lib_cells -quiet */$master] 0]
-                set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-                set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-                set hold_floor [expr {min($hold, $hold_margin_ps)}]
-                set drivers {}
-                foreach driver [eco_input_drivers $cell] {
-                    lappend drivers $driver [get_property [eco_find pins $driver] slack_max]
+                # Leave an endpoint to which no path is found
+                set paths [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $paths]} {
+                    puts [format "FLOW-ECO setup endpoint %s: %.1f ps, no path found to it, left" $endpoint_name $start]
+                    continue
                 }
-                set best $master
-                set best_slack $now
-                foreach candidate [dict get $families $family] {
-                    if {$candidate eq $master} {
+                set cells [eco_path_cells $paths]
+                foreach cell_name $cells {
+                    set now [get_property [eco_find pins $endpoint_name] slack_max]
+                    if {$now >= $eco_setup_margin_ps} {
+                        break
+                    }
+                    set cell [eco_find cells $cell_name]
+                    set inst [sta::sta_to_db_inst $cell]
+                    set master [[$inst getMaster] getName]
+                    if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> family]
+                            || ![dict exists $families $family]} {
                         continue
                     }
-                    set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
-                    if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
-                        continue
+                    set original [lindex [get_lib_cells -quiet */$master] 0]
+                    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+                    set hold_floor [expr {min($hold, $hold_margin_ps)}]
+                    set drivers {}
+                    foreach driver [eco_input_drivers $cell] {
+                        lappend drivers $driver [get_property [eco_find pins $driver] slack_max]
                     }
-                    replace_cell [eco_find cells $cell_name] $candidate
-                    incr trials
-                    set slack [get_property [eco_find pins $endpoint_name] slack_max]
-                    set ok [expr {$slack >= $best_slack + 0.5
-                        && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($wns, $slack) - 0.01
-                        && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor - 0.01}]
-                    if {$ok} {
-                        foreach {driver before} $drivers {
-                            if {[get_property [eco_find pins $driver] slack_max] < min($before, $slack) - 0.01} {
-                                set ok 0
-                                break
+                    set best $master
+                    set best_slack $now
+                    foreach candidate [dict get $families $family] {
+                        if {$candidate eq $master} {
+                            continue
+                        }
+                        set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+                        if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
+                            continue
+                        }
+                        replace_cell [eco_find cells $cell_name] $candidate
+                        incr trials
+                        set slack [get_property [eco_find pins $endpoint_name] slack_max]
+                        set ok [expr {$slack >= $best_slack + 0.5
+                            && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($wns, $slack) - 0.01
+                            && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor - 0.01}]
+                        if {$ok} {
+                            foreach {driver before} $drivers {
+                                if {[get_property [eco_find pins $driver] slack_max] < min($before, $slack) - 0.01} {
+                                    set ok 0
+                                    break
+                                }
                             }
                         }
+                        if {$ok} {
+                            set best $candidate
+                            set best_slack $slack
+                        }
                     }
-                    if {$ok} {
-                        set best $candidate
-                        set best_slack $slack
+                    replace_cell [eco_find cells $cell_name] $best
+                    if {$best ne $master} {
+                        set name [$inst getName]
+                        if {![dict exists $sized $name]} {
+                            dict set sized $name [list $master $best]
+                        } else {
+                            dict set sized $name [list [lindex [dict get $sized $name] 0] $best]
+                        }
+                        puts [format "FLOW-ECO setup size %s %s -> %s: %s %.1f -> %.1f ps" $cell_name $master $best \
+                            $endpoint_name $now $best_slack]
                     }
                 }
-                replace_cell [eco_find cells $cell_name] $best
-                if {$best ne $master} {
-                    set name [$inst getName]
-                    if {![dict exists $sized $name]} {
-                        dict set sized $name [list $master $best]
-                    } else {
-                        dict set sized $name [list [lindex [dict get $sized $name] 0] $best]
-                    }
-                    puts [format "FLOW-ECO setup size %s %s -> %s: %s %.1f -> %.1f ps" $cell_name $master $best \
-                        $endpoint_name $now $best_slack]
-                }
+                puts [format "FLOW-ECO setup endpoint %s: %.1f -> %.1f ps" $endpoint_name $start \
+                    [get_property [eco_find pins $endpoint_name] slack_max]]
+            } message]
+            if {$code == 1} {
+                set where [string range [string map {\n { }} $::errorInfo] 0 400]
+                puts "FLOW-ECO setup endpoint $endpoint_name: left, the sizing stopped on it: $where"
+            } elseif {$code != 0 && $code != 4} {
+                return -code $code $message
             }
-            puts [format "FLOW-ECO setup endpoint %s: %.1f -> %.1f ps" $endpoint_name $start \
-                [get_property [eco_find pins $endpoint_name] slack_max]]
         }
     }
     set handle [open $out/eco_setup_size.txt w]
