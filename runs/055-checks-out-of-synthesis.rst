@@ -143,3 +143,79 @@ Continuous integration
 ``.ci/run`` in a clean clone at 653c3da with an empty ``HOME``: 9 steps
 passed, none failed (model, engine-function, top-function, engine-place,
 engine-early, top-synth, top-early, floorplan-check, bist-doc).
+
+Next session: the top's route and ECO rounds, the model load
+-------------------------------------------------------------
+
+The build of this run came back, so the top continued from its global
+route with ``make -o build/fme_engine/final.gds -o build/fme_engine/final.odb
+top`` (8 threads, as ``flow/common.tcl`` pins it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - detailed route
+     - 0 violations, 67 minutes
+   * - ECO round 1
+     - started at -53.4 ps setup, -6.9 ps hold (run 051: -119.5 ps); the
+       func session sized 265 cells, the shift session put 262 delay cells
+       at 243 scan inputs; 709 cells added, 317 resized, 1,964 nets routed
+       again (37 minutes, 0 violations)
+   * - ECO round 2
+     - started at -179.5 ps (``g_fill[0].u_fill.win_data[13]``, a net that
+       round 1 routed again); its func session stopped twice at the same
+       point, 34 minutes in, on STA-2201 (``get_property`` given a name)
+       after 122 endpoints: at 6aec3f1 with a guard for an empty path,
+       which did not cover it. At 7c6c2e2 the sizing named and left that
+       endpoint (``u_dispatch.hold_source[477]``, D; the error is raised
+       inside ``get_property`` given a name, from a call that the log does
+       not show) and went on: 236 cells resized, the session's worst setup
+       -75.7 ps, hold -2.6 ps. The round was in its main session when the
+       session's work had to land (03:33); rounds 2 and 3, the further
+       rounds, flavour and final stages, the top's signoff, the own checks,
+       the hand-off views and the model spread of the top were not run
+
+``flow/eco_rounds.sh`` resumes at the round that ``ECO_FIRST_ROUND`` names
+(6aec3f1), from the database that the round before routed; the rounds
+after round 1 ran so, under ``make``. Round 1 never reached the changed
+code, so a run from the first round repeats it.
+
+The hand-off models' 4 fF
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier part of this record says that the 4 fF by which each clocked
+arc was late did not come from the constraints, from a view session on the
+global-route database. On the final database it does. In one session at the
+fast corner on run 055's final engine and its SPEF, ``write_timing_model``
+wrote ``src_ready``'s arc at the model's pin load (1.2978 fF) as 365.3 ps
+(rise) with the view constraints, and 359.7 ps with their ``set_load 4
+[all_outputs]`` left out, or with the derates and port delays taken off
+as well; ``report_checks`` in the same session gave 359.5 ps (rise) and
+362.2 ps (fall) with no port load, in one-corner and three-corner sessions
+alike. The writer moves the port loads aside before it times the outputs,
+but on a database with parasitics the delays keep them, while the model's
+pin takes the net's load without them: the load counts twice at the level
+above. Without parasitics (the global-route test, the self-test level)
+the move works.
+
+``flow/view_constraints.tcl`` now drops ``set_load`` for the hand-off
+models (789c26a); ``flow/abstract.tcl`` keeps it, so that the engine views
+of run 055's top stay as they are (the fast view written again came out
+byte for byte). ``make model-spread-fme_engine`` on run 055's engine with
+models so written passed::
+
+    model spread: fme_engine slow: 102 of 126 arcs timed, lowest ratio 0.9514 at clk rise -> res_valid, largest margin 30.3 ps at clk rise -> res_valid
+    model spread: fme_engine typical: 102 of 126 arcs timed, lowest ratio 0.9536 at clk rise -> src_ready, largest margin 21.1 ps at clk rise -> src_ready
+    model spread: fme_engine fast: 102 of 126 arcs timed, lowest ratio 0.9560 at clk rise -> src_ready, largest margin 15.9 ps at clk rise -> src_ready
+    model spread: fme_engine: 50 scan-only arcs, 24 not removed by case analysis
+
+Its report lists the 50 arcs without a path in func and bist: ``clk`` to
+each of the 24 ``scan_out`` bits (a path in shift; case analysis on
+``scan_mode`` and ``scan_en`` does not remove them), ``scan_mode`` to each
+``scan_out`` bit, and the setup and hold checks of ``scan_en`` (removed by
+it). These models and the report were not committed: the hand-off README,
+which holds each file's sha256, can only be written again with the top's
+final files (its GDS and SPEF are not committed), so ``handoff/`` keeps
+runs 050 and 051's files until the top is finished.

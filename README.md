@@ -45,8 +45,11 @@ of synthesis (b87f2c0), so that the mended checks of issue 26 item 2
 (453705c) leave its netlist as laid out, and signed it off at 453705c
 (SIGNOFF PASS, 29 checks, setup +1.7 ps, hold +10.0 ps). Its views are in
 `handoff/`. The top on them met timing at its global route (+1.6 ps setup,
-+9.3 ps hold) and was in its detailed route when the session's work had to
-land; its ECO rounds, flavour stage and signoff were not run. A rebuild
++9.3 ps hold) and routed with no violation; its first ECO round ran, its
+second stopped in its setup sizing on one endpoint, which 7c6c2e2 leaves
+and names, and was running again
+when the session's work had to land (run 055 record); its flavour stage and
+signoff were not run. A rebuild
 takes longer than a session allows: the engine took 3 hours 25 minutes to
 its views (run 055), the top about three hours in runs 051 and 053, and
 each level's signoff about an hour. The hand-off models now in
