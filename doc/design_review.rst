@@ -168,13 +168,13 @@ are those of the top-level testbench (``workload``, ``scales``, ``edges``,
        intermediate rows, so 28 cycles of vertical filtering follow the last
        fetch.
      - medium
-     - The 14-cycle bound from the last fetch is held at 2:1, where it sets
-       the throughput. Below 2:1 it is counted from the step's last
-       vertical-filter issue. Every block at every scale is held within the
-       2:1 block time.
-     - Engine assertions ``loop_at_full_scale``, ``loop_after_vertical`` and
-       ``block_within_limit``, and the sustained 1:16 phase of the
-       ``scales`` run
+     - The loop is counted from the step's last fetch at 2:1, where it sets
+       the throughput, and from the step's last vertical-filter issue below
+       2:1. The plan's "Timing assertions" states the bounds that the engine
+       checks and the steps and blocks that they leave out.
+     - Engine assertions ``loop_at_full_scale``, ``loop_after_vertical``,
+       ``block_within_limit`` and ``scaled_block_within_limit``, and the
+       sustained 1:16 phase of the ``scales`` run
    * - 14
      - A second flush request could be lost. When a ``CONTROL`` write reached
        the core one to three cycles after the first flush's adoption, the
@@ -192,9 +192,9 @@ step's first fetch at 2:1, not 14 (15 cycles to the cost and 4 in control
 and issue), because the last intermediate row feeds only output row 7 and
 the vertical filter needs four issue cycles for its eight outputs. A block
 then takes 564 cycles an engine and 141 cycles a unit block, 3 cycles
-inside 144 instead of 5. The assertions hold the built figures (a loop of
-at most 19 cycles at 2:1). The 14-cycle bound of row 13 stays open
-with that figure; the throughput it protects is met (``workload`` run:
+inside 144 instead of 5. The assertions hold the built figures, as the
+plan's "Timing assertions" states them. The 14-cycle bound of row 13 stays
+open with that figure; the throughput it protects is met (``workload`` run:
 137.2 cycles a block).
 
 The same check recomputed these figures of the plan and found them

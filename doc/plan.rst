@@ -414,27 +414,8 @@ needed early. At 1:16 (step 64) with a start fraction of 960, output row 1
 already needs the last of the 9 intermediate rows, so 7 output rows (28
 cycles) of vertical filtering follow the last fetch. Below 2:1 the loop is
 therefore counted from the step's last vertical-filter issue, which the cost
-follows by 8 cycles and the next fetch by 12.
-
-The engine asserts these bounds in simulation:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Assertion
-     - Bound with four lanes
-   * - ``loop_at_full_scale``
-     - At 2:1, at most 20 cycles from the last fetch of a step to the first
-       fetch of the next
-   * - ``loop_after_vertical``
-     - Below 2:1, at most 12 cycles from the last vertical issue of a step
-       to the first fetch of the next
-   * - ``block_within_limit``
-     - Every block, at every scale, below 12 x 44 + 40 = 568 cycles from its
-       first fetch to its last
-   * - ``zero_gap_between_blocks``
-     - At 2:1 the next block's first fetch follows the current block's last
-       fetch in the next cycle, once its header has been held for 64 cycles
+follows by 8 cycles and the next fetch by 12. The rules that the engine checks
+in simulation are given in `Timing assertions`_.
 
 Top
 ---

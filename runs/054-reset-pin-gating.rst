@@ -1,7 +1,7 @@
 054: the engine rebuilt and signed off, the top on the reset-pin gating started
 ===============================================================================
 
-This run serves issue 26: the rst_n pin now gates ``cand_ready``,
+In this run the rst_n pin gates ``cand_ready``,
 ``m_axi_arvalid`` and ``m_axi_rready`` (650e1e5), which changes the top's
 logic, so the top must be laid out again. The build cache of the earlier
 runs was gone, so ``build/`` pointed at an empty folder and both levels were
@@ -94,7 +94,7 @@ the rst_n pin's maximum delay in the func constraints.
 Engine netlist and checker code
 -------------------------------
 
-Issue 26 item 2 (the engine's timing assertions) was not finished. A
+The change of the engine's timing assertions was not finished. A
 partial change to the checker code of ``fme_engine`` was made and then taken
 out, untested. It showed that any change to the engine's simulation
 checks changes the synthesized engine. The checker's registers drive no
@@ -125,6 +125,8 @@ Not run or not done
 - The top's tree, routes, ECO rounds, flavour stage and signoff. The own
   checks of ``make signoff`` were not run on either level.
 - The model spread check (``make model-spread``, e4ae810) on the final top.
+- The change of the engine's timing checks (made after this run, at
+  453705c) and the plan's descent-loop figures given once (b87f2c0).
 
 Model spread on the engine
 --------------------------
@@ -147,4 +149,3 @@ combinational ``scan_mode`` arcs are late as well. At slow they are up to
 
 The earliest path comes 7% before the arc, against the 5% that run 046
 read, so the hand-off documents now ask for a 7% early derate.
-- Issue 26 item 2 and issue 27 item 5.

@@ -5,8 +5,8 @@ The build cache was gone again, so both levels were built from committed
 files into an empty ``build/``. Before the engine's synthesis started, its
 simulation checks were put inside ``ifndef SYNTHESIS`` and synthesis was
 given ``-D SYNTHESIS`` (b87f2c0). A change to a check then no longer changes
-the engine's netlist (run 054 found that it did), so issue 26 item 2 could
-be mended while the engine was laid out:
+the engine's netlist (run 054 found that it did), so the engine's timing checks
+could be changed (453705c) while the engine was laid out:
 
 - A copy of the RTL with four changed checks (a bound, a guard of the
   bookkeeping, an assertion of the fetch) synthesized to this run's

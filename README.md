@@ -36,13 +36,13 @@ levels and the gate-level runs pass). With the release bars (`signoff run
 PASS, 30 and 31 checks (run 051).
 
 Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
-`m_axi_rready`, so that no port is open after the pin falls (issue 26).
+`m_axi_rready`, so that no port is open after the pin falls.
 That changes the top's logic, and **`fme_top` at main is not signed off**:
 run 051's top is the layout of the RTL before the gating. The build cache
 was lost before runs 053, 054 and 055, and each rebuilt both levels from
 committed files. Run 055 rebuilt the engine with its simulation checks out
-of synthesis (b87f2c0), so that the mended checks of issue 26 item 2
-(453705c) leave its netlist as laid out, and signed it off at 453705c
+of synthesis (b87f2c0), so that the engine's timing checks as changed
+at 453705c leave its netlist as laid out, and signed it off at 453705c
 (SIGNOFF PASS, 29 checks, setup +1.7 ps, hold +10.0 ps). Its views are in
 `handoff/`. The top on them met timing at its global route (+1.6 ps setup,
 +9.3 ps hold) and routed with no violation; its first ECO round ran, its
@@ -227,7 +227,7 @@ Open, each in `signoff/pending` or in the specification with its figure:
   ECO rounds' routing, which passes over the whole engine each round).
 - `fme_top` with the reset-pin gating (650e1e5) is not signed off. Run 055
   took it to its detailed route (`runs/055-checks-out-of-synthesis.rst`).
-- The engine's timing checks (issue 26 item 2) hold every legal input that
+- The engine's timing checks as changed at 453705c hold every legal input that
   the engine tests drive with three to six lanes, and catch a slowdown of
   one cycle a candidate or a step, except one: with three lanes a stall of
   one cycle a candidate in the vertical filter slows blocks below 2:1 by up
