@@ -122,6 +122,7 @@ proc eco_mode_session {mode} {
     puts "FLOW-ECO $mode session: [llength $misses] pins within [expr {100 * $eco_slew_margin}]% of the slew limit"
     if {$mode eq "func"} {
         eco_setup_sizing
+        eco_slew_sizing $misses
         return
     }
     if {$mode ne "shift"} {
@@ -380,6 +381,133 @@ proc eco_setup_sizing {} {
         $changed $trials [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# Size the drivers of the loads that miss the slew limit near their driver,
+# on the extracted wires, after the setup sizing. The round's repair_design
+# reads no extracted wire on a routed database (EST-0027), and the repeaters
+# serve only loads eco_repeater_min_um or more from their driver. In run
+# 055's top the loads near their driver were left round after round: 72 pins
+# over the limit after the third round, up to 496 ps; 35 of them first
+# inputs of AO21 gates, such as the four fill contexts' select gates on a
+# cache read register (SDFHx1, 31 fF of wire, loads 1 to 52 um away). Each driver is tried at every drive and flavour of its
+# function (dont_use left out); the smallest cell that brings its missing
+# loads under their limit is kept, else the one that lowers their worst
+# slew most, so long as the worst setup slack does not fall and the worst
+# hold slack stays at the flow's hold margin or above its value before.
+# The sizes are added to eco_setup_size.txt for the round to apply.
+# The worst excess of a driver's missing loads over their limits, in ps
+proc eco_load_excess {loads} {
+    set worst -1e9
+    foreach load $loads {
+        lassign $load pin_name limit
+        set slew [get_property [eco_find pins $pin_name] slew_max]
+        if {![string is double -strict $slew]} {
+            fail "slew sizing: no slew at $pin_name ($slew)"
+        }
+        set worst [expr {max($worst, $slew - $limit)}]
+    }
+    return $worst
+}
+
+proc eco_master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+proc eco_slew_sizing {misses} {
+    global out eco_repeater_min_um eco_slew_margin eco_block_pin_slew_ps hold_margin_ps
+    set families [eco_size_families]
+    set block [ord::get_db_block]
+    set limit_ps [expr {320.0 * (1.0 - $eco_slew_margin)}]
+    set by_driver [dict create]
+    foreach miss $misses {
+        lassign $miss inst_name term
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            fail "slew sizing: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $term]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        if {[[$driver getMaster] isBlock] || [$driver isDoNotTouch] || [regexp {^(ICG|DHL|DLL)} $master]} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+            set limit $eco_block_pin_slew_ps
+        } else {
+            lassign [$inst getLocation] lx ly
+            set limit $limit_ps
+        }
+        if {[ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]] >= $eco_repeater_min_um} {
+            continue
+        }
+        dict lappend by_driver [$driver getName] [list [get_full_name [eco_pin $inst $term]] $limit]
+    }
+    set handle [open $out/eco_setup_size.txt a]
+    set sized 0
+    set trials 0
+    dict for {driver_name loads} $by_driver {
+        set master [[[$block findInst $driver_name] getMaster] getName]
+        if {![regexp {^([A-Z][A-Za-z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> family]
+                || ![dict exists $families $family]} {
+            puts "FLOW-ECO slew sizing $driver_name ($master): no other size, left"
+            continue
+        }
+        set original [lindex [get_lib_cells -quiet */$master] 0]
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $hold_margin_ps)}]
+        set before [eco_load_excess $loads]
+        set best $master
+        set best_excess $before
+        set best_area [eco_master_area $master]
+        foreach candidate [dict get $families $family] {
+            if {$candidate eq $master} {
+                continue
+            }
+            set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+            if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
+                continue
+            }
+            replace_cell [eco_find cells $driver_name] $candidate
+            incr trials
+            set now [eco_load_excess $loads]
+            set area [eco_master_area $candidate]
+            if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $wns - 0.01
+                    || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor - 0.01} {
+                continue
+            }
+            # Under the limit, the smaller cell; over it, the lower slew
+            if {($now <= 0.0 && ($best_excess > 0.0 || $area < $best_area))
+                    || ($now > 0.0 && $best_excess > 0.0 && $now < $best_excess - 1.0)} {
+                set best $candidate
+                set best_excess $now
+                set best_area $area
+            }
+        }
+        replace_cell [eco_find cells $driver_name] $best
+        if {$best ne $master} {
+            puts $handle [list $driver_name $master $best]
+            incr sized
+            puts [format "FLOW-ECO slew size %s %s -> %s: %d loads, worst %.1f -> %.1f ps over their limit" \
+                $driver_name $master $best [llength $loads] $before $best_excess]
+        } else {
+            puts [format "FLOW-ECO slew sizing %s (%s): %d loads %.1f ps over their limit, no size better, left" \
+                $driver_name $master [llength $loads] $before]
+        }
+    }
+    close $handle
+    puts [format "FLOW-ECO slew sizing: %d of %d drivers resized after %d trials; worst setup %.1f ps, worst hold %.1f ps" \
+        $sized [dict size $by_driver] $trials [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # Apply the session's sizes to the round's database
 proc eco_apply_sizes {lines} {
     set block [ord::get_db_block]
@@ -449,8 +577,8 @@ proc eco_pin {inst term} {
 # limit in any mode. The loads of one net that miss are grouped within
 # 100 um (the scan tree split's span), and each group gets a repeater halfway
 # between the driver and the group's centre. A clock net gets a clock buffer,
-# and its new net stays a clock net. A load near its driver is left to
-# repair_design, which sizes the driver.
+# and its new net stays a clock net. A load near its driver is left to the
+# driver sizing of the func session (eco_slew_sizing).
 proc eco_repeat_long_wires {misses} {
     global eco_repeater_min_um eco_repeater_buffer clock_buffers
     set block [ord::get_db_block]
@@ -487,7 +615,7 @@ proc eco_repeat_long_wires {misses} {
         }
         set distance [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
         if {$distance < $eco_repeater_min_um} {
-            puts "FLOW-ECO slew $label: [format %.0f $distance] um from its driver, left to repair_design"
+            puts "FLOW-ECO slew $label: [format %.0f $distance] um from its driver, left to the driver sizing of the func session"
             continue
         }
         dict lappend by_net [$net getName] [list $iterm [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly] $label]
