@@ -220,6 +220,22 @@ proc eco_size_families {} {
     return $families
 }
 
+# The other masters of a family with the same function and pins as a master
+proc eco_size_candidates {families family master} {
+    set original [lindex [get_lib_cells -quiet */$master] 0]
+    set candidates {}
+    foreach candidate [dict get $families $family] {
+        if {$candidate eq $master} {
+            continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
+        if {$lib_cell ne "" && [sta::equiv_cells $original $lib_cell]} {
+            lappend candidates $candidate
+        }
+    }
+    return $candidates
+}
+
 # The cells of a setup path's data part that may be sized: cells of the
 # kit that are neither dont_touch nor flops, latches or clock gates, in
 # path order, by name. Paths, pins and cells are looked up again by name
@@ -307,7 +323,6 @@ proc eco_setup_sizing {} {
                             || ![dict exists $families $family]} {
                         continue
                     }
-                    set original [lindex [get_lib_cells -quiet */$master] 0]
                     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
                     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
                     set hold_floor [expr {min($hold, $hold_margin_ps)}]
@@ -317,14 +332,7 @@ proc eco_setup_sizing {} {
                     }
                     set best $master
                     set best_slack $now
-                    foreach candidate [dict get $families $family] {
-                        if {$candidate eq $master} {
-                            continue
-                        }
-                        set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
-                        if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
-                            continue
-                        }
+                    foreach candidate [eco_size_candidates $families $family $master] {
                         replace_cell [eco_find cells $cell_name] $candidate
                         incr trials
                         set slack [get_property [eco_find pins $endpoint_name] slack_max]
@@ -435,19 +443,10 @@ proc eco_slew_sizing {misses} {
         if {[[$driver getMaster] isBlock] || [$driver isDoNotTouch] || [regexp {^(ICG|DHL|DLL)} $master]} {
             continue
         }
-        lassign [$driver getLocation] dx dy
-        if {[[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            set lx [expr {([$box xMin] + [$box xMax]) / 2}]
-            set ly [expr {([$box yMin] + [$box yMax]) / 2}]
-            set limit $eco_block_pin_slew_ps
-        } else {
-            lassign [$inst getLocation] lx ly
-            set limit $limit_ps
-        }
-        if {[ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]] >= $eco_repeater_min_um} {
+        if {[eco_load_distance $iterm] >= $eco_repeater_min_um} {
             continue
         }
+        set limit [expr {[[$inst getMaster] isBlock] ? $eco_block_pin_slew_ps : $limit_ps}]
         dict lappend by_driver [$driver getName] [list [get_full_name [eco_pin $inst $term]] $limit]
     }
     set handle [open $out/eco_setup_size.txt a]
@@ -460,21 +459,13 @@ proc eco_slew_sizing {misses} {
             puts "FLOW-ECO slew sizing $driver_name ($master): no other size, left"
             continue
         }
-        set original [lindex [get_lib_cells -quiet */$master] 0]
         set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
         set hold_floor [expr {min([sta::time_sta_ui [sta::worst_slack_cmd min]], $hold_margin_ps)}]
         set before [eco_load_excess $loads]
         set best $master
         set best_excess $before
         set best_area [eco_master_area $master]
-        foreach candidate [dict get $families $family] {
-            if {$candidate eq $master} {
-                continue
-            }
-            set lib_cell [lindex [get_lib_cells -quiet */$candidate] 0]
-            if {$lib_cell eq "" || ![sta::equiv_cells $original $lib_cell]} {
-                continue
-            }
+        foreach candidate [eco_size_candidates $families $family $master] {
             replace_cell [eco_find cells $driver_name] $candidate
             incr trials
             set now [eco_load_excess $loads]
@@ -573,6 +564,24 @@ proc eco_pin {inst term} {
     return $pin
 }
 
+# Where a load pin stands, in database units: its cell's origin, or for a
+# pin of an engine, which lies far from the engine's origin, its own box
+proc eco_load_site {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [$inst getLocation]
+}
+
+# The distance in um from a load pin to its net's driving cell, which has one
+proc eco_load_distance {iterm} {
+    lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] dx dy
+    lassign [eco_load_site $iterm] lx ly
+    return [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+}
+
 # Put a repeater halfway along each long wire whose far loads miss the slew
 # limit in any mode. The loads of one net that miss are grouped within
 # 100 um (the scan tree split's span), and each group gets a repeater halfway
@@ -604,16 +613,8 @@ proc eco_repeat_long_wires {misses} {
             puts "FLOW-ECO slew $label: no driving cell, left"
             continue
         }
-        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-        # A pin of an engine lies far from the engine's origin
-        if {[[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            set lx [expr {([$box xMin] + [$box xMax]) / 2}]
-            set ly [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            lassign [$inst getLocation] lx ly
-        }
-        set distance [ord::dbu_to_microns [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+        set distance [eco_load_distance $iterm]
+        lassign [eco_load_site $iterm] lx ly
         if {$distance < $eco_repeater_min_um} {
             puts "FLOW-ECO slew $label: [format %.0f $distance] um from its driver, left to the driver sizing of the func session"
             continue
