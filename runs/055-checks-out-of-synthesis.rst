@@ -171,16 +171,75 @@ top`` (8 threads, as ``flow/common.tcl`` pins it).
        which did not cover it. At 7c6c2e2 the sizing named and left that
        endpoint (``u_dispatch.hold_source[477]``, D; the error is raised
        inside ``get_property`` given a name, from a call that the log does
-       not show) and went on: 236 cells resized, the session's worst setup
-       -75.7 ps, hold -2.6 ps. The round was in its main session when the
-       session's work had to land (03:33); rounds 2 and 3, the further
-       rounds, flavour and final stages, the top's signoff, the own checks,
-       the hand-off views and the model spread of the top were not run
+       not show) and went on: 236 cells resized after 31,933 trials, the
+       session's worst setup -75.7 ps, hold -2.6 ps. The round put 42
+       repeaters on long wires and 14 delay cells at scan inputs; 79 cells
+       added, 369 resized, 973 nets routed again (repair 42 minutes, route
+       36 minutes)
+   * - ECO round 3
+     - started at -364.3 ps setup, +9.9 ps hold; the func session sized
+       314 cells (45,832 trials) to -246.8 ps; 15 repeaters, one delay
+       cell; 29 cells added, 506 resized, 1,181 nets routed again (repair
+       50 minutes, route 31 minutes)
+   * - after round 3 (``5_eco``)
+     - -59.2 ps setup, -398.0 ps total, on the extracted wires with both
+       corners loaded (``flow/eco_probe.tcl`` and a report of the paths);
+       72 pins over the 320 ps slew limit, up to 496 ps
 
 ``flow/eco_rounds.sh`` resumes at the round that ``ECO_FIRST_ROUND`` names
-(6aec3f1), from the database that the round before routed; the rounds
-after round 1 ran so, under ``make``. Round 1 never reached the changed
-code, so a run from the first round repeats it.
+(6aec3f1), from the database that the round before routed; rounds 2 and 3
+ran so, under ``make``, the second at 7c6c2e2. Round 1 never reached the
+changed code, so a run from the first round repeats it.
+
+The rounds did not converge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each round's start was worse than the one before until the third: -53.4,
+-179.5 and -364.3 ps, then -59.2 ps after it. Two causes were read on
+``5_eco``, the output of round 3:
+
+- Slew at loads near their driver is never repaired. The top's own repair
+  (``flow/fme_top/route_eco_fixes.tcl``) puts repeaters only on loads 60 um
+  or more from their driver and leaves the rest to the round's
+  ``repair_design``, which reads no extracted wire on a routed database
+  (EST-0027). The func sessions listed such loads each round, at slews that
+  rose from round to round (up to 603 ps in round 2's session, 925 ps in
+  round 3's). Of the 72 pins over the limit on ``5_eco``, 35 are first
+  inputs of AO21 gates: for example the four fill contexts' select gates on
+  ``u_cache.read_data[337]`` and ``[248]`` (SDFHx1 at the L flavour, 29 and
+  31 fF of wire, loads 1 to 52 um from the flop).
+- The rounds' routes take detours. Signal nets routed longer than twice the
+  half perimeter of their pins plus 20 um, and over 50 um: 5 in
+  ``5_route`` (565 um over their half perimeters), 32 in ``5_eco`` (3,244
+  um). On the worst path, ``g_fill[0].u_fill.data_bank[0]`` to
+  ``g_fill[0].u_fill.win_data[12]``, the select runs through three wire
+  buffers with 71.5, 48.5 and 39.7 ps of wire delay before them; two of
+  their nets (``net1606``, ``net1605``) are routed 135 and 110 um for half
+  perimeters of 68 and 82 um (94 and 95 um in ``5_route``). ``_139932_``'s D net carries 44 fF of wire for two loads 2
+  and 19 um from the flop.
+
+8be6094 sizes the drivers of the first kind in the func session, on the
+extracted wires: every drive and flavour of the driver's function is tried,
+and the smallest cell that brings the loads under their limit is kept,
+provided the worst setup slack does not fall and hold stays at the flow's
+margin. On ``5_eco``, with the func session alone, 34 of 34 such drivers
+came under the limit (758 trials; 14 cache read registers to a stronger
+drive or the SL flavour), worst setup unchanged at -59.2 ps. The
+detours are not mended.
+
+After 8be6094 the further rounds (``flow/eco_more.sh``, at most three)
+were started on ``5_eco`` outside ``make`` (whose stamps would have run the
+ECO rounds again from the first, since ``flow/fme_top/route_eco_fixes.tcl``
+had changed), with the round's router at 12 passes. Its first round read
+-59.2 ps on ``5_eco``; the func session's setup sizing resized 72 cells
+(20,432 trials) and left the worst setup at -59.2 ps, and the slew sizing
+brought 34 of 34 drivers under the limit; the round added 19 cells,
+resized 109 and routed 339 nets again (repair 32 minutes, route 37
+minutes). The setup of its output was being read when the session's work
+had to land, and the build cache was lost before it was read again: the
+figure after that round is not known. The flavour and final stages,
+``signoff`` on the top, the own checks, the hand-off views and the top's
+model spread were not run on this layout.
 
 The hand-off models' 4 fF
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,11 +45,15 @@ of synthesis (b87f2c0), so that the engine's timing checks as changed
 at 453705c leave its netlist as laid out, and signed it off at 453705c
 (SIGNOFF PASS, 29 checks, setup +1.7 ps, hold +10.0 ps). Its views are in
 `handoff/`. The top on them met timing at its global route (+1.6 ps setup,
-+9.3 ps hold) and routed with no violation; its first ECO round ran, its
-second stopped in its setup sizing on one endpoint, which 7c6c2e2 leaves
-and names, and was running again
-when the session's work had to land (run 055 record); its flavour stage and
-signoff were not run. A rebuild
++9.3 ps hold) and routed with no violation, but its ECO rounds did not
+converge: they started at -53.4, -179.5 and -364.3 ps and left -59.2 ps
+after the third. Slew at loads within 60 um of their driver was never
+repaired (72 pins over the limit after round 3), and the rounds' routes
+took detours (32 nets over twice their pins' half perimeter, against 5
+after the detailed route). Since 8be6094 the top's ECO sizes those
+drivers on the extracted wires; one further round with it ran, and its result was lost with the build. The detours are not
+mended, and the top's flavour stage and signoff were not run (run 055
+record). A rebuild
 takes longer than a session allows: the engine took 3 hours 25 minutes to
 its views (run 055), the top about three hours in runs 051 and 053, and
 each level's signoff about an hour. The hand-off models now in
