@@ -82,7 +82,7 @@ $(call handoff_views,$(1)) &: $(HANDOFF_LOGS)/$(1).hash
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
-.PHONY: handoff-views handoff-views-run handoff-views-self-test
+.PHONY: handoff-views handoff-readme handoff-views-run handoff-views-self-test
 
 # Write the views, check them and list them in the README, which is removed
 # first so that a failed check never leaves an old one behind
@@ -91,6 +91,16 @@ handoff-views: handoff-views-run handoff-views-self-test $(HANDOFF_FILES)
 	$(PYTHON) $(HANDOFF_SCRIPT) --dir $(HANDOFF_DIR) --constraints constraints --readme \
 		$(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_RUN_$(level))) \
 		--commit=$$(git rev-parse HEAD) $(addprefix --report ,$(HANDOFF_REPORTS))
+
+# Write the README again from a checkout, where the gzipped GDS and SPEF are
+# not: their rows, and the commit and checks of each file that is unchanged,
+# come from the README before it
+handoff-readme: handoff-views-run handoff-views-self-test
+	@mkdir -p $(BUILD)
+	cp $(HANDOFF_DIR)/README.md $(BUILD)/handoff_readme_before.md
+	$(PYTHON) $(HANDOFF_SCRIPT) --dir $(HANDOFF_DIR) --constraints constraints --readme \
+		$(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_RUN_$(level))) \
+		--commit=$$(git rev-parse HEAD) --previous $(BUILD)/handoff_readme_before.md
 
 # Stop before any work when a level has no run to name in the README
 handoff-views-run:

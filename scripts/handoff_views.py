@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Hand-off view check and README
 import argparse
+import contextlib
 import fnmatch
 import gzip
 import hashlib
+import io
 import json
 import math
 import os
@@ -168,11 +170,37 @@ def check_file(folder, level, name, kind, constraints):
     return []
 
 
-def check(folder, levels, constraints):
-    """Check every file of the levels and return the number of faults."""
+# Rows of a README that this script wrote: file, contents, run, commit, sha256, checks
+README_ROW = re.compile(r"^\| ([^|]+?) \| ([^|]+?) \| (\d+) \| ([0-9a-f]{40}) \| ([0-9a-f]{64}) \| ([^|]+?) \|$")
+
+
+def previous_rows(path):
+    """The file rows of a README that this script wrote, by file name."""
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            match = README_ROW.match(line.rstrip("\n"))
+            if match:
+                rows[match.group(1)] = {"run": match.group(3), "commit": match.group(4),
+                                        "sha256": match.group(5), "checks": match.group(6)}
+    if not rows:
+        raise ValueError(f"{path} has no file rows")
+    return rows
+
+
+def check(folder, levels, constraints, previous=None):
+    """Check every file of the levels and return the number of faults. A file
+    that is absent from the folder and has a row in the previous README is
+    not checked: its row is carried over as that README gives it."""
+    previous = previous or {}
     faults = 0
     for level in levels:
         for name, kind, _ in level_files(level):
+            if f"{level}/{name}" in previous and not os.path.exists(os.path.join(folder, level, name)):
+                print(f"kept {level}/{name}: not in the folder, its row carried from the previous README")
+                continue
             found = check_file(os.path.join(folder, level), level, name, kind, constraints)
             for fault in found:
                 print(f"FAIL {level}/{name}: {fault}")
@@ -291,7 +319,8 @@ def spread_text(folder, level, run):
                   " clocked arc is the latest path with that load counted twice.")
     path = os.path.join(folder, level, f"{level}_model_spread.txt")
     if not os.path.isfile(path):
-        return f"The spread of {level}'s models has not been measured (no `{level}_model_spread.txt`).{loaded}"
+        return (f"These models of {level} have no measured hold margin and no list of their scan-only arcs:"
+                f" their spread has not been measured (no `{level}_model_spread.txt`).{loaded}")
     hashes, rows, scan_only = {}, {}, []
     with open(path) as handle:
         for line in handle:
@@ -308,8 +337,9 @@ def spread_text(folder, level, run):
     if set(hashes) != set(CORNERS):
         raise SpreadError(f"{path} names models of {sorted(hashes)}, not of every corner")
     if any(hashes[corner] != sha256(models[corner]) for corner in CORNERS):
-        return (f"The spread of {level}'s models has not been measured: `{level}_model_spread.txt` was"
-                f" written for other models.{loaded}")
+        return (f"These models of {level} have no measured hold margin and no list of their scan-only arcs:"
+                f" their spread has not been measured, as `{level}_model_spread.txt` was written for other"
+                f" models.{loaded}")
     if set(rows) != set(CORNERS):
         raise SpreadError(f"{path} has hold margin rows for {sorted(rows)}, not for every corner")
     lowest = min(ratio for ratio, _, _ in rows.values())
@@ -324,15 +354,19 @@ def spread_text(folder, level, run):
             f" removes {len(scan_only) - kept}.{loaded}")
 
 
-def signed_text(level, report_paths, reports):
+def signed_text(level, report_paths, reports, carried=False):
     """Name the sign-off report of a level that the README reads, or say that there is none."""
     for path, report in zip(report_paths, reports):
         if report["name"] == level:
             return f" The last column reads the sign-off report {path} ({report['verdict']})."
+    if carried:
+        return (f" No sign-off report of {level} was given to the generator: the checks named below are those of"
+                " the README before this one, for files unchanged since it.")
     return f" No sign-off report of {level} was given to the generator, so no file below is marked as checked."
 
 
-def write_readme(folder, runs, commit, report_paths):
+def write_readme(folder, runs, commit, report_paths, previous=None):
+    previous = previous or {}
     reports = []
     for path in report_paths:
         with open(path) as handle:
@@ -350,7 +384,7 @@ def write_readme(folder, runs, commit, report_paths):
         " own flow reads, which `make handoff` copies, and the scan chains of `make scan-handoff`.",
         "",
         "Every timing model is written at one corner from the level's func constraints, with the input"
-        " drivers and output loads dropped and scan_mode and scan_en left free. It carries the arcs of"
+        " drivers dropped and scan_mode and scan_en left free. It carries the arcs of"
         " func, shift and bist, because bist has the functional constraints. The arcs carry no conditions, so case"
         " analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan"
         " clock and reset multiplexers. You must disable such arcs (set_disable_timing) in func and"
@@ -366,28 +400,39 @@ def write_readme(folder, runs, commit, report_paths):
         " read from its `<level>_model_spread.txt` where that report was written for these models."
         " The gzipped files are written with `gzip -n`, so they repeat byte for byte.",
         "",
-        "Every file passed the target's own check: present, not empty, readable, and every model with"
+        "Every file passed the target's own check when its row was written: present, not empty, readable, and every model with"
         " setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en."
         " The last column names the sign-off checks that read the same content (a title line added on"
         " hand-off aside), with their status in that report. 'not checked' means that no sign-off report"
         " given to the generator read it."
-        " The commit is the one checked out when this README was written.",
+        " The commit is the one checked out when the file's row was written.",
     ]
     for level, run in runs:
         lines += [
             "",
             f"## {level}",
             "",
-            spread_text(folder, level, run) + signed_text(level, report_paths, reports),
+            spread_text(folder, level, run)
+            + signed_text(level, report_paths, reports, any(key.startswith(f"{level}/") for key in previous)),
             "",
             "| File | Contents | Run | Commit | sha256 | Checked with |",
             "| --- | --- | --- | --- | --- | --- |",
         ]
         for name, kind, description in level_files(level):
             path = os.path.join(folder, level, name)
+            row = previous.get(f"{level}/{name}")
+            if not os.path.exists(path):
+                # check() let it pass only with a previous row
+                lines.append(f"| {level}/{name} | {description} | {row['run']} | {row['commit']} | {row['sha256']}"
+                             f" | {row['checks']} |")
+                continue
             print(f"handoff: hashing {level}/{name}")
             digest = sha256(path)
             checks = checked_with(level, name, kind, content_digest(path), reports)
+            if row and row["sha256"] == digest and row["run"] == run and checks == "not checked":
+                # The same file as the previous README's row: its commit and checks stand
+                lines.append(f"| {level}/{name} | {description} | {run} | {row['commit']} | {digest} | {row['checks']} |")
+                continue
             lines.append(f"| {level}/{name} | {description} | {run} | {commit} | {digest} | {checks} |")
     lines += [
         "",
@@ -397,7 +442,9 @@ def write_readme(folder, runs, commit, report_paths):
         " the levels come from different runs, HANDOFF_RUN_fme_engine and HANDOFF_RUN_fme_top name them"
         " apart. The target writes only what is older than its final database, then checks every file and"
         " writes this README again. A missing or empty file, or a model without its shift arcs, stops it"
-        " before the README is written.",
+        " before the README is written. The gzipped GDS and SPEF are not in the repository; `make"
+        " handoff-readme` writes this README again from a checkout, taking the row of each file that is"
+        " not there, and the commit and checks of each file that is unchanged, from the README before it.",
     ]
     with open(os.path.join(folder, "README.md"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -501,7 +548,8 @@ def self_test():
             print(f"self-test: FAIL {label} {outcome}, expected {expected or 'a pass'}")
         failures += 0 if good else 1
     failures += spread_self_test(level)
-    total = len(cases) + len(SPREAD_CASES)
+    failures += previous_self_test(level)
+    total = len(cases) + len(SPREAD_CASES) + len(PREVIOUS_CASES)
     print(f"{total - failures} passed, {failures} failed")
     return failures
 
@@ -551,6 +599,58 @@ def spread_self_test(level):
     return failures
 
 
+# README written again from a checkout: label, what is done to the files, text the rows must show
+PREVIOUS_CASES = [
+    ("GDS and SPEF absent, rows in the previous README", "absent", "carried"),
+    ("GDS absent, no row for it in the previous README", "no-row", "missing"),
+    ("LEF changed since the previous README", "changed", "new row"),
+]
+
+
+def previous_self_test(level):
+    failures = 0
+    old_commit, new_commit = "a" * 40, "b" * 40
+    for label, fault, expected in PREVIOUS_CASES:
+        with tempfile.TemporaryDirectory() as scratch:
+            folder = os.path.join(scratch, "handoff")
+            constraints = os.path.join(scratch, "constraints")
+            write_demo(folder, level, constraints)
+            with contextlib.redirect_stdout(io.StringIO()):
+                write_readme(folder, [(level, "012")], old_commit, [])
+            old_readme = os.path.join(scratch, "README.before")
+            os.rename(os.path.join(folder, "README.md"), old_readme)
+            previous = previous_rows(old_readme)
+            old_gds = previous[f"{level}/{level}.gds.gz"]["sha256"]
+            if fault == "no-row":
+                del previous[f"{level}/{level}.gds.gz"]
+            if fault == "changed":
+                with open(os.path.join(folder, level, f"{level}.lef"), "a") as handle:
+                    handle.write("# changed\n")
+            else:
+                os.remove(os.path.join(folder, level, f"{level}.gds.gz"))
+                os.remove(os.path.join(folder, level, f"{level}.spef.gz"))
+            with contextlib.redirect_stdout(io.StringIO()):
+                faults = check(folder, [level], constraints, previous)
+                if not faults:
+                    write_readme(folder, [(level, "012")], new_commit, [], previous)
+            rows = {} if faults else previous_rows(os.path.join(folder, "README.md"))
+        if fault == "absent":
+            good = (not faults and rows[f"{level}/{level}.gds.gz"] == {"run": "012", "commit": old_commit,
+                                                                      "sha256": old_gds, "checks": "not checked"}
+                    and rows[f"{level}/{level}.lef"]["commit"] == old_commit)
+            outcome = f"{faults} faults, GDS row {rows.get(f'{level}/{level}.gds.gz')}"
+        elif fault == "no-row":
+            good = faults == 1
+            outcome = f"{faults} faults"
+        else:
+            good = (not faults and rows[f"{level}/{level}.lef"]["commit"] == new_commit
+                    and rows[f"{level}/{level}.gds.gz"]["commit"] == old_commit)
+            outcome = f"{faults} faults, LEF row {rows.get(f'{level}/{level}.lef')}"
+        print(f"self-test: {'' if good else 'FAIL '}{label} ({expected}): {outcome}")
+        failures += 0 if good else 1
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views and write their README")
     parser.add_argument("--self-test", action="store_true", help="run the check on good and bad demo files")
@@ -560,6 +660,7 @@ def main():
     parser.add_argument("--readme", action="store_true", help="write DIR/README.md after the check")
     parser.add_argument("--commit", help="commit of the views, for the README")
     parser.add_argument("--report", action="append", default=[], help="sign-off report.json to match files against")
+    parser.add_argument("--previous", help="README written before: rows of files absent from DIR are carried from it")
     args = parser.parse_args()
 
     if args.self_test:
@@ -568,8 +669,13 @@ def main():
         parser.error("--dir and --level are needed")
 
     levels = [entry.split("=", 1)[0] for entry in args.level]
+    try:
+        previous = previous_rows(args.previous)
+    except (OSError, ValueError) as error:
+        print(f"handoff: FAIL, previous README: {error}")
+        return 1
     print(f"handoff: checking {', '.join(levels)} in {args.dir}")
-    faults = check(args.dir, levels, args.constraints)
+    faults = check(args.dir, levels, args.constraints, previous)
     if faults:
         print(f"handoff: FAIL, {faults} faults in {args.dir}")
         return 1
@@ -592,7 +698,7 @@ def main():
         print(f"handoff: FAIL, no sign-off report at {', '.join(missing)}")
         return 1
     try:
-        write_readme(args.dir, runs, args.commit, args.report)
+        write_readme(args.dir, runs, args.commit, args.report, previous)
     except SpreadError as error:
         print(f"handoff: FAIL, {error}")
         return 1

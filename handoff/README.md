@@ -3,13 +3,15 @@
 
 Each folder below holds one level of Bittern-FME as its final stage left it: the layout, the netlists, the abstract, a timing model at each corner, the parasitics and the constraints of every mode. The files beside this one are not listed here: the engine's views that the top's own flow reads, which `make handoff` copies, and the scan chains of `make scan-handoff`.
 
-Every timing model is written at one corner from the level's func constraints, with the input drivers dropped and scan_mode and scan_en left free. It carries the arcs of func, shift and bist, because bist has the functional constraints. The arcs carry no conditions, so case analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan clock and reset multiplexers. In fme_top these include the rising arc of reg_ack from clk and its combinational arcs from reg_rst_n and scan_mode. You must disable such arcs (set_disable_timing) in func and bist.
+Every timing model is written at one corner from the level's func constraints, with the input drivers dropped and scan_mode and scan_en left free. It carries the arcs of func, shift and bist, because bist has the functional constraints. The arcs carry no conditions, so case analysis on scan_mode and scan_en does not remove the arcs that exist only through the scan clock and reset multiplexers. You must disable such arcs (set_disable_timing) in func and bist. Each level's `<level>_model_spread.txt`, written by `make model-spread` from its final database and these models, lists every arc that has no path while scan_mode and scan_en are 0, and whether case analysis on its start pin removes it.
 
-Each output arc is the latest path to that output, written without the constraints' derates. On run 055's engine the earliest path to an output came at 93.4% of the arc of its views at the slow corner, 93.8% at typical and 94.1% at fast (src_ready, 42.0 ps sooner at slow; make model-spread). A hold check across a model must therefore derate its arcs early by 7% beyond your own derates, as the top's own flow does. The same check failed on that engine, because each clocked arc is the latest path with about 4 fF more load at its output than the reader gives it (3.8 to 4.2 fF, up to 12.3 ps later). Setup read through a model is therefore pessimistic by that much. The spread of fme_top's outputs has not been measured. The gzipped files are written with `gzip -n`, so they repeat byte for byte.
+Each output arc is the latest path to that output, written without the constraints' derates. Since 789c26a (the views of run 055 on) the view constraints also drop set_load, because the model writer on a routed database times each output with that load still on it while the model's pin takes the net's capacitance alone, so that each clocked arc would carry the load twice. Each level's section below gives the spread of its earliest paths against its arcs, read from its `<level>_model_spread.txt` where that report was written for these models. The gzipped files are written with `gzip -n`, so they repeat byte for byte.
 
-Every file passed the target's own check: present, not empty, readable, and every model with setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en. The last column names the sign-off checks that read the same content (a title line added on hand-off aside), with their status in that report. 'not checked' means no sign-off report read it. The commit is the one checked out when this README was written.
+Every file passed the target's own check when its row was written: present, not empty, readable, and every model with setup and hold arcs on scan_in, a clock-to-output arc on scan_out and a setup arc on scan_en. The last column names the sign-off checks that read the same content (a title line added on hand-off aside), with their status in that report. 'not checked' means that no sign-off report given to the generator read it. The commit is the one checked out when the file's row was written.
 
 ## fme_engine
+
+These models of fme_engine have no measured hold margin and no list of their scan-only arcs: their spread has not been measured (no `fme_engine_model_spread.txt`). These models are run 050's, written with the constraints' output load, so each clocked arc is the latest path with that load counted twice. No sign-off report of fme_engine was given to the generator: the checks named below are those of the README before this one, for files unchanged since it.
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
@@ -27,6 +29,8 @@ Every file passed the target's own check: present, not empty, readable, and ever
 
 ## fme_top
 
+These models of fme_top have no measured hold margin and no list of their scan-only arcs: their spread has not been measured (no `fme_top_model_spread.txt`). These models are run 051's, written with the constraints' output load, so each clocked arc is the latest path with that load counted twice. No sign-off report of fme_top was given to the generator: the checks named below are those of the README before this one, for files unchanged since it.
+
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
 | fme_top/fme_top.gds.gz | layout, GDS | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 1ecf7e8204a7d0ef28cce8126e7a2b78cdcc5f9dbf74524edc3ef70d0c34a31b | signoff fme_top: drc pass, lvs pass |
@@ -43,4 +47,4 @@ Every file passed the target's own check: present, not empty, readable, and ever
 
 ## Writing the views
 
-You write the views with `make handoff-views HANDOFF_RUN=NNN` once both levels are built. Where the levels come from different runs, HANDOFF_RUN_fme_engine and HANDOFF_RUN_fme_top name them apart. The target writes only what is older than its final database, then checks every file and writes this README again. A missing or empty file, or a model without its shift arcs, stops it before the README is written.
+You write the views with `make handoff-views HANDOFF_RUN=NNN` once both levels are built. Where the levels come from different runs, HANDOFF_RUN_fme_engine and HANDOFF_RUN_fme_top name them apart. The target writes only what is older than its final database, then checks every file and writes this README again. A missing or empty file, or a model without its shift arcs, stops it before the README is written. The gzipped GDS and SPEF are not in the repository; `make handoff-readme` writes this README again from a checkout, taking the row of each file that is not there, and the commit and checks of each file that is unchanged, from the README before it.
