@@ -451,35 +451,28 @@ the engine (``handoff/fme_engine_slow.lib``,
 ``handoff/fme_engine_typical.lib``, ``handoff/fme_engine_fast.lib``).
 
 Each hand-off timing model holds only the latest path to every output,
-without the constraints' derates. ``make handoff-views`` writes them, since
-789c26a, without the constraints' output load too, because the model writer
-on a routed database times each output with that load still on it while the
-model's pin takes the net's capacitance alone. Models so written of run
-055's engine matched its latest paths, and the earliest path to an output
-came at 95.1% of its arc at SS, 95.4% at TT and 95.6% at FF (``res_valid``,
-30.3 ps sooner at SS): derate them early by a further 5% in hold checks.
-The models now in ``handoff/<level>/`` are still those of runs 050 and 051,
-written with the 4 fF load: each clocked arc is the latest path with that
-load counted twice (up to 12.3 ps late at SS), so setup read through them is
-pessimistic by that much. Models written that way of run 055's engine
-(the views that its top reads) gave 93.4% (SS) to 94.1% (FF): derate such
-models early by a further 7%. The spread of ``fme_top``'s outputs has not been
-measured.
+without the constraints' derates, and its arcs carry no conditions. The
+models now in ``handoff/<level>/`` (the engine of run 050, the top of run
+051) have no measured hold margin and no list of their scan-only arcs:
+``make model-spread`` was not run on them while their final databases
+existed. They were written with the constraints' 4 fF output load, which the
+model writer counts twice on a routed database, so each clocked arc is the
+latest path with that load counted twice: setup read through them is
+pessimistic and hold optimistic by up to about 12 ps at SS (run 055's
+engine, whose views were written the same way). Case analysis on
+``scan_mode`` and ``scan_en`` does not remove the arcs that exist only
+through the scan clock and reset multiplexers; disable them with
+``set_disable_timing`` in ``func`` and ``bist``.
+
 The engine views that the top's own flow and sign-off read
-(``handoff/fme_engine_*.lib``) keep the constraints' 4 fF output load: each
-of their clocked arcs is the latest path with 4 fF more load at the output
-than the reader gives it (up to 12.3 ps later at SS), so setup read through
-them is pessimistic by that much, and the top's flow derates their arcs early
-by a further 7%, the spread measured against them on run 055 (93.4% at SS).
-The models carry no conditions, so case analysis does not remove the arcs that
-exist only through the scan clock and reset multiplexers. Disable them with
-``set_disable_timing`` in ``func`` and ``bist``. ``make model-spread``
-lists, in each level's ``handoff/<level>/<level>_model_spread.txt``, every
-arc that has no path while ``scan_mode`` and ``scan_en`` are 0; no such
-list has been committed for the models now in ``handoff/<level>/``. On run
-055's engine it listed 50 such arcs: ``clk`` to each of the 24
-``scan_out`` bits, which case analysis does not remove, and 26 that start at
-``scan_mode`` or ``scan_en``, which it does.
+(``handoff/fme_engine_*.lib``, run 055) are written the same way, and the
+top's flow derates their arcs early by a further 7%, from their spread
+measured on run 055's engine (earliest path at 93.4% of the arc at SS). Since
+789c26a ``make handoff-views`` writes the hand-off models without the
+output load, and ``make model-spread`` writes beside them, in
+``handoff/<level>/<level>_model_spread.txt``, the early margin that a hold
+check across them needs and every arc that has no path while ``scan_mode``
+and ``scan_en`` are 0.
 
 .. list-table::
    :header-rows: 1
