@@ -195,6 +195,39 @@ set eco_setup_margin_ps 20.0
 set eco_setup_endpoints_max 100
 set eco_setup_passes 2
 
+# A cell changed only in flavour (L, R or SL) keeps its pins, which the kit
+# draws alike at each drive: the flavour stage swaps cells so and keeps every
+# wire. A resized cell has its nets routed again, and in run 055's rounds
+# such nets were routed as detours (5 nets over twice their half perimeter
+# in the detailed route, 32 after the third round). The setup sizing takes a
+# flavour swap over a new drive when it comes within this of the new drive's
+# slack, or reaches the sizing's margin.
+set eco_swap_tolerance_ps 3.0
+proc eco_same_pins {master other} {
+    return [expr {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $other {}]}]
+}
+
+# The round takes a cell that changed only in flavour as unchanged, so that
+# it keeps its place and its nets their wires (flow/route_eco.tcl routes
+# again every net of a cell whose master changed)
+proc eco_keep_flavour_swaps {} {
+    upvar #0 before before
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        set was [dict get $before $name]
+        set now [[$inst getMaster] getName]
+        if {$was ne $now && [eco_same_pins $was $now]} {
+            dict set before $name $now
+            incr kept
+        }
+    }
+    puts "FLOW-ECO $kept cells changed only in flavour keep their places and wires"
+}
+
 # The masters of each function, by the kit's name: family, drive and
 # flavour (BUFx6f_ASAP7_75t_SL: BUF, 6f, SL), without the dont_use ones
 proc eco_size_families {} {
@@ -283,7 +316,7 @@ proc eco_input_drivers {cell} {
 }
 
 proc eco_setup_sizing {} {
-    global out eco_setup_margin_ps eco_setup_endpoints_max eco_setup_passes hold_margin_ps
+    global out eco_setup_margin_ps eco_setup_endpoints_max eco_setup_passes hold_margin_ps eco_swap_tolerance_ps
     set families [eco_size_families]
     set sized [dict create]
     set trials 0
@@ -332,11 +365,13 @@ proc eco_setup_sizing {} {
                     }
                     set best $master
                     set best_slack $now
+                    set swap $master
+                    set swap_slack $now
                     foreach candidate [eco_size_candidates $families $family $master] {
                         replace_cell [eco_find cells $cell_name] $candidate
                         incr trials
                         set slack [get_property [eco_find pins $endpoint_name] slack_max]
-                        set ok [expr {$slack >= $best_slack + 0.5
+                        set ok [expr {$slack >= $now + 0.5
                             && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($wns, $slack) - 0.01
                             && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor - 0.01}]
                         if {$ok} {
@@ -347,10 +382,22 @@ proc eco_setup_sizing {} {
                                 }
                             }
                         }
-                        if {$ok} {
+                        if {$ok && $slack >= $best_slack + 0.5} {
                             set best $candidate
                             set best_slack $slack
                         }
+                        if {$ok && [eco_same_pins $master $candidate] && $slack > $swap_slack} {
+                            set swap $candidate
+                            set swap_slack $slack
+                        }
+                    }
+                    # A flavour swap keeps the cell's pins and so its wires,
+                    # where a new drive has the round route its nets again
+                    if {$swap ne $master && ![eco_same_pins $master $best]
+                            && ($swap_slack >= $best_slack - $eco_swap_tolerance_ps
+                                || $swap_slack >= $eco_setup_margin_ps)} {
+                        set best $swap
+                        set best_slack $swap_slack
                     }
                     replace_cell [eco_find cells $cell_name] $best
                     if {$best ne $master} {
@@ -747,4 +794,7 @@ proc eco_before_repairs {} {
     eco_apply_sizes [eco_read_lines eco_setup_size.txt 3]
     eco_repeat_long_wires $misses
     eco_shift_hold $targets
+}
+proc eco_after_repairs {} {
+    eco_keep_flavour_swaps
 }
