@@ -36,33 +36,40 @@ levels and the gate-level runs pass). With the release bars (`signoff run
 PASS, 30 and 31 checks (run 051).
 
 Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
-`m_axi_rready`, so that no port is open after the pin falls.
-That changes the top's logic, and **`fme_top` at main is not signed off**:
-run 051's top is the layout of the RTL before the gating. The build cache
-was lost before runs 053, 054 and 055, and each rebuilt both levels from
-committed files. Run 055 rebuilt the engine with its simulation checks out
-of synthesis (b87f2c0), so that the engine's timing checks as changed
-at 453705c leave its netlist as laid out, and signed it off at 453705c
-(SIGNOFF PASS, 29 checks, setup +1.7 ps, hold +10.0 ps). Its views are in
-`handoff/`. The top on them met timing at its global route (+1.6 ps setup,
-+9.3 ps hold) and routed with no violation, but its ECO rounds did not
-converge: they started at -53.4, -179.5 and -364.3 ps and left -59.2 ps
-after the third. Slew at loads within 60 um of their driver was never
-repaired (72 pins over the limit after round 3), and the rounds' routes
-took detours (32 nets over twice their pins' half perimeter, against 5
-after the detailed route). Since 8be6094 the top's ECO sizes those
-drivers on the extracted wires; one further round with it ran, and its result was lost with the build. The detours are not
-mended, and the top's flavour stage and signoff were not run (run 055
-record). A rebuild
-takes longer than a session allows: the engine took 3 hours 25 minutes to
-its views (run 055), the top about three hours in runs 051 and 053, and
-each level's signoff about an hour. The hand-off models now in
-`handoff/<level>/` (runs 050 and 051) need a further 7% early derate for
-hold, models written since 789c26a 5% (run 055's engine), and the scan-only
-arcs of the models must be disabled by the reader (see `handoff/README.md`
-and `doc/integration.rst`). The top's spread has not been measured.
-The targets table below gives the engine's figures of run 055 and the
-top's of runs 050 and 051, from before the gating.
+`m_axi_rready`, so that no port is open after the pin falls. That changes
+the top's logic, and **`fme_top` at main is not signed off**: the last
+finished top is run 051's at 3075c7b, the layout of the RTL before the
+gating, and `handoff/fme_top/` holds its views. The build cache was lost
+before each of runs 053 to 056, and each rebuilt both levels from committed
+files. Run 056 rebuilt the engine at main's RTL (final +1.2 ps setup,
++10.0 ps hold) and handed its views off to `handoff/` (c80b2bc);
+`signoff run --record` signed it off there (SIGNOFF PASS, 29 checks, setup +1.2 ps, hold +10.0 ps). Run 055's top on the views before them never
+finished: its ECO rounds started at -53.4, -179.5 and -364.3 ps, and its
+build was lost. Since c8ac1d6 a cell that the top's ECO changes only in
+flavour keeps its place and its wires, and the setup sizing prefers such
+swaps. On run 056's probe of the top (on the engine views before
+c80b2bc), its rounds started at -56.9, -31.2 and +14.4 ps and left +14.4
+ps setup and +10.1 ps hold, with no pin over the slew limit and 2 nets
+routed as detours; without that commit the second round started at
+-954.3 ps, on a request
+key net of the cache routed 640 um for a half perimeter of 147 um, one of
+72 such detours (run 056 record). The top on run 056's engine views was
+started at c80b2bc; it repeated the probe's figures to its global route
+(+1.6 ps setup, +9.3 ps hold, no overflow) and was in its detailed route
+when this session's work landed. Its ECO rounds, flavour and final
+stages, `signoff` on the top, the own checks of `make signoff`, the
+hand-off views and the top's model spread remain to be run. A rebuild takes
+longer than a session allows: the engine took 3 hours 4 minutes to its
+views (run 056), the top about three and a half hours to the end of its ECO rounds (run
+056's probe), and each
+level's signoff about an hour.
+
+The hand-off models in `handoff/<level>/` (the engine of run 050, the top
+of run 051) have no measured hold margin and no list of their scan-only
+arcs, and carry the constraints' output load twice (see
+`handoff/README.md` and `doc/integration.rst`). The targets table below
+gives the engine's figures of run 056 and the top's of runs 050 and 051,
+from before the gating.
 
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
@@ -112,22 +119,22 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 055, signoff at 453705c |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 056, signoff at c80b2bc |
 | Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 051, 3075c7b |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine tests (`loop_at_full_scale`), 453705c |
-| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 69,801 cells; passes signoff's size check | run 055, signoff at 453705c |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 69,801 cells; passes signoff's size check | run 056, signoff at c80b2bc |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
 | Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
-| Engine global route | no overflow | 0, setup -10.1 ps on global-route wires | run 055, b87f2c0 |
+| Engine global route | no overflow | 0, setup -11.3 ps on global-route wires | run 056, 83a1d0b |
 | Top global route | no overflow | 0, setup -69.6 ps on global-route wires (12 `u_cache` endpoints; detailed route started outside the 20 ps rule, recorded in run 050) | run 050, c5e8e06 (3075c7b) |
-| Engine detailed route | no violation | 43 before the ECO, 0 after its rounds; routing and LVS pass | run 055, signoff at 453705c |
+| Engine detailed route | no violation | 71 before the ECO, 0 after its rounds; routing and LVS pass | run 056, signoff at c80b2bc |
 | Top detailed route | no violation | 0 after the detailed route (53 minutes) and after each of its three ECO rounds; routing and LVS pass | runs 050 and 051, 3075c7b |
-| Engine setup, every mode and corner | no negative slack | met, +1.7 ps worst (SS) | run 055, signoff at 453705c |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 055, signoff at 453705c |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks (run 048's engine with the release bars at e7e739f: 30 checks) | run 055, signoff --record at 453705c |
+| Engine setup, every mode and corner | no negative slack | met, +1.2 ps worst (SS) | run 056, signoff at c80b2bc |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 056, signoff at c80b2bc |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks (run 048's engine with the release bars at e7e739f: 30 checks) | run 056, signoff --record at c80b2bc |
 | Top setup, every mode and corner | no negative slack | met, +7.1 ps worst (SS, func and bist); -20.5 ps at the third ECO round's start; -10.8 ps in release 1.0 (run 041) | run 051, 3075c7b |
 | Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, SS) | run 051, 3075c7b |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 051, signoff --record at 3075c7b; release bars at e7e739f |
@@ -135,7 +142,7 @@ vectorless load, or the macros' typical-only views.
 | Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine runs 048 and 050, top run 051, 3075c7b |
 | Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 311.1 ps before the flavour stage, 270.3 ps after it; 12 pins over in release 1.0) | engine runs 048 and 050, top run 051, 3075c7b |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 055, signoff at 453705c |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 056, signoff at c80b2bc |
 | Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.32% on VSS | run 051, 3075c7b |
 | Power on the workload (signoff) | (reported) | engine 94.1 mW, unit 431.4 mW, 397.2 mW of it the macros' Liberty figures | run 051, 3075c7b |
 | DRC, the kit's deck | no violation | both levels pass | engine run 048, top run 051, 3075c7b |
@@ -188,6 +195,9 @@ input whose enable is 0), have a second period. A weakness of the rounds'
 sizing stands: a new drive moves a cell's pins and the round routes its
 nets again, and a round's start can be worse than the last one's end (run
 051: -119.5, -84.9 and -20.5 ps at the rounds' starts, +7.1 ps after them).
+Since c8ac1d6 a cell changed only in flavour keeps its place and wires,
+and the sizing prefers such swaps (run 056's probe: round 2 at -31.2 ps
+with it, -954.3 ps without it).
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
@@ -223,14 +233,19 @@ Open, each in `signoff/pending` or in the specification with its figure:
   delay step limit it; the RTL change is not on main.
 - No rebuild from an empty `build/` has reached SIGNOFF PASS at both
   levels since release 1.0 (run 041). The engines of runs 053, 054 and 055
-  did (29 checks each). Run 053's top stopped in its ECO rounds (-1,002.4
-  ps after the first round, on one net that the round had routed as a
-  detour), and the tops of runs 054 and 055 were not finished within their
-  sessions. The engine alone takes longer than half a session (run 055: 3
-  hours 25 minutes, 2 hours 50 minutes of it in the detailed route and the
-  ECO rounds' routing, which passes over the whole engine each round).
-- `fme_top` with the reset-pin gating (650e1e5) is not signed off. Run 055
-  took it to its detailed route (`runs/055-checks-out-of-synthesis.rst`).
+  did, and so did run 056's (29 checks each). Run 053's top stopped in its ECO
+  rounds (-1,002.4 ps after the first round, on one net that the round had
+  routed as a detour), run 055's rounds did not converge, and the tops of
+  runs 054 to 056 were not finished within their sessions. The engine
+  alone takes about half a session (run 056: 3 hours 4 minutes to its
+  views), and a rebuild does not repeat it: `optimize_mirroring` in the
+  placement stage mirrors one engine cell in some runs of the same input
+  and not in others (3 of 9 runs, run 056), so the engine's views change
+  and the top must be laid out again on them. The command is still in the
+  flow, because taking it out changes both levels' layouts.
+- `fme_top` with the reset-pin gating (650e1e5) is not signed off. Run
+  056's top on the engine views of c80b2bc was in its detailed route
+  when this session's work landed (run 056 record).
 - The engine's timing checks as changed at 453705c hold every legal input that
   the engine tests drive with three to six lanes, and catch a slowdown of
   one cycle a candidate or a step, except one: with three lanes a stall of
@@ -240,20 +255,16 @@ Open, each in `signoff/pending` or in the specification with its figure:
   cycles a candidate or more. The cost bounds of three and five lanes (14
   and 20 cycles) and the six-lane block bound (434 against 433 cycles) are
   the measured figures, with no margin and no proof.
-- The hand-off models' hold spread is measured only on the engine. Models
-  of run 055's engine written as `make handoff-views` writes them since
-  789c26a (no output load) match its latest paths, with its earliest paths
-  at 95.1% to 95.6% of the arcs and 50 scan-only arcs listed (`make
-  model-spread`, run 055 record); they are not yet in `handoff/fme_engine/`,
-  which holds run 050's models, because the hand-off README can only be
-  written again with the top's final files. The engine views that the top's
-  own flow and `signoff` read keep the constraints' 4 fF output load, which
-  the model writer counts twice on a routed database: their clocked arcs
-  are up to 12.3 ps late (SS), so the top's sign-off reads hold out of the
-  engines optimistic by up to that much and setup pessimistic. The top's
-  flow derates them early by a further 7%, and `check-flat-timing` times
-  the engines' own paths. They change with the next layout of the top.
-  `make model-spread` has not been run on the top.
+- The hand-off models in `handoff/<level>/` (engine run 050, top run 051)
+  have no measured hold margin and no list of their scan-only arcs, and
+  each clocked arc carries the constraints' 4 fF output load twice (up to
+  about 12 ps late at SS). Models written since 789c26a drop that load, and
+  `make model-spread` measures their margin and lists those arcs; on run
+  055's engine they came to 95.1% to 95.6% of the arcs and 50 scan-only
+  arcs (run 055 record), but those models were not committed, and new ones
+  wait for a signed-off top. The engine views that the top's own flow and
+  `signoff` read keep the 4 fF, and the top's flow derates them early by a
+  further 7%.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
@@ -326,9 +337,9 @@ its views off to `handoff/`, builds the top on them, runs the engine's
 signoff, whose run the top's levels check and power read, then the top's
 signoff beside the own checks, and the drop check last, since it reads
 both levels' signoff power. A rebuild does not repeat the engine byte for
-byte (the detailed placer places a few cells differently between runs of
-the same inputs, run 053), so its views can change, and the top is then
-rebuilt on them; commit the new views with the run. `SIGNOFF_RELEASE=1 make signoff` judges each
+byte (`optimize_mirroring` mirrors one cell in some runs and not in others,
+run 056), so its views can change, and the top is then rebuilt on them;
+commit the new views with the run. `SIGNOFF_RELEASE=1 make signoff` judges each
 level by the release bars (`signoff run --release`), which allow no open
 item. Its own checks are also targets of their own:
 `check-slvt`, `check-floorplan-final` and `check-ir` (`scripts/physical/`),
