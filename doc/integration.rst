@@ -465,9 +465,10 @@ through the scan clock and reset multiplexers; disable them with
 ``set_disable_timing`` in ``func`` and ``bist``.
 
 The engine views that the top's own flow and sign-off read
-(``handoff/fme_engine_*.lib``, run 055) are written the same way, and the
-top's flow derates their arcs early by a further 7%, from their spread
-measured on run 055's engine (earliest path at 93.4% of the arc at SS). Since
+(``handoff/fme_engine_*.lib``, run 056) are written the same way, and the
+top's flow derates their arcs early by a further 7%: on run 056's engine
+the earliest path to an output came at 93.3% of their arc at SS, 93.7% at
+TT and 94.1% at FF (``src_ready``, 42.0 ps sooner at SS). Since
 789c26a ``make handoff-views`` writes the hand-off models without the
 output load, and ``make model-spread`` writes beside them, in
 ``handoff/<level>/<level>_model_spread.txt``, the early margin that a hold

@@ -83,6 +83,25 @@ Setup is met by 1.2 ps and hold by 10.0 ps in every mode and corner; the
 synthesized engine has 69,801 cells, as in run 055. ``runs/signoff.csv``
 holds the figures. It took 38 minutes.
 
+Model spread of the views that the top reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-spread-fme_engine`` on the final engine against the views in
+``handoff/`` (``MODEL_SPREAD_MODELS_fme_engine`` set to that folder, the
+report to the build), as in run 055. It failed, as there, because these
+views keep the constraints' 4 fF output load twice: 252 arcs at each
+corner are later than the level's latest path, by up to 12.3 ps at slow
+(``bist_fail[0]``) and 5.7 ps at fast (``src_ready``), as in run 055:
+
+::
+
+    model spread: fme_engine slow: 102 of 126 arcs timed, lowest ratio 0.9334 at clk rise -> src_ready, largest margin 42.0 ps at clk rise -> src_ready
+    model spread: fme_engine typical: 102 of 126 arcs timed, lowest ratio 0.9373 at clk rise -> src_ready, largest margin 28.9 ps at clk rise -> src_ready
+    model spread: fme_engine fast: 102 of 126 arcs timed, lowest ratio 0.9407 at clk rise -> src_ready, largest margin 21.6 ps at clk rise -> src_ready
+
+The earliest paths lie at 93.3% to 94.1% of the arcs, within the 7% early
+derate that the top's flow gives these views.
+
 Top on run 055's engine views (a probe, from 83a1d0b)
 -----------------------------------------------------
 
@@ -156,6 +175,13 @@ Placement (-80.1 ps, total -140.8, +11.1 ps hold), tree (+7.3 / +1.6 ps)
 and global route (+1.6 / +9.3 ps, no overflow) gave the probe's figures.
 The detailed route was running when this session's work landed; the run
 was left going in the build cache.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone at e58b6b8 with an empty ``HOME``: 9 steps
+passed, none failed (model, engine-function, top-function, engine-place,
+engine-early, top-synth, top-early, floorplan-check, bist-doc).
 
 Not run or not done
 -------------------
