@@ -223,9 +223,11 @@ not cover a weaker driver or a larger load.
 
 The reset pins are asynchronous. The unit bounds the path from each one to
 its synchronizer by one period of the domain of the reset (888 ps, 4 ns and
-40 ns)
-and checks no hold on it, so you can assert and release a reset at any time,
-within the lengths given in `Resets`_.
+40 ns), and from ``rst_n`` to the three ports that it gates (``cand_ready``,
+``m_axi_arvalid`` and ``m_axi_rready``) by 888 ps, and checks no hold on
+them. No register of the unit samples a reset pin but its synchronizer, so
+you can assert and release a reset at any time, within the lengths given in
+`Resets`_.
 
 In ``shift`` every port except ``clk``, ``reg_clk`` and ``tck`` has 4 ns at
 input and output (40% of the 10 ns shift period), counted from the mean
@@ -311,7 +313,9 @@ order among themselves for normal operation.
 Note the following rules:
 
 - While ``rst_n`` is low, ``cand_ready`` is low from the pin's falling edge
-  on, so no candidate is taken during a core reset. ``res_valid`` falls at the
+  on, so no candidate is taken during a core reset. The pin gates the port
+  alone: the intake registers follow the ready before the gate, and what they
+  hold is cleared by the core reset before any of it reaches a port. ``res_valid`` falls at the
   third or fourth ``clk`` edge after the pin, and a result offered before then
   is lost with the reset.
 - After ``rst_n`` the unit is unconfigured and ``cand_ready`` stays low until

@@ -1167,7 +1167,10 @@ cycle after it is registered.
 
 Both counts are 16 bits and saturate. The core reset is the port's ARESETn.
 The reset pin gates ``m_axi_arvalid`` and ``m_axi_rready`` low from its
-falling edge, and the core reset then forgets every outstanding burst.
+falling edge, and the core reset then forgets every outstanding burst. The
+pin gates the ports alone: the read master's registers follow the valid and
+ready before the gates, so the asynchronous pin reaches no register but its
+synchronizer.
 
 Flush and BIST drain
 ~~~~~~~~~~~~~~~~~~~~

@@ -83,7 +83,7 @@ module top_axi_read (
   // Load the address register only when it is free, which keeps ARREADY off
   // its enables. One address every two cycles is still four times the rate
   // of the eight-beat bursts.
-  assign ar_accepted = m_axi_arvalid && m_axi_arready;
+  assign ar_accepted = ar_valid_q && m_axi_arready;
   assign ar_load = (request_count != 3'd0) && !ar_valid_q && (outstanding < 6'(MAX_OUTSTANDING));
   assign request_pop = ar_load;
 
@@ -127,9 +127,13 @@ module top_axi_read (
     end
   end
 
-  // Gate the valid with the reset pin
+  // Gate the valid port with the reset pin
   // The core reset arrives through the synchronizer two clock edges late,
-  // and the port must be low from the pin's falling edge on.
+  // and the port must be low from the pin's falling edge on. The pin reaches
+  // the port alone: the registers behind it take the ungated valid, so the
+  // asynchronous pin reaches no register but its synchronizer. An address
+  // counted as taken in the cycles before the core reset arrives was never
+  // offered at the port, and the core reset clears the count.
   assign m_axi_arvalid = ar_valid_q && pin_rst_n;
   assign m_axi_araddr = {ar_tile_q, 8'h00};
   assign m_axi_arlen = 8'd7;
@@ -168,20 +172,21 @@ module top_axi_read (
       beat_valid_q <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      beat_valid_q <= m_axi_rvalid && m_axi_rready;
+      beat_valid_q <= m_axi_rvalid && ready_q;
     end
   end
 
   // Sample the port with an enable rather than a clock gate. In simulation a
   // gated clock here races a testbench that drives the port on the clock edge.
   always_ff @(posedge clk) begin
-    if (m_axi_rvalid && m_axi_rready) begin
+    if (m_axi_rvalid && ready_q) begin
       beat_data_q <= m_axi_rdata;
       beat_error_q <= m_axi_rresp[1];
     end
   end
 
-  // Gate the ready with the reset pin, as the valid above
+  // Gate the ready port with the reset pin, as the valid above; the beat
+  // registers take the ungated ready
   assign m_axi_rready = ready_q && pin_rst_n;
 
   // Count beats within the oldest burst

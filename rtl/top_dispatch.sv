@@ -192,11 +192,15 @@ module top_dispatch
     end
   end
 
-  // Gate the ready with the reset pin
+  // Gate the ready port with the reset pin
   // The core reset arrives through the synchronizer two clock edges late,
-  // and no candidate may be taken from the pin's falling edge on.
+  // and the port must refuse candidates from the pin's falling edge on. The
+  // pin reaches the port alone: the intake registers take the ungated ready,
+  // so the asynchronous pin reaches no register but its synchronizer. A
+  // candidate taken inside in the cycles before the core reset arrives was
+  // never handed over at the port, and the core reset clears it.
   assign cand_ready = ready_q && pin_rst_n;
-  assign cand_accept = cand_valid && cand_ready;
+  assign cand_accept = cand_valid && ready_q;
 
   // Sample the port with an enable rather than a clock gate. In simulation a
   // gated clock here races a testbench that drives the port on the clock edge.
