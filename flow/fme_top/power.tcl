@@ -19,6 +19,36 @@ add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_stra
     -pitch $bump_strap_pitch -offset 0.5
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
     -pitch $bump_strap_pitch -offset 0.5
+
+# Strap each end of the spine's rows. The rows beside the cache banks and
+# the engines end 3.0 to 4.8 um from the nearest strap of the 5.4 um pitch,
+# whose neighbour beyond the end lies over the macro or its halo, where no
+# rail runs; a cell at the row's end then draws its current over that
+# length of 18 nm rail from one side, and the clock buffers that the tree
+# puts there drop the most. A strap pair 0.1 um inside each end puts every
+# row end under a strap.
+set row_end_inset 0.1
+set row_end_pair [expr {2 * 0.12 + 0.072}]
+set row_end_straps {}
+foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    set row_x0 [ord::dbu_to_microns [$box xMin]]
+    set row_x1 [ord::dbu_to_microns [$box xMax]]
+    if {$row_x0 < $spine_x0 - 0.01 || $row_x1 > $spine_x1 + 0.01} {
+        continue
+    }
+    dict set row_end_straps [format %.3f [expr {$row_x0 + $row_end_inset}]] 1
+    dict set row_end_straps [format %.3f [expr {$row_x1 - $row_end_inset - $row_end_pair}]] 1
+}
+set row_end_straps [lsort -real [dict keys $row_end_straps]]
+if {[llength $row_end_straps] < 2} {
+    fail "no rows found in the spine for the row-end straps"
+}
+foreach strap_x $row_end_straps {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_m5_pitch \
+        -offset [format %.3f [expr {$strap_x - $core_x0}]] -number_of_straps 1
+}
+puts "FLOW-SIZE M5 strap pairs at the spine's row ends: [join $row_end_straps {, }] um"
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
