@@ -82,6 +82,9 @@ ECO_DROUTE_END_ITER_fme_top := 12
 ECO_MORE_ROUNDS_fme_engine := 0
 ECO_MORE_ROUNDS_fme_top := 3
 
+# Clock procedures that the top's ECO rounds read (its port register clocks)
+ECO_SOURCES_fme_top := flow/macro_clocks.tcl flow/port_clocks.tcl
+
 # Stages from the clock tree to GDS (name, views and GDS that it reads)
 define layout_rules
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/macro_clocks.tcl flow/port_clocks.tcl flow/scan_clock_leg.tcl flow/report.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc $(2) $(4) FORCE
@@ -99,14 +102,14 @@ $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/5_1_grt.odb $(FLOW_COMMON) flow/detail_r
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.hash
 	$$(call run_stage,$(1),route,DROUTE_END_ITER=$(DROUTE_END_ITER_$(1)) $(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/extract.tcl flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/eco_rounds.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(ECO_SOURCES_$(1)) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.hash
 	$$(call run_stage,$(1),eco_rounds,DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_rounds.sh)
 
 # Further rounds while setup stays below zero (flow/eco_more.sh), up to
 # ECO_MORE_ROUNDS of them
-$(BUILD)/$(1)/more.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_probe.tcl flow/eco_more.sh flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
+$(BUILD)/$(1)/more.hash: $(BUILD)/$(1)/5_eco.odb $(FLOW_COMMON) flow/extract.tcl flow/eco_probe.tcl flow/eco_more.sh flow/route_eco.tcl flow/eco_route.tcl flow/routing_layers.tcl flow/eco_route.sh flow/scan_cleanup.tcl $(wildcard flow/$(1)/route_eco_fixes.tcl flow/$(1)/engine_model_hold.tcl) $(ECO_SOURCES_$(1)) $(if $(wildcard flow/$(1)/route_eco_fixes.tcl),constraints/$(1)_shift.sdc) constraints/$(1)_func.sdc FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_eco_more.odb: $(BUILD)/$(1)/more.hash
 	$$(call run_stage,$(1),eco_more,ECO_MORE_ROUNDS=$(ECO_MORE_ROUNDS_$(1)) DROUTE_END_ITER=$(ECO_DROUTE_END_ITER_$(1)) OPENROAD="$(OPENROAD)" bash flow/eco_more.sh)

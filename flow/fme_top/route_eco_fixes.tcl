@@ -781,12 +781,144 @@ if {$eco_in ne "5_route"} {
     set scan_tree_span_um 1e9
 }
 
+# Bring the registers on the unit's port paths nearer their mean clock
+# arrival. The clock tree balances every sink of clk alike, and on the routed
+# wires the registers at the two ends of the spine drift apart: signoff's
+# clock check wants each port register within 5% of the period (44.4 ps) of
+# their mean at every corner. A register earlier than the mean by more than
+# the window gets a clock buffer of its own, shared with the other early port
+# registers of its leaf; one later by more than the window moves up to the
+# net that feeds its leaf's buffer. The registers are those that the clock
+# tree stage traces from the ports (own_port_registers in
+# flow/port_clocks.tcl), on the ungated tree of clk; arrivals are read on the
+# round's extracted wires at the slow corner, the widest spread.
+set eco_port_window_ps 20.0
+source $root/flow/macro_clocks.tcl
+source $root/flow/port_clocks.tcl
+proc eco_port_registers {} {
+    set registers {}
+    foreach inst [own_port_registers {clk reg_clk tck}] {
+        set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_full_name $clock}]
+        if {"clk" in $clocks} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+proc eco_clock_pin_arrival {inst} {
+    return [clock_arrival [$inst findITerm CLK]]
+}
+proc eco_port_register_spread {registers label} {
+    set arrivals [lmap inst $registers {eco_clock_pin_arrival $inst}]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+    puts [format "FLOW-ECO port registers %s: %d on clk, mean %.1f ps, %.1f to %+.1f ps from it" $label \
+        [llength $registers] $mean [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+    return $mean
+}
+proc eco_balance_port_clocks {window_ps} {
+    global clock_buffers
+    set block [ord::get_db_block]
+    set registers [eco_port_registers]
+    if {![llength $registers]} {
+        fail "no port registers on clk"
+    }
+    # Early: a buffer for the early registers of each leaf, at their centre.
+    # A leaf with a register beyond the window gives the buffer every port
+    # register of its own that is early by half the window, since taking
+    # registers off a leaf lightens it and brings the rest earlier; the early
+    # ones are then sought again, up to three times.
+    set buffered 0
+    set groups 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set mean [eco_port_register_spread $registers "before pass $pass"]
+        set leaves [dict create]
+        set candidates [dict create]
+        foreach inst $registers {
+            set offset [expr {[eco_clock_pin_arrival $inst] - $mean}]
+            set leaf_name [[[$inst findITerm CLK] getNet] getName]
+            if {$offset < -$window_ps} {
+                dict set leaves $leaf_name 1
+            }
+            if {$offset < -$window_ps / 2.0} {
+                dict lappend candidates $leaf_name $inst
+            }
+        }
+        set early [dict create]
+        foreach leaf_name [dict keys $leaves] {
+            dict set early $leaf_name [dict get $candidates $leaf_name]
+        }
+        if {![dict size $early]} {
+            break
+        }
+        dict for {leaf_name group} $early {
+            set sum_x 0
+            set sum_y 0
+            foreach inst $group {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength $group]
+            set master [lindex $clock_buffers [expr {$count > 8 ? 1 : 0}]]
+            set pins [lmap inst $group {get_pins [$inst getName]/CLK}]
+            set made [insert_buffer -buffer_cell $master -load_pins $pins \
+                -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+                -buffer_name port_clock_delay -net_name port_clock_delay_net]
+            set buffer [$block findInst [get_full_name $made]]
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
+            incr groups
+            incr buffered $count
+            puts [format "FLOW-ECO %d early port registers of %s behind %s (%s)" $count $leaf_name [$buffer getName] $master]
+        }
+    }
+    # Late: the registers later than the window on the arrivals of now
+    set mean [eco_port_register_spread $registers "before the late moves"]
+    set late {}
+    foreach inst $registers {
+        set offset [expr {[eco_clock_pin_arrival $inst] - $mean}]
+        if {$offset > $window_ps} {
+            lappend late [list $inst $offset]
+        }
+    }
+    # Late: up one level, through a buffer only, with the wires of both nets
+    # taken off for the router
+    set moved 0
+    foreach item $late {
+        lassign $item inst offset
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL"} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        foreach net [list $leaf $parent] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        incr moved
+        puts [format "FLOW-ECO %s at %+.1f ps moves up to %s" [$inst getName] $offset [$parent getName]]
+    }
+    puts "FLOW-ECO port clocks: $buffered early registers behind $groups buffers, $moved late registers moved up"
+}
+
 # The round's hooks. Gate cloning is left out of the setup repair: on a
 # routed database it estimates the clone's new input wire by wire-load models
 # and left one in run 040 310 um from its driver, at 529 ps of slew.
 set eco_setup_options {-skip_gate_cloning}
 proc eco_before_repairs {} {
+    global eco_in eco_port_window_ps
     eco_rename_shared_nets
+    if {$eco_in eq "5_route"} {
+        eco_balance_port_clocks $eco_port_window_ps
+    }
     eco_run_session func
     eco_run_session shift
     set misses [concat [eco_read_lines eco_slew_func.txt 3] [eco_read_lines eco_slew_shift.txt 3]]
