@@ -11,7 +11,10 @@ output, a register port, a TAP and the scan ports. Their protocols are defined
 in the Bittern-FME interface document, and the sizes and budgets used here are
 derived in the Bittern-FME design specification.
 
-The unit is not signed off. Each figure below names the run and the commit it
+Both levels of run 057 pass ``signoff`` in every mode and corner (commit
+94f1f0b). The unit is not closed on the project's own checks: clock slew at
+two clock pins of the top and the port registers' skew across the spine edge
+fail them. Each figure below names the run and the commit it
 comes from, and whatever is still open is listed in one table at the end
 (`Open items`_).
 
@@ -69,9 +72,8 @@ and M9 supply mesh. The repository does not settle the orientations in which
 the unit may be placed on a chip, a keep-out round it, or whether chip wires
 may cross it.
 
-``handoff/`` holds the engine's views from run 048 with the flavour stage
-of run 050 and the top's from run 051 (both at commit 3075c7b), both
-signed off on main's build: GDS, final netlists with and without supply pins, LEF,
+``handoff/`` holds the views of both levels of run 057 (commit 94f1f0b),
+both signed off on that build: GDS, final netlists with and without supply pins, LEF,
 Liberty at three corners with the arcs of every mode, SPEF and the SDC of
 each mode, listed in ``handoff/README.md`` with their run, commit, sha256
 and the sign-off checks that read them. The gzipped GDS and SPEF are not
@@ -91,11 +93,14 @@ M5 and of M7 that lies 0.2 um clear of the supply straps, within the spine
 less 2 um at each side (76 um). A group therefore alternates between the two
 layers, and neither layer gives more than half its tracks to pins. M5 pins are
 0.024 x 0.084 um and M7 pins 0.032 x 0.069 um, both on the die edge. Each end
-offers 1,197 slots, of which the north end takes 527 (44%) and the south end
-808 (68%) (run 036). The floorplan stops if a port is in no line of the plan.
+offers 1,171 slots, of which the north end takes 527 (45%) and the south end
+808 (69%) (run 057; 1,197 slots in run 036, before the M5 strap pairs at the
+spine's row ends took 26 tracks from each end). The floorplan stops if a port
+is in no line of the plan.
 
 The table gives each interface with the x range of its pins in the floorplan
-of run 036. All signal pins are on M5 or M7. The budget is the largest
+of run 036. The ranges were not measured again on run 057's floorplan, whose
+ends offer 26 slots fewer. All signal pins are on M5 or M7. The budget is the largest
 external delay, at input and output, with which the unit is timed in ``func``
 and ``bist``.
 
@@ -355,7 +360,10 @@ apart, so each rail has one strap every 6 um, 48 straps a rail on the trial
 die (VSS from x = 0.58 um and VDD from x = 3.58 um, run 036). M8 straps of
 the same width and pitch run east to west below them. Below M8, the engines
 take their supply from M7 straps at a 1.35 um pitch that cross their M6 supply
-pins, and the spine has M7 straps at 10.8 um over its M5 and M6 mesh.
+pins, and the spine has M7 straps at 10.8 um over its M5 and M6 mesh, with an
+M5 strap pair 0.1 um inside each end of its rows (at x = 105.616, 119.306,
+138.610, 150.032, 169.336 and 183.026 um), which feed the first sites of the
+rows beside the engines and the cache banks.
 
 Bump plan
 ~~~~~~~~~
@@ -397,17 +405,17 @@ Power and current
      - Value
      - Run, commit
    * - Unit power on the workload of sign-off (``func``, typical corner)
-     - 431.4 mW
-     - run 051, 3075c7b (429.9 mW in run 047)
+     - 432.7 mW
+     - run 057, 94f1f0b
    * - Engine power on the workload, each
-     - 94.1 mW, most of it the macros' Liberty figures
-     - run 048's engine, signoff at 3075c7b
+     - 93.9 mW, most of it the macros' Liberty figures
+     - run 057, 94f1f0b
    * - Current in each rail
      - not measured, about 0.62 A derived below
-     - run 051, 3075c7b
+     - run 057, 94f1f0b
 
 The repository records power, not current. At the 0.70 V of the typical
-corner, the 431.4 mW of run 051 corresponds to about 0.62 A in each rail.
+corner, the 432.7 mW of run 057 corresponds to about 0.62 A in each rail.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -429,12 +437,12 @@ and power grid".
      - Run, commit
    * - Engine, from its M6 supply pins
      - 0.6% (3.8 mV at 0.63 V)
-     - passes
-     - run 048's engine (after run 050), signoff at 3075c7b
+     - 0.41%, passes
+     - run 057, 94f1f0b
    * - Top, from the bumps
      - 1.8% (11.3 mV at 0.63 V)
-     - 1.46% on VDD, 1.32% on VSS, passes
-     - run 051, 3075c7b
+     - 1.46% on VDD (10.2 mV), 1.31% on VSS (9.19 mV), passes
+     - run 057, 94f1f0b
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
      - 2.03% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
@@ -456,28 +464,27 @@ the engine (``handoff/fme_engine_slow.lib``,
 
 Each hand-off timing model holds only the latest path to every output,
 without the constraints' derates, and its arcs carry no conditions. The
-models now in ``handoff/<level>/`` (the engine of run 050, the top of run
-051) have no measured hold margin and no list of their scan-only arcs:
-``make model-spread`` was not run on them while their final databases
-existed. They were written with the constraints' 4 fF output load, which the
-model writer counts twice on a routed database, so each clocked arc is the
-latest path with that load counted twice: setup read through them is
-pessimistic and hold optimistic by up to about 12 ps at SS (run 055's
-engine, whose views were written the same way). Case analysis on
-``scan_mode`` and ``scan_en`` does not remove the arcs that exist only
-through the scan clock and reset multiplexers; disable them with
+models in ``handoff/<level>/`` are run 057's, written without the
+constraints' output load (since 789c26a), and ``make model-spread`` measured
+them against their final databases (``<level>_model_spread.txt`` beside
+them): every arc matched the level's latest path, and the earliest path to
+an output came at 95.1% to 95.6% of its arc on the engine (``src_ready``,
+up to 30.4 ps sooner) and at 63.0% to 63.4% on the top (``reg_ack`` from
+``reg_clk``, up to 166.8 ps sooner). A hold check across them must derate
+their arcs early by 5% (engine) and 38% (top) beyond its own derates.
+Case analysis on ``scan_mode`` and ``scan_en`` does not remove the arcs
+that exist only through the scan clock and reset multiplexers: the reports
+list 50 scan-only arcs of the engine (24 not removed by case analysis) and
+450 of the top (296 not removed); disable them with
 ``set_disable_timing`` in ``func`` and ``bist``.
 
 The engine views that the top's own flow and sign-off read
-(``handoff/fme_engine_*.lib``, run 056) are written the same way, and the
-top's flow derates their arcs early by a further 7%: on run 056's engine
-the earliest path to an output came at 93.3% of their arc at SS, 93.7% at
-TT and 94.1% at FF (``src_ready``, 42.0 ps sooner at SS). Since
-789c26a ``make handoff-views`` writes the hand-off models without the
-output load, and ``make model-spread`` writes beside them, in
-``handoff/<level>/<level>_model_spread.txt``, the early margin that a hold
-check across them needs and every arc that has no path while ``scan_mode``
-and ``scan_en`` are 0.
+(``handoff/fme_engine_*.lib``, run 056, which run 057's engine repeated
+byte for byte) are written with the constraints' 4 fF output load, which
+the model writer counts twice on a routed database, and the top's flow
+derates their arcs early by a further 7%: on run 056's engine the earliest
+path to an output came at 93.3% of their arc at SS, 93.7% at TT and 94.1%
+at FF (``src_ready``, 42.0 ps sooner at SS).
 
 .. list-table::
    :header-rows: 1
@@ -562,13 +569,12 @@ Open items
 
 Each row is an item that is open in the pending list of sign-off (by its key)
 or in the open list of the README, with its figure, run and commit.
-The figures come from run 051 at commit 3075c7b (the top of the third
-clock-tree attempt, and the own checks across both levels on the build that
-3075c7b signed off), run 048 with run 050 (the engine) and run 052 (port
-skew's third attempt, a branch, not signed off). Flat timing across the
-hierarchy, open until run 047, passes since run 051. The top with the
-reset-pin gating of 650e1e5 is not yet laid out or signed off, and the
-engine's timing checks have the gaps that the README's open list names.
+The figures come from run 057 at commit 94f1f0b (both levels, and the own
+checks across them on that build), with earlier figures from run 051 at
+3075c7b and run 052 (port skew's third attempt, a branch, not signed off).
+Flat timing across the hierarchy passes (run 057: setup +1.2 ps, hold +5.4
+ps). The engine's timing checks have the gaps that the README's open list
+names.
 
 .. list-table::
    :header-rows: 1
@@ -584,23 +590,24 @@ engine's timing checks have the gaps that the README's open list names.
      - engine assertions, no run
      - 50c4866
    * - ``own_clock_slew``
-     - own check-clock-slew, every clock pin at every corner: 9 failures
-       (2 pins at slow and 1 at fast in each mode), 84.8 ps worst at a
-       register-tree buffer of the top (``clkbuf_10_592__f_clk_regs``); no
-       engine pin over 60 ps (56.9 ps); 57 failures in run 047 and 2,538
-       in run 043; signoff's sink check at TT passes. Attempt 1 (run 045)
+     - own check-clock-slew, every clock pin at every corner: 12 failures,
+       the top's two first-level register-tree nodes at slow and fast in
+       each mode, 107.7 ps worst (``clkbuf_1_0_0_clk_regs``, slow); no
+       engine pin over 60 ps (59.1 ps); 9 failures and 84.8 ps in run 051,
+       57 in run 047 and 2,538 in run 043; signoff's sink check at TT
+       passes (54.3 ps). Attempt 1 (run 045)
        not adopted; attempt 2 (runs 046, 047); attempt 3 (runs 048, 050,
        051) on main since 3075c7b
-     - 045 to 048, 050, 051
-     - 3075c7b
+     - 045 to 048, 050, 051, 057
+     - 94f1f0b
    * - ``own_port_skew``
      - own check-port-skew: the registers on both sides of each engine's
-       spine edge spread 56.4 to 169.5 ps against 25 ps (run 047: 55.5 to
-       101.6 ps). The result gate, whose clock pin captures ``res_valid``
+       spine edge spread 68.5 to 176.9 ps against 25 ps (run 051: 56.4 to
+       169.5 ps; run 047: 55.5 to 101.6 ps). The result gate, whose clock pin captures ``res_valid``
        94 ps ahead of its own registers, keeps the spread above 25 ps with
        the spine as designed. Attempt 3 (run 052, branch ``port-skew-3``,
        not signed off): the gate taken out of the RTL, each engine's gated
        groups and plain port registers brought onto one arrival; about 25
        to 57 ps across the edge at the tree stage, 38 to 93 ps routed
-     - 045, 046, 047, 051, 052
-     - 3075c7b
+     - 045, 046, 047, 051, 052, 057
+     - 94f1f0b

@@ -47,3 +47,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 054-reset-pin-gating,650e1e5,signoff,1.6,0.0,9.9,0,0,10508
 055-checks-out-of-synthesis,453705c,signoff,1.7,0.0,10.0,0,0,10467
 056-flavour-swaps-keep-wires,c80b2bc,signoff,1.2,0.0,10.0,0,0,10468
+057-reset-gating-top,94f1f0b,signoff,6.3,0.0,5.4,0,0,13104

@@ -13,17 +13,17 @@ fme_engine,synth_cells,69801
 fme_engine,timed_endpoints,65068
 fme_engine,wire_length_um,500586
 fme_top,bench_block_cycles,137.2
-fme_top,cell_area_um2,13051.1
+fme_top,cell_area_um2,13104.1
 fme_top,core_area_um2,119791
 fme_top,die_area_um2,121320
-fme_top,excepted_endpoints,7404
+fme_top,excepted_endpoints,7406
 fme_top,exceptions,33
-fme_top,hold_slack_ns,0.005012
+fme_top,hold_slack_ns,0.005351
 fme_top,max_delays_ns,44.888
 fme_top,multicycles,3
 fme_top,period_ns,0.888
-fme_top,power_mw,431.438
-fme_top,setup_slack_ns,0.007055
-fme_top,synth_cells,80230
-fme_top,timed_endpoints,102112
-fme_top,wire_length_um,1.00255e+06
+fme_top,power_mw,432.662
+fme_top,setup_slack_ns,0.006298
+fme_top,synth_cells,80054
+fme_top,timed_endpoints,102107
+fme_top,wire_length_um,999035

@@ -13,76 +13,46 @@ IEEE 1149.1 TAP for memory BIST. It holds 40 SRAM macros.
 Release 1.0 is commit e2cb467 (release notes in `doc/release.rst`, figures
 from its release run, run 041: a clean checkout with an empty `build/` that
 built both levels and ran `SIGNOFF_RELEASE=1 make signoff`). `main` has
-moved on from it: the top's ECO stage sizes the cells of its slowest paths
-on the extracted wires (commit 83fee48, run 043); a flavour ECO stage after
-the ECO rounds fixes the last setup misses and slew pins without routing
-again (9dd0761, run 047), judging the engine's setup at the slow corner
-alone as signoff does (5a99052); and both levels' clock trees were built a
-third time for the project's own clock-slew check (tree nodes whose loads
-lie far apart split, far leaf buffers reached through repeaters), with the
-top's ECO timing the engines' model arcs 7% early for hold, further ECO
-rounds while setup stays below zero, and a multicycle path for the scan
-inputs in func and bist, whose proof is the own check
-`check-scan-in-fanout` (3075c7b; runs 048, 050 and 051).
+moved on from it. The rst_n pin gates `cand_ready`, `m_axi_arvalid` and
+`m_axi_rready` alone, so that no port is open while the logic behind it is
+in reset, and reaches no register of `clk` as data (650e1e5, 6e3c0ce). In
+the layout, the top's ECO stage sizes the cells of its slowest paths on the
+extracted wires (83fee48), a cell that it changes only in flavour keeps
+its place and wires (c8ac1d6), and a flavour stage after the rounds fixes
+the last setup misses and slew pins without routing again (9dd0761); both
+levels' clock trees split nodes whose loads lie far apart and reach far
+leaf buffers through repeaters (3075c7b); the top's grid has an M5 strap
+pair 0.1 um inside each end of the spine's rows (9edd3aa), and its first
+ECO round brings the port registers of `clk` within 20 ps of their mean
+clock arrival (94f1f0b).
 
-At 3075c7b both levels were signed off by `signoff`, the machine's
-sign-off command (`signoff run --record`): `fme_engine` in SIGNOFF PASS
-(run 048's engine after the flavour stage of run 050, 29 checks, setup met
-by 1.6 ps and hold by 10.0 ps in every mode and corner), and `fme_top` in
-SIGNOFF PASS (run 051, 30 checks, setup met by 7.1 ps and hold by 5.0 ps
-in every mode and corner; routing, DRC, LVS, IR drop, clocks, crossings,
-levels and the gate-level runs pass). With the release bars (`signoff run
---release`, in folders of their own, at e7e739f) both ended in SIGNOFF
-PASS, 30 and 31 checks (run 051).
+Run 057 built both levels from committed files into an empty `build/`, at
+the RTL of 6e3c0ce and the flow of 94f1f0b, and `signoff`, the machine's
+sign-off command, signed both off there: `fme_engine` in SIGNOFF PASS (30
+checks, setup met by 1.2 ps and hold by 10.0 ps in every mode and corner;
+its views are byte for byte those of run 056 that `handoff/` holds and the
+top reads), and `fme_top` in SIGNOFF PASS (30 checks, setup met by 6.3
+ps and hold by 5.4 ps in every mode and corner; `signoff run --record` at
+94f1f0b). The release bars (`signoff run --release`) were last run on run
+051's build at e7e739f, where both levels passed, and not on run 057's.
 
-Since 650e1e5 the rst_n pin gates `cand_ready`, `m_axi_arvalid` and
-`m_axi_rready`, so that no port is open after the pin falls. That changes
-the top's logic, and **`fme_top` at main is not signed off**: the last
-finished top is run 051's at 3075c7b, the layout of the RTL before the
-gating, and `handoff/fme_top/` holds its views. The build cache was lost
-before each of runs 053 to 056, and each rebuilt both levels from committed
-files. Run 056 rebuilt the engine at main's RTL (final +1.2 ps setup,
-+10.0 ps hold) and handed its views off to `handoff/` (c80b2bc);
-`signoff run --record` signed it off there (SIGNOFF PASS, 29 checks, setup +1.2 ps, hold +10.0 ps). Run 055's top on the views before them never
-finished: its ECO rounds started at -53.4, -179.5 and -364.3 ps, and its
-build was lost. Since c8ac1d6 a cell that the top's ECO changes only in
-flavour keeps its place and its wires, and the setup sizing prefers such
-swaps. On run 056's probe of the top (on the engine views before
-c80b2bc), its rounds started at -56.9, -31.2 and +14.4 ps and left +14.4
-ps setup and +10.1 ps hold, with no pin over the slew limit and 2 nets
-routed as detours; without that commit the second round started at
--954.3 ps, on a request
-key net of the cache routed 640 um for a half perimeter of 147 um, one of
-72 such detours (run 056 record). The top on run 056's engine views was
-started at c80b2bc; it repeated the probe's figures to its global route
-(+1.6 ps setup, +9.3 ps hold, no overflow) and was in its detailed route
-when this session's work landed. Its ECO rounds, flavour and final
-stages, `signoff` on the top, the own checks of `make signoff`, the
-hand-off views and the top's model spread remain to be run. A rebuild takes
-longer than a session allows: the engine took 3 hours 4 minutes to its
-views (run 056), the top about three and a half hours to the end of its ECO rounds (run
-056's probe), and each
-level's signoff about an hour.
-
-The hand-off models in `handoff/<level>/` (the engine of run 050, the top
-of run 051) have no measured hold margin and no list of their scan-only
-arcs, and carry the constraints' output load twice (see
-`handoff/README.md` and `doc/integration.rst`). The targets table below
-gives the engine's figures of run 056 and the top's of runs 050 and 051,
-from before the gating.
+`handoff/<level>/` holds run 057's hand-off views of both levels, written
+by the Makefile's hand-off rules (`make handoff-views`), with each level's
+model spread (`make model-spread`); `handoff/README.md` lists them with
+the checks that read them, and `doc/integration.rst` says how to time
+across the models.
 
 The unit is **not closed** on the project's own checks: clock slew at
 every clock pin and the port registers' skew across the spine edge fail
 (see the table), and the descent loop misses the plan's cycle count; each
-stands in `signoff/pending`. Flat timing across both levels now passes
-(run 051). Only SIGNOFF PASS from `signoff` counts as signed off;
+stands in `signoff/pending`. Flat timing across both levels passes (run
+057). Only SIGNOFF PASS from `signoff` counts as signed off;
 the project needs that tool and does not repeat its checks.
 
-![Engine final layout, run 048](doc/images/fme_engine_final.png)
+![Engine final layout, run 057](doc/images/fme_engine_final.png)
 
-The engine's final layout (run 048 with the flavour stage of run 050:
-synthesis to placement from the release run 041 at e2cb467, the tree to
-GDS at 64acce4 and 3ec271e, which main holds since 3075c7b): the eight window
+The engine's final layout (run 057, at c80b2bc's engine flow, which
+94f1f0b holds unchanged; drawn at 94f1f0b): the eight window
 banks (orange) as two rows of two mirrored pairs at the west edge, each
 bank's read-data pins facing the gap between the rows where the rotation
 and its tap registers lie, the source memory at the south end, and logic
@@ -91,14 +61,14 @@ lie on the east edge, which faces the top's spine. Cells are kept out of
 the mouth of each pair's channel during global placement, where the
 router's last violations lay in run 035.
 
-![Top final layout, run 051](doc/images/fme_top_final.png)
+![Top final layout, run 057](doc/images/fme_top_final.png)
 
-The top's final layout (runs 050 and 051, at 3075c7b): the four engines
+The top's final layout (run 057, at 94f1f0b): the four engines
 (lavender) two on each side of the 80 um spine, the four cache banks
 (orange) in its middle, the port registers (red) along the engines' spine
 edges, and the pins (black) over the whole width of both spine ends, as the
-pin plan places them. It routed without a violation (53 minutes) and after
-each of its three ECO rounds (run 051). The pin field before the plan and with
+pin plan places them. It routed without a violation (97 minutes) and after
+each of its three ECO rounds (run 057). The pin field before the plan and with
 it:
 
 | South spine end, route guides against tracks (white free, red full) | |
@@ -119,49 +89,48 @@ vectorless load, or the macros' typical-only views.
 |---|---|---|---|
 | Cycles a block at 2:1 (`bench_block_cycles`) | at most 144 | 137.2 | run 041 (signoff bench), e2cb467 |
 | Bench runs, bit-exact against the model | all pass | all pass at both levels (15 and 17 items of signoff's bench check) | run 041, e2cb467 |
-| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 056, signoff at c80b2bc |
-| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 051, 3075c7b |
+| Bench runs on the engine's synthesized and final netlists, from three random starts and from all ones | all pass | 24 of 24 | run 057, signoff at 94f1f0b |
+| Bench runs on the top's final netlists, same starts | all pass | 24 of 24 | run 057, signoff at 94f1f0b |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels, with reasoned exclusions | run 041, e2cb467 |
 | Mutants caught, engine level | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (run 029); signoff's mutants check passes | run 041, e2cb467 |
 | Mutants caught, top level | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (run 031); signoff's mutants check passes | run 041, e2cb467 |
 | Descent loop at 2:1 | 14 cycles | 19 cycles: open | engine tests (`loop_at_full_scale`), 453705c |
-| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 69,801 cells; passes signoff's size check | run 056, signoff at c80b2bc |
+| Engine size | about 67,000 cells at synthesis (signoff's setting 142,000) | 69,801 cells; passes signoff's size check | run 057, signoff at 94f1f0b |
 | Engine outline | at most 21,800 um2 | 103.40 x 206.82 um, 21,385 um2 | run 041, e2cb467 |
-| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,230 cells at synthesis with the engines' views; passes signoff's size check | run 041, e2cb467 |
-| Engine global route | no overflow | 0, setup -11.3 ps on global-route wires | run 056, 83a1d0b |
-| Top global route | no overflow | 0, setup -69.6 ps on global-route wires (12 `u_cache` endpoints; detailed route started outside the 20 ps rule, recorded in run 050) | run 050, c5e8e06 (3075c7b) |
-| Engine detailed route | no violation | 71 before the ECO, 0 after its rounds; routing and LVS pass | run 056, signoff at c80b2bc |
-| Top detailed route | no violation | 0 after the detailed route (53 minutes) and after each of its three ECO rounds; routing and LVS pass | runs 050 and 051, 3075c7b |
-| Engine setup, every mode and corner | no negative slack | met, +1.2 ps worst (SS) | run 056, signoff at c80b2bc |
-| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 056, signoff at c80b2bc |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 29 checks (run 048's engine with the release bars at e7e739f: 30 checks) | run 056, signoff --record at c80b2bc |
-| Top setup, every mode and corner | no negative slack | met, +7.1 ps worst (SS, func and bist); -20.5 ps at the third ECO round's start; -10.8 ps in release 1.0 (run 041) | run 051, 3075c7b |
-| Top hold, every mode and corner | no negative slack | met, +5.0 ps worst (shift, SS) | run 051, 3075c7b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; with the release bars, 31 checks | run 051, signoff --record at 3075c7b; release bars at e7e739f |
-| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels (top 43.7 ps) | engine runs 048 and 050, top run 051, 3075c7b |
-| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels, the top's tdo register included | engine runs 048 and 050, top run 051, 3075c7b |
-| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's one pin at 311.1 ps before the flavour stage, 270.3 ps after it; 12 pins over in release 1.0) | engine runs 048 and 050, top run 051, 3075c7b |
+| Top size | about 72,000 cells of its own logic at synthesis (setting 146,000) | 80,054 cells at synthesis with the engines' views; passes signoff's size check | run 057, signoff at 94f1f0b |
+| Engine global route | no overflow | 0, setup -11.3 ps on global-route wires | run 057, c80b2bc's engine flow at 94f1f0b |
+| Top global route | no overflow | 0, setup +0.1 ps and hold -0.8 ps on global-route wires | run 057, 94f1f0b |
+| Engine detailed route | no violation | 71 before the ECO, 0 after its rounds; routing and LVS pass | run 057, signoff at 94f1f0b |
+| Top detailed route | no violation | 0 after the detailed route (97 minutes) and after each of its three ECO rounds; routing and LVS pass | run 057, 94f1f0b |
+| Engine setup, every mode and corner | no negative slack | met, +1.2 ps worst (SS) | run 057, signoff at 94f1f0b |
+| Engine hold, every mode and corner | no negative slack | met, +10.0 ps worst | run 057, signoff at 94f1f0b |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS fme_engine, 30 checks (its record check against run 056's record); release bars not run on it | run 057, signoff at 94f1f0b |
+| Top setup, every mode and corner | no negative slack | met, +6.3 ps worst (SS, func and bist); the ECO rounds started at -64.7, -32.8 and -0.8 ps | run 057, signoff at 94f1f0b |
+| Top hold, every mode and corner | no negative slack | met, +5.4 ps worst (shift, FF) | run 057, signoff at 94f1f0b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS fme_top, 30 checks; release bars not run on it (run 051's top passed them, 31 checks, at e7e739f) | run 057, signoff --record at 94f1f0b |
+| Clock slew at the sinks, TT (signoff) | at most 60 ps | passes at both levels (top 54.3 ps) | engine run 057 and top run 057, signoff at 94f1f0b |
+| Port registers against their mean clock arrival (signoff's clocks check) | within signoff's bar in every mode | passes at both levels; the top's port registers of `clk` within 23.2 ps of their mean at SS in func and bist against 44.4 ps (45.15 ps at 7f58a27, before the ECO step of 94f1f0b) | run 057, signoff at 94f1f0b |
+| Slew, capacitance and fanout (signoff's electrical check) | within the limits | both levels pass (the top's worst slew 303.7 ps against 320 ps, capacitance 21.1 fF against 23.04 fF) | run 057, signoff at 94f1f0b |
 | Scan chains | at most 400 flops, longest within 2% of the mean | engine 24 of 367 to 368, top 37 of 371 to 372, 21 lockup latches | runs 028 and 040 |
-| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | passes | run 056, signoff at c80b2bc |
-| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD, 1.32% on VSS | run 051, 3075c7b |
-| Power on the workload (signoff) | (reported) | engine 94.1 mW, unit 431.4 mW, 397.2 mW of it the macros' Liberty figures | run 051, 3075c7b |
-| DRC, the kit's deck | no violation | both levels pass | engine run 048, top run 051, 3075c7b |
-| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 19.40%, top 13.39%, unit 18.02% | run 051 (engine of run 048), checked in the branch's worktree on the build that 3075c7b signed off |
+| Static IR drop, engine (signoff, workload power, ideal M6 pins) | 0.6% of the supply | 0.41%, passes | run 057, signoff at 94f1f0b |
+| Static IR drop, top (signoff, workload power, the bumps as sources) | 1.8% of the supply | 1.46% on VDD (10.2 mV), 1.31% on VSS (9.19 mV); 2.01% and 1.84% at 7f58a27, before the M5 strap pairs of 9edd3aa | run 057, signoff at 94f1f0b |
+| Power on the workload (signoff) | (reported) | engine 93.9 mW, unit 432.7 mW, 396.4 mW of it the macros' Liberty figures | run 057, signoff at 94f1f0b |
+| DRC, the kit's deck | no violation | both levels pass | run 057, signoff at 94f1f0b |
+| SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 21.77%, top 15.48%, unit 20.31% | run 057, 94f1f0b |
 | Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.71% on VSS (func, from the bumps to each cell) | run 051 (engine of run 048), checked in the branch's worktree on the build that 3075c7b signed off |
-| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 051, checked in the branch's worktree |
-| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,069 elements, with the resets high and low | run 051 netlists (engine of run 048), checked in the branch's worktree |
-| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 051 netlists (engine of run 048), checked in the branch's worktree |
-| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 051 netlists (engine of run 048), checked in the branch's worktree |
-| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | met: setup +1.0 ps (func and bist, slow), hold +5.2 ps (shift, fast); run 047: setup -46.7 ps and hold -2.6 ps | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
-| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 9 failures: 2 pins at slow and 1 at fast in each mode, 84.8 ps worst at the top's register-tree buffer `clkbuf_10_592__f_clk_regs` (slow); no engine pin over 60 ps (56.9 ps); run 047: 57 failures, 101.1 ps: open after three attempts | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
-| Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 051 netlists, checked in the branch's worktree |
-| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 56.4 to 169.5 ps (run 047: 55.5 to 101.6 ps); the third attempt (run 052, a branch, not signed off) reached about 25 to 57 ps at the tree stage and 38 to 93 ps routed: open after three attempts | run 051, checked in the branch's worktree on the build that 3075c7b signed off |
+| Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 057, 94f1f0b |
+| Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,068 elements, with the resets high and low | run 057, 94f1f0b |
+| No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 057, 94f1f0b |
+| Memory BIST of all 40 macros through the TAP, final netlists (`gate-bist`) | all pass; one stuck bit fails only its macro; TAP resets as specified | pass; done after 2,578 clk cycles (59 tck) | run 057, 94f1f0b |
+| Flat timing across the hierarchy (`check-flat-timing`) | no negative slack | met: setup +1.2 ps (func and bist, slow), hold +5.4 ps (shift, fast) | run 057, 94f1f0b |
+| Clock slew at every clock pin, each corner and mode (`check-clock-slew`) | at most 60 ps | 12 failures: the top's two first-level register-tree nodes at slow and fast in each mode, 107.7 ps worst at `clkbuf_1_0_0_clk_regs` (slow); no engine pin over 60 ps (59.1 ps); run 051: 9 failures, 84.8 ps: open after three attempts | run 057, 94f1f0b |
+| Scan inputs in func and bist end only at scan inputs whose enable is 0 (`check-scan-in-fanout`; shift, with `scan_en` free, must fail) | every endpoint | 133 scan inputs, 133 endpoints, in func and bist at both corners; shift fails with enable X, as it must | run 057, 94f1f0b |
+| Port registers on both sides of the spine edge (`check-port-skew`) | within 25 ps | 68.5 to 176.9 ps (run 051: 56.4 to 169.5 ps); the third attempt (run 052, a branch, not signed off) reached about 25 to 57 ps at the tree stage and 38 to 93 ps routed: open after three attempts | run 057, 94f1f0b |
 
-Release bars: on the same build at 3075c7b's flow (commit e7e739f),
-`signoff run --release`, each level in a folder of its own, ends in
-SIGNOFF PASS for `fme_engine` (30 checks) and `fme_top` (31 checks) (run
-051). The previous trees passed them as well (engine run 046 and top run
-047 at 5b7e0da, run 049).
+Release bars: `signoff run --release` was last run at e7e739f, on run
+051's build (the RTL before the reset-pin gating), where it ended in
+SIGNOFF PASS for `fme_engine` (30 checks) and `fme_top` (31 checks). It
+was not run on run 057's build.
 
 ## What is closed and what is open
 
@@ -173,31 +142,23 @@ BIST through the TAP with and without a stuck bit. Coverage is 100% of lines
 and branches at both levels, with every exclusion reasoned in
 `signoff/fme_*.coverage.toml`.
 
-Closed in layout: both levels, which `signoff` passes in every mode and
-corner on main's build at 3075c7b: the engine of run 048 (with run 050's
-flavour stage) and the top of run 051. Release 1.0's top setup miss (-10.8
-ps) and its 12 slew misses were closed in run 043: each ECO round renames
-the nets that share a name with an instance, whose wires the rounds had not
-timed (6e3efc9, run 042), and sizes the cells of the paths under 20 ps of
-setup on the extracted wires (83fee48). The flavour stage (9dd0761) swaps
-cells for other flavours of their own drive, which the kit draws alike, so
-that every wire stays (run 047: -0.5 to +5.1 ps; run 051: one slew pin,
-311.1 to 270.3 ps). Closed on the project's own checks since run 051: flat
-timing across both levels (setup +1.0 ps, hold +5.2 ps). Its two misses of
-run 047 came from the engine's timing model (run 049): the model writer
-keeps each output's latest path, so the top read the result outputs' hold
-12.6 ps better than flat, and its setup arcs, scalars without derates and
-with an ideal input edge, met the scan inputs' paths that flat timing
-failed. The top's ECO now times the engines' model arcs 7% early for
-hold, and the scan inputs' setup paths in func and bist, which carry
-nothing there (`check-scan-in-fanout` shows every endpoint to be a scan
-input whose enable is 0), have a second period. A weakness of the rounds'
-sizing stands: a new drive moves a cell's pins and the round routes its
-nets again, and a round's start can be worse than the last one's end (run
-051: -119.5, -84.9 and -20.5 ps at the rounds' starts, +7.1 ps after them).
-Since c8ac1d6 a cell changed only in flavour keeps its place and wires,
-and the sizing prefers such swaps (run 056's probe: round 2 at -31.2 ps
-with it, -954.3 ps without it).
+Closed in layout: both levels of run 057 at main's RTL, which `signoff`
+passes in every mode and corner (see the targets table). The top's ECO
+rounds work on the extracted wires: each renames the nets that share a name
+with an instance (6e3efc9), sizes the cells of the paths under 20 ps of
+setup (83fee48), keeps the places and wires of cells that it changes only
+in flavour and prefers such swaps (c8ac1d6), times the engines' model arcs
+7% early for hold, and in the first round brings the port registers of
+`clk` within 20 ps of their mean clock arrival (94f1f0b); a flavour stage
+after the rounds swaps cells for other flavours of their own drive, which
+the kit draws alike, so that every wire stays (9dd0761). Run 057's rounds
+started at -64.7, -32.8 and -0.8 ps and left +6.3 ps; a new drive still
+moves a cell's pins and the round routes its nets again, so a round's
+start can be worse than the last one's end. Closed on the project's own
+checks: flat timing across both levels (run 057: setup +1.2 ps, hold +5.4
+ps). The scan inputs' setup paths in func and bist, which carry nothing
+there (`check-scan-in-fanout` shows every endpoint to be a scan input whose
+enable is 0), have a second period.
 
 Open, each in `signoff/pending` or in the specification with its figure:
 
@@ -209,9 +170,13 @@ Open, each in `signoff/pending` or in the specification with its figure:
   macro clock buffers) took the failures from 2,538 to 57; attempt 3
   (runs 048, 050 and 051, on main since 3075c7b: nodes whose loads lie
   over 40 um away split in two, far leaf split buffers reached through
-  repeaters, the default clock net repair) took them to 9, all at two
-  register-tree buffers of the top (84.8 ps worst), with no engine pin
-  over 60 ps (56.9 ps). The worst, `clkbuf_10_592__f_clk_regs`, hangs
+  repeaters, the default clock net repair) took them to 9 in run 051, all
+  at two register-tree buffers of the top (84.8 ps worst), with no engine
+  pin over 60 ps (56.9 ps). On run 057's top, at main, 12 fail, all at
+  the top's two first-level register-tree nodes (`clkbuf_1_0_0_clk_regs`,
+  107.7 ps at slow, and `clkbuf_1_1_0_clk_regs`, 93.2 ps), with no engine
+  pin over 60 ps (59.1 ps); their nets were not read in run 057. On run
+  051's top the worst, `clkbuf_10_592__f_clk_regs`, hangs
   32.7 um from its BUFx16f driver, whose three other loads lie within 8
   um, under the 40 um at which the tree splits a node. Its net carries
   26.9 fF in the signed-off parasitics, from a route of 78.8 um on M6
@@ -219,8 +184,8 @@ Open, each in `signoff/pending` or in the specification with its figure:
   a first-level node whose BUFx12 drives two BUFx16f 35 um either side,
   which the tree stage's driver sizing left, as its estimate stayed under
   50 ps (probes of run 053 on run 051's top).
-- Port skew across the spine edge, after three attempts: 56.4 to 169.5 ps
-  on main (run 051) against 25 ps. The spine as designed has a limit: the
+- Port skew across the spine edge, after three attempts: 68.5 to 176.9 ps
+  on main (run 057; run 051: 56.4 to 169.5 ps) against 25 ps. The spine as designed has a limit: the
   result gate's clock pin captures the engine's `res_valid` and comes 94
   ps ahead of its own registers (the gate and its branch). Attempt 3 (run
   052, branch `port-skew-3`, not signed off) took the gate out of the
@@ -231,21 +196,17 @@ Open, each in `signoff/pending` or in the specification with its figure:
   plain registers' tree (leaves of 1 to 16 registers, the clock drivers
   sized after the balance, its long upper wires once routed) and a 25 ps
   delay step limit it; the RTL change is not on main.
-- No rebuild from an empty `build/` has reached SIGNOFF PASS at both
-  levels since release 1.0 (run 041). The engines of runs 053, 054 and 055
-  did, and so did run 056's (29 checks each). Run 053's top stopped in its ECO
-  rounds (-1,002.4 ps after the first round, on one net that the round had
-  routed as a detour), run 055's rounds did not converge, and the tops of
-  runs 054 to 056 were not finished within their sessions. The engine
-  alone takes about half a session (run 056: 3 hours 4 minutes to its
-  views), and a rebuild does not repeat it: `optimize_mirroring` in the
-  placement stage mirrors one engine cell in some runs of the same input
-  and not in others (3 of 9 runs, run 056), so the engine's views change
-  and the top must be laid out again on them. The command is still in the
-  flow, because taking it out changes both levels' layouts.
-- `fme_top` with the reset-pin gating (650e1e5) is not signed off. Run
-  056's top on the engine views of c80b2bc was in its detailed route
-  when this session's work landed (run 056 record).
+- A rebuild from an empty `build/` takes over eight hours. In run
+  057 the engine took 4 hours 48 minutes of stage time to its views and
+  the top 8 hours 42 minutes to GDS, side by side at eight threads each
+  (the top's first ECO round alone 2 hours 50 minutes); `signoff` takes
+  about 40 minutes on the engine and 1 hour 47 minutes on the top. The
+  engine does not repeat itself byte for byte: `optimize_mirroring` in
+  the placement stage mirrors one engine cell in some runs of the same
+  input and not in others (3 of 9 runs, run 056), so the engine's views
+  can change and the top must then be laid out again on them (run 057's
+  engine gave run 056's views). The command is still in the flow, because
+  taking it out changes both levels' layouts.
 - The engine's timing checks as changed at 453705c hold every legal input that
   the engine tests drive with three to six lanes, and catch a slowdown of
   one cycle a candidate or a step, except one: with three lanes a stall of
@@ -255,16 +216,15 @@ Open, each in `signoff/pending` or in the specification with its figure:
   cycles a candidate or more. The cost bounds of three and five lanes (14
   and 20 cycles) and the six-lane block bound (434 against 433 cycles) are
   the measured figures, with no margin and no proof.
-- The hand-off models in `handoff/<level>/` (engine run 050, top run 051)
-  have no measured hold margin and no list of their scan-only arcs, and
-  each clocked arc carries the constraints' 4 fF output load twice (up to
-  about 12 ps late at SS). Models written since 789c26a drop that load, and
-  `make model-spread` measures their margin and lists those arcs; on run
-  055's engine they came to 95.1% to 95.6% of the arcs and 50 scan-only
-  arcs (run 055 record), but those models were not committed, and new ones
-  wait for a signed-off top. The engine views that the top's own flow and
-  `signoff` read keep the 4 fF, and the top's flow derates them early by a
-  further 7%.
+- The hand-off timing models hold each output's latest path: on run 057,
+  the earliest path came at 95.1% to 95.6% of the engine's arcs and at
+  63.0% to 63.4% of the top's (`reg_ack` from `reg_clk`, up to 166.8 ps
+  sooner), so a hold check across them needs a further early derate of 5%
+  and 38%, and 50 and 450 scan-only arcs must be disabled in func and bist
+  (`handoff/<level>/<level>_model_spread.txt`). The engine views that the
+  top's own flow and `signoff` read keep the constraints' 4 fF output load
+  twice (up to about 12 ps late at SS), and the top's flow derates them
+  early by a further 7%.
 - The descent loop takes 19 cycles at 2:1 against the plan's 14; the block
   budget still holds (141 against 144 cycles a block).
 - Two top mutants and four engine mutants survive; `runs/021-mutants.rst`
@@ -283,7 +243,13 @@ checks off until the reset pin arrives and lets the memory models' stuck-bit
 hook match flattened names, after sign-off's gate-level runs of the engine
 failed on both (run 029); commit d12bb95 holds the engines' checks off until
 each engine has seen its reset, after the top's gate-level runs stopped in
-them (run 031). Neither changes the synthesized logic.
+them (run 031). Neither changes the synthesized logic. Two later changes do:
+650e1e5 gates `cand_ready`, `m_axi_arvalid` and `m_axi_rready` with the
+`rst_n` pin, so that no port is open while the logic behind it is in reset
+(the bench's `reset_each` cases failed on the RTL before it), and 6e3c0ce
+lets the intake and read-master registers take the ready and valid from
+before that gate, so that the pin reaches no register of `clk` as data
+(signoff's crossing check failed on 874 such registers at 7f58a27).
 
 ## Layout of the repository
 
@@ -321,7 +287,7 @@ the placed engine and on the synthesized top, and the floorplan and scan
 check, and the BIST sequence document's check. From a clean clone with an
 empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
 7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6, 5c4d4f1 and
-6e3efc9, a46456e, 7193c3e, 5b7e0da, 7e49c5c and e7e739f, with the BIST document check: 9 passed, 0 failed).
+6e3efc9, a46456e, 7193c3e, 5b7e0da, 7e49c5c, e7e739f, e58b6b8 and 94f1f0b, with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 

@@ -11,39 +11,39 @@ Every file passed the target's own check when its row was written: present, not 
 
 ## fme_engine
 
-These models of fme_engine have no measured hold margin and no list of their scan-only arcs: their spread has not been measured (no `fme_engine_model_spread.txt`). These models are run 050's, written with the constraints' output load, so each clocked arc is the latest path with that load counted twice. No sign-off report of fme_engine was given to the generator: the checks named below are those of the README before this one, for files unchanged since it.
+On run 057's fme_engine, every arc of these models matched the level's latest path within the check's tolerance (`make model-spread`), and the earliest path to an output came at 95.1% at slow (clk rise -> src_ready), 95.3% at typical (clk rise -> src_ready), 95.6% at fast (clk rise -> src_ready) of its arc, up to 30.4 ps sooner. A hold check across these models must derate their arcs early by 5% beyond your own derates. The report lists 50 scan-only arcs, of which case analysis on scan_mode and scan_en removes 26. The last column reads the sign-off report build/signoff/fme_engine/report.json (PASS).
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_engine/fme_engine.gds.gz | layout, GDS | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | fe53a41a576011eaa239e12c2cddc94204861bb496ea07774cd33845557a9983 | signoff fme_engine: drc pass, lvs pass |
-| fme_engine/fme_engine.v.gz | final netlist | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | e9bfb2ac0f2f503589e11a5bb633752a6a250ad390cdd5e5103ece7d85bfef02 | not checked |
-| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | b58307aad3fde5bd87c07881a1dbbaee4e31b21bde0dca20ea2bd20dadb7c8f6 | not checked |
-| fme_engine/fme_engine.lef | abstract, LEF | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 0fa0ec1722ace55b3bde8e5f3537adb083201581cf7b745452a5f9e9572bfc80 | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
-| fme_engine/fme_engine_slow.lib | timing model, slow corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 2a5b9ced010ebc0ac0d78b92741b11f986db6609417b516f09261e2fa8a331d8 | signoff fme_engine: rebuilt handoff/fme_engine_slow.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_typical.lib | timing model, typical corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 71d80ec0dabe1b7bae2befd3c9303290ed73094add9f6415219d753af1602a1c | signoff fme_engine: rebuilt handoff/fme_engine_typical.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine_fast.lib | timing model, fast corner | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 1d2e83b6e78df037923396735defd65f3bd8ea75458da41b91c7e90a3423ec59 | signoff fme_engine: rebuilt handoff/fme_engine_fast.lib pass; signoff fme_top: macros liberty/fme_engine pass |
-| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | f0d4370dec0c3f742f9fc7a3da10449d205390f1dbdfce07fa583d33f51d5e68 | not checked |
-| fme_engine/fme_engine_func.sdc | constraints, func mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
-| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
-| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 050 | 3075c7b275b546b416c1c98f37763297e1ae083a | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
+| fme_engine/fme_engine.gds.gz | layout, GDS | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 551fc7ee56e55c92c381a3ba14a8d3f0ab79849b17396d4faef48d2bbc4e0495 | signoff fme_engine: drc pass, lvs pass |
+| fme_engine/fme_engine.v.gz | final netlist | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 1543a9800004b819646ea7e98d1c7cd2680b95f728fa48e1c66829f36df9e8d8 | not checked |
+| fme_engine/fme_engine_pg.v.gz | final netlist with supply pins | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 8085fc9752be8cedd554672eced516c8cdaff34b6a2280d1ed0d59e38baf8e92 | not checked |
+| fme_engine/fme_engine.lef | abstract, LEF | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | ed946cceb49eb4951b98d769b8b11dd7c75a355e7d0af112482c9b2351ab8769 | signoff fme_engine: rebuilt handoff/fme_engine.lef pass; signoff fme_top: macros lef/fme_engine pass |
+| fme_engine/fme_engine_slow.lib | timing model, slow corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 0880ec596828b7dcd7cc491a0c605f1872a2d6868106d5f6f57a6dfaed0401c8 | not checked |
+| fme_engine/fme_engine_typical.lib | timing model, typical corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | e8ae6be90b9d75bbe2e6efeb83ea13e6e874f3573d3464a8c51bd35ce4909789 | not checked |
+| fme_engine/fme_engine_fast.lib | timing model, fast corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 9c7de2f9e929e29f54e341019cfc027971dae3179cb40672c5ac30144890f82b | not checked |
+| fme_engine/fme_engine.spef.gz | parasitics of the final database, SPEF | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | c9420295efaf831ece62f3c5b98ed2dd2adcb10044fdcd39db7f00481118f643 | not checked |
+| fme_engine/fme_engine_func.sdc | constraints, func mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 8c7ed403157ce30fcfdf1b3b692b6b2406d3c0508c9ed1efa6b6a0edd183a915 | signoff fme_engine: sdc func pass, constrained func pass |
+| fme_engine/fme_engine_shift.sdc | constraints, shift mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 3a50c3440da2a48630eeafc9cb6c03241de9e4d9bf488d4658bae20bbfbd7ac5 | signoff fme_engine: sdc shift pass, constrained shift pass |
+| fme_engine/fme_engine_bist.sdc | constraints, bist mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | f0fae0695bfad189853da8f337f71986e12146d3239f9f3fc57af4e61236f82b | signoff fme_engine: sdc bist pass, constrained bist pass |
 
 ## fme_top
 
-These models of fme_top have no measured hold margin and no list of their scan-only arcs: their spread has not been measured (no `fme_top_model_spread.txt`). These models are run 051's, written with the constraints' output load, so each clocked arc is the latest path with that load counted twice. No sign-off report of fme_top was given to the generator: the checks named below are those of the README before this one, for files unchanged since it.
+On run 057's fme_top, every arc of these models matched the level's latest path within the check's tolerance (`make model-spread`), and the earliest path to an output came at 63.4% at slow (reg_clk rise -> reg_ack), 63.2% at typical (reg_clk rise -> reg_ack), 63.0% at fast (reg_clk rise -> reg_ack) of its arc, up to 166.8 ps sooner. A hold check across these models must derate their arcs early by 38% beyond your own derates. The report lists 450 scan-only arcs, of which case analysis on scan_mode and scan_en removes 154. The last column reads the sign-off report build/signoff/fme_top/report.json (PASS).
 
 | File | Contents | Run | Commit | sha256 | Checked with |
 | --- | --- | --- | --- | --- | --- |
-| fme_top/fme_top.gds.gz | layout, GDS | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 1ecf7e8204a7d0ef28cce8126e7a2b78cdcc5f9dbf74524edc3ef70d0c34a31b | signoff fme_top: drc pass, lvs pass |
-| fme_top/fme_top.v.gz | final netlist | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 349379b41a746e87e1418db908ea1dad976a2f4eac2808f0d28e2e98774336e1 | not checked |
-| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | a87a8160ca8648e594e2bebaafde14cf89e3360095eccf1bc6170702caf40f30 | not checked |
-| fme_top/fme_top.lef | abstract, LEF | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 3cdd5840be86ea6ef083e79b6d121f9c08ed25631fd9cb94c013275b1338ccb5 | not checked |
-| fme_top/fme_top_slow.lib | timing model, slow corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | f874461b356ce2274bfd4ca872ea073c6fcc1f6daa1d5ca372b2719133de7fd3 | not checked |
-| fme_top/fme_top_typical.lib | timing model, typical corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 160213e49b5a79a57442bd1972cfc5a96607951d8dd1957dcd635d9eff9cc535 | not checked |
-| fme_top/fme_top_fast.lib | timing model, fast corner | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | a50df0a83c3b2a29c7e47631fb93978dadc7e6b6207b698b141abeae76e6faee | not checked |
-| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | b601162a4125f60e4466de247108c1cf0dfd0e0eb7be67de633ad0b72e295b4a | not checked |
-| fme_top/fme_top_func.sdc | constraints, func mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | 54b331bc21398fa3d391ded0d6079d15c483037e8e0f1fac9faf402f01b8c22c | signoff fme_top: sdc func pass, constrained func pass |
-| fme_top/fme_top_shift.sdc | constraints, shift mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
-| fme_top/fme_top_bist.sdc | constraints, bist mode | 051 | 3075c7b275b546b416c1c98f37763297e1ae083a | f2ab646b23e59dbad8d98d68a56dd63398879797de611a268764a98ba59784fc | signoff fme_top: sdc bist pass, constrained bist pass |
+| fme_top/fme_top.gds.gz | layout, GDS | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | dd0db03c537481b33b8c679693b2e6323d777e34c3d6ef02b094fb3e3802c4aa | signoff fme_top: drc pass, lvs pass |
+| fme_top/fme_top.v.gz | final netlist | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 09612a913e1e50bb3536be2ab487e5f289698ab43cb0d02518a301cd3e5df932 | not checked |
+| fme_top/fme_top_pg.v.gz | final netlist with supply pins | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 6bfdfefdd5ece7b463fb236a90793f3ec4d96d1b8baef7133a4e95b1a9eeed60 | not checked |
+| fme_top/fme_top.lef | abstract, LEF | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | e96158750e529c4d67e480c70a155fd83896dee3d3aae7cc4a7237cba2fa4c9d | not checked |
+| fme_top/fme_top_slow.lib | timing model, slow corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 96355b91a875ec8170198be945eb0356242754f57ba47f59375ced0d479f5a00 | not checked |
+| fme_top/fme_top_typical.lib | timing model, typical corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | b515ecb48af74b115d3c67c86af482f886131c8e28007db64e9ad296f290913f | not checked |
+| fme_top/fme_top_fast.lib | timing model, fast corner | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 2a99a414e4adce71f074fcea5d3bba3cf974fc2c4b10b2d848498a80c3e0a786 | not checked |
+| fme_top/fme_top.spef.gz | parasitics of the final database, SPEF | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 01ea8da85b5053be1dc8f9cbe38a0d0f052ef06e4282f39887a3f506f8eddc62 | not checked |
+| fme_top/fme_top_func.sdc | constraints, func mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | 54b331bc21398fa3d391ded0d6079d15c483037e8e0f1fac9faf402f01b8c22c | signoff fme_top: sdc func pass, constrained func pass |
+| fme_top/fme_top_shift.sdc | constraints, shift mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | ce8bcf8ed5b2edb423b41441b0769d9e5325126bab61cf6f66fb495a0f331405 | signoff fme_top: sdc shift pass, constrained shift pass |
+| fme_top/fme_top_bist.sdc | constraints, bist mode | 057 | 94f1f0bdba0d7bef058d5e61023d4eb82ddec164 | f2ab646b23e59dbad8d98d68a56dd63398879797de611a268764a98ba59784fc | signoff fme_top: sdc bist pass, constrained bist pass |
 
 ## Writing the views
 
