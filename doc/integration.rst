@@ -445,10 +445,9 @@ and power grid".
      - run 057, 94f1f0b
    * - Unit, both levels (own check)
      - 2.4%, or 3% at 1.25 times the load
-     - 2.03% on VDD and 1.71% on VSS at 1.25 times the load (``func``,
+     - 1.25% on VDD and 1.51% on VSS at 1.25 times the load (``func``,
        from the bumps to each cell), passes
-     - run 051, on the build that 3075c7b signed off (the engine of run
-       048)
+     - run 057, 94f1f0b
 
 Sign-off corners and derates
 ----------------------------

@@ -187,7 +187,10 @@ beside the top's signoff (each target's log in the build):
      - pass: done after 2,578 clk cycles (59 tck), with the TAP reset by
        ``trst_n`` and by Test-Logic-Reset in a second run
    * - ``check-ir``
-     - not finished when this record was written: the unit's solve (both levels merged) was still running
+     - pass: func 1.25% on VDD (7.89 mV) and 1.51% on VSS (9.49 mV) at
+       1.25 times the load, from the bumps to each cell; shift 0.18% and
+       0.28% (an estimated load); its self-test rejected every bad input
+       (40 minutes, after both signoff runs)
 
 
 Hand-off views

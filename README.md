@@ -117,7 +117,7 @@ vectorless load, or the macros' typical-only views.
 | Power on the workload (signoff) | (reported) | engine 93.9 mW, unit 432.7 mW, 396.4 mW of it the macros' Liberty figures | run 057, signoff at 94f1f0b |
 | DRC, the kit's deck | no violation | both levels pass | run 057, signoff at 94f1f0b |
 | SLVT share, final databases (`check-slvt`) | at most 28% of instances | engine 21.77%, top 15.48%, unit 20.31% | run 057, 94f1f0b |
-| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 2.03% on VDD, 1.71% on VSS (func, from the bumps to each cell) | run 051 (engine of run 048), checked in the branch's worktree on the build that 3075c7b signed off |
+| Static IR drop, unit (`check-ir`) | 3% per rail at 1.25 times the heavier load | 1.25% on VDD (7.89 mV), 1.51% on VSS (9.49 mV) (func, from the bumps to each cell; run 051: 2.03% and 1.71%) | run 057, 94f1f0b |
 | Plain channels between partitions (`check-floorplan-final`) | at most 10 um | 4.00 um | run 057, 94f1f0b |
 | Scan shift through every chain of the final netlists, held to the chain definitions (`gate-scan`) | all pass | 133 chains, 49,068 elements, with the resets high and low | run 057, 94f1f0b |
 | No unknown control output after reset, four-state (`gate-reset`) | none | none in 5,039 samples | run 057, 94f1f0b |
