@@ -213,8 +213,9 @@ scan-only arcs, 296 of them not removed by case analysis. The chain lists
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone at 94f1f0b with an empty ``HOME``, beside the
-top's last ECO round: 9 steps passed, none failed (model, engine-function,
+``.ci/run`` in a clean clone with an empty ``HOME``, at 94f1f0b (beside
+the top's last ECO round) and at 5a4f4e1 (this run's views and figures): 9
+steps passed, none failed, each time (model, engine-function,
 top-function, engine-place, engine-early, top-synth, top-early,
 floorplan-check, bist-doc).
 

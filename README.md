@@ -287,7 +287,7 @@ the placed engine and on the synthesized top, and the floorplan and scan
 check, and the BIST sequence document's check. From a clean clone with an
 empty HOME it passed in about 20 minutes (CI dry runs at 1c01374, a340805,
 7986cef and 5dc1a6d: 8 passed, 0 failed; at c34b371, 0b944a6, 5c4d4f1 and
-6e3efc9, a46456e, 7193c3e, 5b7e0da, 7e49c5c, e7e739f, e58b6b8 and 94f1f0b, with the BIST document check: 9 passed, 0 failed).
+6e3efc9, a46456e, 7193c3e, 5b7e0da, 7e49c5c, e7e739f, e58b6b8, 94f1f0b and 5a4f4e1, with the BIST document check: 9 passed, 0 failed).
 
 Other targets:
 
